@@ -1,0 +1,13 @@
+# TOOL COMMANDS
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+# STEPS
+# Each step runs a script under /usr/bin/time, so that its log ends with run time and peak memory.
+STEP_TIMER = /usr/bin/time -f 'step time %e s, peak memory %M kB'
+
+synthesis_run = $(STEP_TIMER) $(SYNTHESIS) tools/synth.tcl
+layout_run    = $(STEP_TIMER) $(LAYOUT) $(1)
+equivalence_run = $(STEP_TIMER) tools/equiv.sh
