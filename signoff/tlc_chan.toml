@@ -1,0 +1,65 @@
+include = "signoff/tlc_chan.limits.toml"
+design = "designs/tlc_chan.json"
+
+[files]
+synth = "build/tlc_chan/1_synth.v"
+def = "build/tlc_chan/6_final.def"
+gds = "build/tlc_chan/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv", "tb/models/tlc_sram_model.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv", "tb/models/tlc_sram_model.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tlc_chan.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tlc_chan.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlc_chan.shift.sdc"]
+
+# PORT BUDGETS
+# The cluster's 330 ps fabric and 375 ps channel budgets plus about 40 ps for the
+# top's port buffer and wire. Test, BIST, error and configuration ports are
+# registered at both ends and get half the period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ch_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["bist_*", "err_*", "cfg_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
