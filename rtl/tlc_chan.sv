@@ -85,7 +85,6 @@ module tlc_chan
   // MODE REGISTERS
   logic               bist;
   logic               compress_en;
-  logic [6:0]         stamp;
 
   // FABRIC INPUT
   logic               in_valid;
@@ -125,7 +124,6 @@ module tlc_chan
   logic [1:0]         sl_tag_grant;
   logic [1:0]         cand_valid;
   logic [ENTRY_W-1:0] cand_entry [2];
-  logic [6:0]         cand_stamp [2];
   logic [1:0]         pick_grant;
   logic [1:0]         dr_data_grant;
   logic [1:0]         starving;
@@ -234,13 +232,6 @@ module tlc_chan
     compress_en <= cfg_compress_en;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      stamp <= '0;
-    else if ((in_valid && in_first && !in_last) || (|tu_alloc))
-      stamp <= stamp + 1'b1;
-  end
-
   // SCAN
   // Chains are stitched after synthesis.
   assign scan_out = '0;
@@ -319,7 +310,6 @@ module tlc_chan
       .room2           (room2[b]),
       .empty           (bank_empty[b]),
       .not_full        (not_full[b]),
-      .stamp_in        (stamp),
       .li_req          (li_req && li_bank == 1'(b)),
       .li_entry        (li_entry),
       .li_word         (li_word),
@@ -369,7 +359,6 @@ module tlc_chan
       .park_entry      (park_entry),
       .cand_valid      (cand_valid[b]),
       .cand_entry      (cand_entry[b]),
-      .cand_stamp      (cand_stamp[b]),
       .dr_pick_req     (pick_req[b]),
       .dr_pick_grant   (pick_grant[b]),
       .dr_data_req     (dr_data_req[b]),
@@ -542,7 +531,6 @@ module tlc_chan
     .compress_en     (compress_en),
     .cand_valid      (cand_valid),
     .cand_entry      (cand_entry),
-    .cand_stamp      (cand_stamp),
     .pick_req        (pick_req),
     .pick_grant      (pick_grant),
     .data_req        (dr_data_req),

@@ -1,4 +1,4 @@
-// Drain: takes the oldest complete entry of either bank to the encoder.
+// Drain: takes complete entries of both banks, each bank in order, to the encoder.
 module tlc_drain
   import tlc_chan_pkg::*;
 (
@@ -11,7 +11,6 @@ module tlc_drain
   // BANK CANDIDATES
   input  logic [1:0]         cand_valid,
   input  logic [ENTRY_W-1:0] cand_entry [2],
-  input  logic [6:0]         cand_stamp [2],
   output logic [1:0]         pick_req,
   input  logic [1:0]         pick_grant,
   output logic [1:0]         data_req,
@@ -82,7 +81,7 @@ module tlc_drain
   logic               accepted;
 
   logic               pick_bank;
-  logic               older0;           // bank 0 offered the older entry last cycle
+  logic               last_bank;        // bank of the last pick
   logic               pick_any;
   logic               picked;
   logic               w0_found;
@@ -97,14 +96,16 @@ module tlc_drain
   logic               pop;
 
   // PICK
-  // Each bank offers its oldest undrained entry. The older of the two by allocation stamp is
-  // taken, and its tag word is read in the same cycle. The stamps are compared a cycle ahead
-  // to keep them off the macro pins, so just after a pick the order may be one line stale.
+  // Each bank offers its oldest undrained entry. When both do, the banks take turns, because
+  // a bank's port gives the drain only every other cycle while writes stream in.
   always_ff @(posedge clk) begin
-    older0 <= 7'(cand_stamp[1] - cand_stamp[0]) < 7'd64;
+    if (!rst_n)
+      last_bank <= 1'b1;
+    else if (picked)
+      last_bank <= pick_bank;
   end
 
-  assign pick_bank = cand_valid[1] && !(cand_valid[0] && older0);
+  assign pick_bank = cand_valid[1] && !(cand_valid[0] && last_bank);
   assign pick_any = |cand_valid && !bist && count != 3'(LINES);
   assign pick_req = {pick_any && pick_bank, pick_any && !pick_bank};
   assign picked = |pick_grant;

@@ -23,7 +23,6 @@ module tlc_pend_bank
   output logic               room2,
   output logic               empty,
   output logic               not_full,
-  input  logic [6:0]         stamp_in,
 
   // LINE INFO
   input  logic               li_req,
@@ -89,7 +88,6 @@ module tlc_pend_bank
   // DRAIN
   output logic               cand_valid,
   output logic [ENTRY_W-1:0] cand_entry,
-  output logic [6:0]         cand_stamp,
   input  logic               dr_pick_req,
   output logic               dr_pick_grant,
   input  logic               dr_data_req,
@@ -113,7 +111,6 @@ module tlc_pend_bank
   // ENTRY TABLE
   logic [2:0]         state [DEPTH];
   logic [33:1]        cam [DEPTH];
-  logic [6:0]         stamp [DEPTH];
 
   // QUEUE POINTERS
   logic [ENTRY_W-1:0] tail;
@@ -134,7 +131,6 @@ module tlc_pend_bank
 
   logic [2:0]         head_state;
   logic [2:0]         pick_state;
-  logic [6:0]         pick_stamp;
 
   logic               alloc_write;
   logic               alloc;
@@ -230,10 +226,8 @@ module tlc_pend_bank
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc && tail == ENTRY_W'(i)) begin
+      if (alloc && tail == ENTRY_W'(i))
         cam[i] <= alloc_write ? in_addr[33:1] : tu_alloc_addr[33:1];
-        stamp[i] <= stamp_in;
-      end
     end
   end
 
@@ -262,16 +256,13 @@ module tlc_pend_bank
   always_comb begin
     head_state = '0;
     pick_state = '0;
-    pick_stamp = '0;
     query_a_state = '0;
     query_b_state = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (head == ENTRY_W'(i))
         head_state = state[i];
-      if (pick == ENTRY_W'(i)) begin
+      if (pick == ENTRY_W'(i))
         pick_state = state[i];
-        pick_stamp = stamp[i];
-      end
       if (query_a == ENTRY_W'(i))
         query_a_state = state[i];
       if (query_b == ENTRY_W'(i))
@@ -384,7 +375,6 @@ module tlc_pend_bank
   assign cand_valid = pick_state == ST_COMPLETE && !(tu_lock && tu_lock_entry == pick) &&
                       !(park_valid && park_entry == pick);
   assign cand_entry = pick;
-  assign cand_stamp = pick_stamp;
 
   // STARVATION WATCH
   always_ff @(posedge clk) begin
