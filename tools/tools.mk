@@ -1,6 +1,6 @@
 # TOOL COMMANDS
 SYNTHESIS   := gatesyn
-LAYOUT      := laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT      = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
