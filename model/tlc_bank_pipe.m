@@ -4,7 +4,7 @@ const
   ENTRIES : 2;
   ROUND_TRIP : 3;          -- channel read command to beat 0 at ch_rx, scaled
   STARVE_LIMIT : 4;        -- lost-port cycles before the read hold, scaled from 16
-  WAIT_BOUND : 24;         -- cycles from a complete head entry to its release
+  WAIT_BOUND : 16;         -- cycles in a row the drain may lose the bank port
   READ_MISSES : true;      -- reads of a line never written
 
   -- Plan rules that can be switched off to show their counterexample
@@ -87,8 +87,7 @@ var
   refillWords : 0..2;           -- refill words waiting for the port
   refillCredit : 0..2;          -- RMW lines that can still return before the next drain
   starve : 0..STARVE_LIMIT;
-  holdExtra : boolean;
-  headWait : Wait;
+  drainWait : Wait;
   blockedLast : boolean;        -- fab_rd_ready low in the previous cycle for no stated reason
   reference : array [Address] of Bit;
   dram : array [Address] of Bit;
@@ -169,7 +168,7 @@ ruleset readIn : 0..2; updateIn : 0..2; writeIn : 0..3; refillIn : boolean do
       e : EntryOrNone;
       s : Slot;
       free : Slot;
-      hitPort, lowerWants, lowerGranted : boolean;
+      hitPort : boolean;
       winner : 0..4;                -- 0 none, 1 hit, 2 refill, 3 write beat, 4 drain
       best : Slot;
       bestSlack : 0..7;
@@ -181,17 +180,18 @@ ruleset readIn : 0..2; updateIn : 0..2; writeIn : 0..3; refillIn : boolean do
       v : Bit;
       newMerge : boolean;
       newEntry : Entry;
+      drainWanted, refillWanted, beatWanted : boolean;
   begin
     -- READIES FROM THE REGISTERS
     rdReady := !acceptedLast & !half & !Late()
                & !(HitInFlight() & LineInFlight())
                & !(lineBeatZeroLast & (!HOLD_ONLY_IN_FLIGHT | HitInFlight() | Late()))
-               & !(starve = STARVE_LIMIT | holdExtra);
+               & starve != STARVE_LIMIT;
     tuReady := !half & !tuValid & !(TU_WAITS_FOR_MERGE & mergeValid);
     wrReady := beatCount < 2 & (half | count < ENTRIES | writeIn = 3);
 
     -- ANY STATED REASON FOR A LOW fab_rd_ready
-    stated := acceptedLast | HitInFlight() | Late() | starve = STARVE_LIMIT | holdExtra
+    stated := acceptedLast | HitInFlight() | Late() | starve = STARVE_LIMIT
               | (half & !beatZeroLast) | (half & beatCount = 2);
     if !rdReady & !stated then
       assert !blockedLast "fab_rd_ready low in two cycles in a row with no hit in flight";
@@ -217,14 +217,15 @@ ruleset readIn : 0..2; updateIn : 0..2; writeIn : 0..3; refillIn : boolean do
         end;
       end;
     end;
-    lowerWants := refillWords > 0 | beatCount > 0 | drain != Idle;
     winner := 0;
     if hitPort then winner := 1;
     elsif refillWords > 0 then winner := 2;
     elsif beatCount > 0 then winner := 3;
     elsif drain != Idle then winner := 4;
     end;
-    lowerGranted := winner >= 2;
+    drainWanted := drain != Idle;
+    refillWanted := refillWords > 0;
+    beatWanted := beatCount > 0;
 
     wrote := false;
     switch winner
@@ -250,17 +251,25 @@ ruleset readIn : 0..2; updateIn : 0..2; writeIn : 0..3; refillIn : boolean do
     else
     endswitch;
 
-    -- STARVATION HOLD
-    if holdExtra then
-      holdExtra := false;
+    -- DRAIN PROGRESS
+    if drainWanted & winner != 4 then
+      if drainWait < WAIT_BOUND then drainWait := drainWait + 1; end;
+    else
+      drainWait := 0;
     end;
-    if hitPort & (refillWords > 0 | drain != Idle | (STARVE_COVERS_WRITES & beatCount > 0)) then
-      if STARVE_HOLD & starve < STARVE_LIMIT then starve := starve + 1; end;
-    elsif lowerGranted & starve = STARVE_LIMIT then
+    assert drainWait < WAIT_BOUND "drain lost the bank port too long";
+
+    -- STARVATION HOLD
+    -- The hold lasts until the waiting drain, refill or beat has been served, so a
+    -- grant to a higher user below the hits does not end it.
+    if !(drainWanted | refillWanted | (STARVE_COVERS_WRITES & beatWanted)) then
       starve := 0;
-      holdExtra := true;
-    elsif !hitPort then
-      starve := 0;
+    elsif STARVE_HOLD
+          & ((drainWanted & winner != 4)
+             | (refillWanted & winner != 2)
+             | (STARVE_COVERS_WRITES & beatWanted & winner != 3))
+          & starve < STARVE_LIMIT then
+      starve := starve + 1;
     end;
 
     -- RESPONSE PORT, EARLIEST DEADLINE FIRST
@@ -392,7 +401,6 @@ ruleset readIn : 0..2; updateIn : 0..2; writeIn : 0..3; refillIn : boolean do
     -- FREE DRAINED HEAD
     if count > 0 & bank[head].state = Drained & !(FREE_AFTER_HITS & HitReads(head)) then
       bank[head].state := Free;
-      headWait := 0;
       undefine bank[head].address;
       undefine bank[head].tags;
       head := (head + 1) % ENTRIES;
@@ -400,13 +408,7 @@ ruleset readIn : 0..2; updateIn : 0..2; writeIn : 0..3; refillIn : boolean do
     end;
     if drain = Idle then undefine drainEntry; undefine drainTags; end;
 
-    -- DRAIN PROGRESS
-    if count > 0 & bank[head].state != Filling then
-      if headWait < WAIT_BOUND then headWait := headWait + 1; end;
-    else
-      headWait := 0;
-    end;
-    assert headWait < WAIT_BOUND "complete head entry not drained in bounded time";
+
 
     -- REFILL LINE FROM THE CHANNEL
     if refillIn & !lineArrives then
@@ -517,8 +519,7 @@ begin
   refillWords := 0;
   refillCredit := 2;
   starve := 0;
-  holdExtra := false;
-  headWait := 0;
+  drainWait := 0;
   blockedLast := false;
   for a : Address do
     reference[a] := 0;

@@ -1,7 +1,7 @@
 -- Pending bank requests and channel commands, one message at a time
 
 const
-  ENTRIES : 3;
+  ENTRIES : 2;
   ADDRESSES : 2;
   IDS : 2;
   REFILL_SLOTS : 2;
