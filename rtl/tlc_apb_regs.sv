@@ -37,6 +37,7 @@ module tlc_apb_regs #(
   localparam logic [31:0] ID_VALUE = 32'h544C_4301;
 
   logic        setup;
+  logic        late;
   logic        write;
   logic        cmd_setup;
   logic        cmd_error;
@@ -55,7 +56,11 @@ module tlc_apb_regs #(
   // output budgets leave no time for a path from port to port. A command is taken in the setup
   // phase too, so that its pslverr and its send see the same handshake state.
   assign setup = psel && !penable;
-  assign write = psel && penable && pwrite;
+  assign write = psel && penable && pwrite && pready && !pslverr;
+
+  // An access whose setup phase fell inside the reset release gets one wait state and
+  // completes with pslverr and no side effect, so the master is never left waiting.
+  assign late = psel && penable && !pready;
 
   assign cmd_setup = setup && pwrite && (paddr[11:2] == 10'h002);
   assign cmd_code = pwdata[2:0];
@@ -68,8 +73,8 @@ module tlc_apb_regs #(
       pready <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      pready <= setup;
-      pslverr <= cmd_setup && cmd_error;
+      pready <= setup || late;
+      pslverr <= (cmd_setup && cmd_error) || late;
     end
   end
 

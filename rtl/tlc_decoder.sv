@@ -182,7 +182,9 @@ module tlc_decoder
         out_data <= compressed ? low_words : fix_data;
         out_tags <= header_poison ? 2'd0 : fix_tags[1:0];
         out_poison <= header_poison || line_uncorr;
-        out_corr <= fix_header_corr || fix_word_corr || (!compressed && syn_corr);
+        // Word corrections of a line with a lost header are not counted, because its
+        // layout is unknown and beat 1 may be the scheduler's junk.
+        out_corr <= fix_header_corr || (!fix_header_uncorr && (fix_word_corr || (!compressed && syn_corr)));
         out_uncorr <= line_uncorr;
         out_fmt_poison <= !fix_header_uncorr && fix_format == FMT_POISON;
       end else begin
