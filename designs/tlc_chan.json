@@ -48,8 +48,12 @@
       "+test=ordering",
       "+test=latency",
       "+test=reset",
-      "+test=stalls",
-      "+test=bist"
+      "+test=stalls +seed=1",
+      "+test=bist",
+      "+test=bist +sram_fault=u_tag1,5,17,1 +bist_expect=3,5,17",
+      "+test=bist +sram_fault=dut,9,30,1 +bist_expect=0,9,30",
+      "+test=rmw_stall",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

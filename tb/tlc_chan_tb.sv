@@ -152,6 +152,8 @@ module tlc_chan_tb;
     line_state_t expected;
     bit          miss;
     longint      returned;      // cycle of channel beat 0, for a miss
+    bit          corrected;     // the channel line had a corrected error
+    bit          uncorrectable;
   } read_record_t;
 
   typedef struct {
@@ -183,7 +185,6 @@ module tlc_chan_tb;
   bit           rsp_expect_beat1;
   int           rsp_id;
   bit           rsp_poison;
-  longint       rsp_beat0_cycle;
 
   bit           update_seen   [bit [33:0]];
   longint       refill_cycles [bit [33:0]][$];
@@ -231,11 +232,10 @@ module tlc_chan_tb;
   int     miss_responses;
   int     rmw_reads;
   int     late_rmw_hits;
-  longint last_channel_write [bit [33:0]];
+  longint last_read_cycle;
+  longint last_return_cycle;
   bit     tracing;
   bit [33:0] trace_address;
-  longint draining_since;
-  bit [33:0] draining_address;
 
   // REPORTING
 
@@ -330,7 +330,10 @@ module tlc_chan_tb;
       record.expected = history.current(read_current.address);
       record.miss = 0;
       record.returned = -1;
+      record.corrected = 0;
+      record.uncorrectable = 0;
       outstanding[fab_rd_id] = record;
+      last_read_cycle = now;
       trace(record.address, $sformatf("read id %0d accepted, expects %s", fab_rd_id, state_text(record.expected)));
       read_accepted_last = 1;
     end else begin
@@ -393,11 +396,13 @@ module tlc_chan_tb;
     rsp_expect_beat1 = 1;
     rsp_id = fab_rsp_id;
     rsp_poison = fab_rsp_poison;
-    rsp_beat0_cycle = now;
     poison_responses += fab_rsp_poison;
 
     if (record.miss) begin
       miss_responses++;
+      if ((record.corrected && !err_corr) || (record.uncorrectable && !err_uncorr))
+        fail($sformatf("response id %0d addr %09h: err_corr %0d err_uncorr %0d with beat 0, line had corrected %0d uncorrectable %0d",
+                       fab_rsp_id, record.address, err_corr, err_uncorr, record.corrected, record.uncorrectable));
       latency = int'(now - record.returned);
       if (record.returned < 0)
         fail($sformatf("response id %0d addr %09h before its channel data", fab_rsp_id, record.address));
@@ -445,7 +450,6 @@ module tlc_chan_tb;
     if (line.chop)
       line.beat1 = random_beat();
     memory[address] = line;
-    last_channel_write[address] = now;
     channel_lines++;
   endfunction
 
@@ -468,13 +472,7 @@ module tlc_chan_tb;
     rd_stall_seen = ch_rd_valid && !ch_rd_ready;
     rd_stall_value = read_value;
 
-    if (ch_wr_valid && draining_since < 0) begin
-      draining_since = now;
-      draining_address = ch_wr_addr;
-    end
-
     if (ch_wr_valid && ch_wr_ready) begin
-      draining_since = -1;
       if (!channel_midline) begin
         if (ch_wr_chop) begin
           if (!ch_wr_last)
@@ -534,6 +532,7 @@ module tlc_chan_tb;
       trace(rx_current.address, $sformatf("channel return id %03h beat 0", ch_rx_id));
       if (!ch_rx_id[8] && outstanding.exists(ch_rx_id[7:0]))
         outstanding[ch_rx_id[7:0]].returned = now;
+      last_return_cycle = now;
       if (ch_rx_id[8])
         refill_cycles[rx_current.address].push_back(now);
     end
@@ -542,6 +541,10 @@ module tlc_chan_tb;
       decoded = decode_line(rx_current.beat0, rx_current.beat1);
       corr_expected += decoded.corrected;
       uncorr_expected += decoded.uncorrectable;
+      if (!ch_rx_id[8] && outstanding.exists(ch_rx_id[7:0])) begin
+        outstanding[ch_rx_id[7:0]].corrected = decoded.corrected;
+        outstanding[ch_rx_id[7:0]].uncorrectable = decoded.uncorrectable;
+      end
     end
   endfunction
 
@@ -630,7 +633,6 @@ module tlc_chan_tb;
       channel_midline = 0;
       wr_stall_seen = 0;
       rd_stall_seen = 0;
-      draining_since = -1;
       ch_wr_ready <= 0;
       ch_rd_ready <= 0;
       ch_rx_valid <= 0;
@@ -696,6 +698,9 @@ module tlc_chan_tb;
       accept_fabric();
       check_response();
       accept_channel();
+      if (err_poison != (fab_rsp_valid && !fab_rsp_last && fab_rsp_poison))
+        fail($sformatf("err_poison %0d with response valid %0d last %0d poison %0d", err_poison, fab_rsp_valid,
+                       fab_rsp_last, fab_rsp_poison));
       write_stall_cycles += fab_wr_valid && !fab_wr_ready;
       read_stall_cycles += fab_rd_valid && !fab_rd_ready;
       update_stall_cycles += fab_tu_valid && !fab_tu_ready;
@@ -797,6 +802,15 @@ module tlc_chan_tb;
       fail("fabric requests not accepted in time");
   endtask
 
+  task automatic wait_presented_updates(int timeout = 400);
+    longint deadline;
+    deadline = now + timeout;
+    while ((update_queue.size() != 0 || update_presenting) && now < deadline)
+      step();
+    if (update_queue.size() != 0 || update_presenting)
+      fail("tag update not accepted in time");
+  endtask
+
   task automatic release_returns(longint first, int spacing);
     longint next;
     next = first;
@@ -885,15 +899,6 @@ module tlc_chan_tb;
     step(4);
   endtask
 
-  task automatic wait_for(ref bit condition, input int timeout, input string what);
-    longint deadline;
-    deadline = now + timeout;
-    while (!condition && now < deadline)
-      step();
-    if (!condition)
-      fail($sformatf("timeout waiting for %s", what));
-  endtask
-
   task automatic wait_draining(bit [33:0] address, int timeout = 200);
     longint deadline;
     deadline = now + timeout;
@@ -955,7 +960,9 @@ module tlc_chan_tb;
     step(300);
     write_start = write_beats;
     response_start = response_beats;
+    $display("FIGURE steady_start_ns %0.1f", $realtime / 1000.0);
     step(WINDOW);
+    $display("FIGURE steady_end_ns %0.1f", $realtime / 1000.0);
     write_rate = real'(write_beats - write_start) / WINDOW;
     read_rate = real'(response_beats - response_start) / WINDOW;
     $display("FIGURE write_beats_per_cycle %0.3f", write_rate);
@@ -1119,8 +1126,10 @@ module tlc_chan_tb;
     rmw_round_trip = 20;
     base = 34'h0_0004_0000;
 
-    // merges into complete entries
+    // merges into complete entries; the first line of each bank is held by the drain
     write_block = 1;
+    for (int k = 0; k < 6; k++)
+      write_line(base + 8 + k, random_full_line(), 4'b0001);
     write_line(base + 0, '0);
     write_line(base + 2, random_full_line(), 4'b0011);
     write_line(base + 4, random_line(1));
@@ -1169,6 +1178,7 @@ module tlc_chan_tb;
     for (int k = 0; k < 3; k++)
       read_line(base + 32 + 2*k);
     write_block = 1;
+    write_line(base + 40, random_full_line(), 4'b0100);
     write_line(base + 38, random_full_line(), 4'b0000, 1);
     wait_fabric();
     update_tags(base + 38, 4'b1010);
@@ -1310,6 +1320,7 @@ module tlc_chan_tb;
     int pushed;
     int lines_before;
     int capacity;
+    string achieved;
     longint resumed;
     bit posted;
     round_trip = 16;
@@ -1332,7 +1343,9 @@ module tlc_chan_tb;
         release_returns(release_cycle, 2);
         read_line(base + (k % 2), TRIGGER_NONE, release_cycle + offsets[k]);
         wait_fabric();
+        achieved = {achieved, $sformatf(" %0d", last_read_cycle - last_return_cycle)};
       end
+    $display("latency: hits accepted at these cycles after a channel line's first beat:%s", achieved);
 
     // back-to-back channel lines with hits among them
     for (int repetition = 0; repetition < 4; repetition++) begin
@@ -1430,7 +1443,6 @@ module tlc_chan_tb;
   task automatic test_reset();
     bit [33:0] pool [$];
     bit [33:0] address;
-    longint first_after;
     bit [8:0] stale_id;
     channel_return_t stale;
     bit rmw_waiting;
@@ -1479,7 +1491,6 @@ module tlc_chan_tb;
                iteration, now, outstanding.size(), returns.size(), rmw_waiting);
 
       core_reset(1 + iteration % 4);
-      first_after = now;
       $display("reset %0d released, first cycle %0d", iteration, now);
 
       // the first cycle after reset carries requests on every channel
@@ -1535,7 +1546,7 @@ module tlc_chan_tb;
     int percent [5] = '{100, 90, 70, 40, 10};
     int phase_reads;
     int phase_read_stalls;
-    phases = 24;
+    phases = 32;
     void'($value$plusargs("phases=%d", phases));
     for (int k = 0; k < 20; k++)
       pool.push_back(34'h0_0007_0000 + k);
@@ -1589,23 +1600,44 @@ module tlc_chan_tb;
     bit [33:0] target;
     int stall_start;
     int stall_cycles;
+    int beats_start;
+    real recovered_rate;
+    longint deadline;
+    localparam int WINDOW = 400;
     round_trip = 40;
     rmw_round_trip = 150;
     void'($value$plusargs("rmw_round_trip=%d", rmw_round_trip));
     target = 34'h0_0008_8000;
     preload(target, encode_line(random_full_line(), 4'b0001, FMT_FULL));
-    for (int i = 0; i < 600; i++)
+    for (int i = 0; i < 900; i++)
       write_line(34'h0_0008_0000 + i, random_full_line(), 4'($urandom()));
     step(100);
-    update_tags(target, 4'b1110);
-    read_line(target);
     stall_start = write_stall_cycles;
-    wait_fabric(6000);
+    update_tags(target, 4'b1110);
+    wait_presented_updates();
+
+    // stall until the RMW line has drained
+    deadline = now + rmw_round_trip + 400;
+    while (!history.drained(target) && now < deadline)
+      step();
+    if (!history.drained(target))
+      fail("the RMW line at the bank head never drained");
     stall_cycles = write_stall_cycles - stall_start;
     $display("FIGURE rmw_stall_cycles %0d", stall_cycles);
-    if (stall_cycles > rmw_round_trip + 24)
-      fail($sformatf("write stream stalled %0d cycles behind an RMW with a %0d-cycle round trip",
-                     stall_cycles, rmw_round_trip));
+
+    // the write stream must return to one beat per cycle while it continues
+    step(200);
+    beats_start = write_beats;
+    step(WINDOW);
+    recovered_rate = real'(write_beats - beats_start) / WINDOW;
+    $display("FIGURE write_beats_per_cycle_after_rmw %0.3f", recovered_rate);
+    if (write_queue.size() == 0)
+      fail("write stream ended before the recovery window closed");
+    if (recovered_rate < 0.99)
+      fail($sformatf("write stream at %0.3f beats per cycle from 200 cycles after the RMW drained, 1.0 required",
+                     recovered_rate));
+    read_line(target);
+    wait_fabric(6000);
     settle("RMW at a bank head");
   endtask
   // BIST
@@ -1670,6 +1702,8 @@ module tlc_chan_tb;
     end
     if (fault_planted && expect_macro < 0)
       fail("+sram_fault given without +bist_expect=MACRO,ADDRESS,BIT");
+    if (expect_macro >= 0 && !bist_compared(expect_macro, 6'(expect_address)))
+      fail($sformatf("+bist_expect=%s names a word that the March does not compare", expect_text));
 
     // bist_idle follows the buffer and outstanding reads
     if (!fault_planted) begin
@@ -1846,6 +1880,35 @@ module tlc_chan_tb;
     end
   endtask
 
+  // Check values worked out by hand from the SEC-DED definitions, so that a fault in the
+  // model or in its compilation cannot pass as agreement with the partition.
+  function automatic void check_reference_model();
+    logic [127:0] words [5] = '{128'h1, 128'h8000_0000_0000_0000_0000_0000_0000_0000, '1,
+                                128'h5bc8fbbcbde5c0994164d8399f767c45, 128'hd76d4330f1446beab0c11fdecb91ce37};
+    logic [8:0] word_checks [5] = '{9'h103, 9'h188, 9'h077, 9'h0e3, 9'h000};
+    logic [6:0] headers [4] = '{7'h01, 7'h7f, 7'h3c, 7'h45};
+    logic [4:0] header_checks [4] = '{5'h13, 5'h1f, 5'h12, 5'h0e};
+    codeword_t word;
+    word_result_t result;
+    foreach (words[k])
+      if (word_check(words[k]) != word_checks[k])
+        fail($sformatf("reference model: word check of %032h is %03h, expected %03h", words[k],
+                       word_check(words[k]), word_checks[k]));
+    foreach (headers[k])
+      if (header_check(headers[k]) != header_checks[k])
+        fail($sformatf("reference model: header check of %02h is %02h, expected %02h", headers[k],
+                       header_check(headers[k]), header_checks[k]));
+    word = word_encode(words[3]);
+    word[77] = !word[77];
+    result = word_decode(word);
+    if (result.data != words[3] || !result.corrected || result.uncorrectable)
+      fail("reference model: single error not corrected");
+    word[78] = !word[78];
+    result = word_decode(word);
+    if (!result.uncorrectable)
+      fail("reference model: double error not detected");
+  endfunction
+
   // MAIN
 
   initial begin
@@ -1896,7 +1959,6 @@ module tlc_chan_tb;
     rsp_expect_beat1 = 0;
     rsp_id = 0;
     rsp_poison = 0;
-    rsp_beat0_cycle = 0;
     for (int i = 0; i < 256; i++)
       free_ids.push_back(i);
     round_trip = 24;
@@ -1911,7 +1973,6 @@ module tlc_chan_tb;
     channel_midline = 0;
     wr_stall_seen = 0;
     rd_stall_seen = 0;
-    draining_since = -1;
     corr_expected = 0;
     uncorr_expected = 0;
     corr_seen = 0;
@@ -1926,6 +1987,8 @@ module tlc_chan_tb;
     write_lines = 0;
     channel_lines = 0;
     hit_latency_max = 0;
+    last_read_cycle = 0;
+    last_return_cycle = 0;
     refill_wait_max = 0;
     channel_latency_max = 0;
     hit_responses = 0;
@@ -1938,10 +2001,9 @@ module tlc_chan_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    void'($value$plusargs("round_trip=%d", round_trip));
     tracing = $value$plusargs("trace=%h", trace_address);
-    rmw_round_trip = round_trip;
 
+    check_reference_model();
     step(12);
     case (test_name)
       "workload":      test_workload(41);

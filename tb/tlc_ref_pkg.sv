@@ -1,4 +1,9 @@
+`timescale 1ps/1ps
+
 package tlc_ref_pkg;
+
+  // Functions with many call sites carry no_inline_task, which keeps the bench build to
+  // about a minute because each is compiled once instead of merged into every caller.
 
   // FORMATS AND SIZES
 
@@ -69,17 +74,14 @@ package tlc_ref_pkg;
   // LINE FIELDS
 
   function automatic logic [63:0] word64(line_t data, int index);
-    /* verilator no_inline_task */
     return data[64*index +: 64];
   endfunction
 
   function automatic logic [255:0] fabric_beat_data(line_t data, int beat);
-    /* verilator no_inline_task */
     return data[256*beat +: 256];
   endfunction
 
   function automatic logic [1:0] fabric_beat_tags(logic [3:0] tags, int beat);
-    /* verilator no_inline_task */
     return tags[2*beat +: 2];
   endfunction
 
@@ -100,6 +102,8 @@ package tlc_ref_pkg;
     return position;
   endfunction
 
+  // The position is stepped inside the loop. A helper function called there instead gave a
+  // zero syndrome in Verilator 5.046.
   function automatic logic [7:0] word_syndrome_bits(logic [127:0] data);
     /* verilator no_inline_task */
     logic [7:0] syndrome;
@@ -591,20 +595,22 @@ package tlc_ref_pkg;
       string first_reason;
       int unsigned last;
       int unsigned next [$];
+      int unsigned from [$];
       bit fits;
       bit was_drained;
       ensure(address);
       was_drained = drained(address);
       last = versions[address].size() - 1;
       first_reason = "";
-      for (int unsigned k = positions[address][0] + 1; k <= last; k++) begin
+      from = positions[address];
+      for (int unsigned k = from[0] + 1; k <= last; k++) begin
         fits = channel_line_fits(versions[address][k].state, line, compress_en, reason);
         if (first_reason == "")
           first_reason = reason;
         if (!fits)
           continue;
-        foreach (positions[address][m])
-          if (positions[address][m] < k && reachable(address, positions[address][m], k)) begin
+        foreach (from[m])
+          if (from[m] < k && reachable(address, from[m], k)) begin
             next.push_back(k);
             break;
           end
@@ -676,7 +682,6 @@ package tlc_ref_pkg;
   // RANDOM LINES AND PLANTED ERRORS
 
   function automatic logic [63:0] random64();
-    /* verilator no_inline_task */
     return {$urandom(), $urandom()};
   endfunction
 
@@ -689,7 +694,6 @@ package tlc_ref_pkg;
   endfunction
 
   function automatic logic [63:0] random_delta();
-    /* verilator no_inline_task */
     int pick;
     pick = $urandom_range(0, 9);
     case (pick)
@@ -785,11 +789,9 @@ package tlc_ref_pkg;
     return invert ? ~pattern : pattern;
   endfunction
 
-  // First March C- read that sees a stuck bit: macro, address and bit of the record.
-  typedef struct {
-    int unsigned macro_index;
-    int unsigned address;
-    int unsigned bit_index;
-  } bist_record_t;
+  // Tag macros hold 32 words and ignore commands with address bit 5 set.
+  function automatic bit bist_compared(int unsigned macro_index, logic [5:0] address);
+    return macro_index % 2 == 0 || !address[5];
+  endfunction
 
 endpackage
