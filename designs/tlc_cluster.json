@@ -58,10 +58,13 @@
       "+test=workload",
       "+test=apb",
       "+test=bist_pass",
-      "+test=bist_fault",
+      "+test=bist_fault +sram_fault=u_chan5.u_tag0,17,33,1",
+      "+test=bist_fault +sram_fault=u_chan2.u_data1,45,200,0",
       "+test=counters",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=traffic",
+      "+test=stalls"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,7 +37,6 @@ module tlc_apb_regs #(
   localparam logic [31:0] ID_VALUE = 32'h544C_4301;
 
   logic        setup;
-  logic        late;
   logic        write;
   logic        cmd_setup;
   logic        cmd_error;
@@ -58,24 +57,17 @@ module tlc_apb_regs #(
   assign setup = psel && !penable;
   assign write = psel && penable && pwrite && pready && !pslverr;
 
-  // An access whose setup phase fell inside the reset release gets one wait state and
-  // completes with pslverr and no side effect, so the master is never left waiting.
-  assign late = psel && penable && !pready;
-
   assign cmd_setup = setup && pwrite && (paddr[11:2] == 10'h002);
   assign cmd_code = pwdata[2:0];
   assign cmd_several = (cmd_code[0] && cmd_code[1]) || (cmd_code[0] && cmd_code[2]) || (cmd_code[1] && cmd_code[2]);
   assign cmd_error = (cmd_code != 3'b000) && (cmd_several || !cmd_ready);
-  assign cmd_send = cmd_setup && !cmd_error && (cmd_code != 3'b000);
+  assign cmd_send = rst_n && cmd_setup && !cmd_error && (cmd_code != 3'b000);
 
+  // The handshake flops have no reset, so an access during the reset or its release still
+  // completes without wait states, refused with pslverr and without side effect.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
-    end else begin
-      pready <= setup || late;
-      pslverr <= (cmd_setup && cmd_error) || late;
-    end
+    pready <= setup;
+    pslverr <= setup && (!rst_n || (cmd_setup && cmd_error));
   end
 
   // CONTROL
