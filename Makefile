@@ -29,9 +29,13 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/
 # The SRAMs have one (typical) view for both corners. The cluster places the partition
 # as a hard macro from its abstract and its timing views.
 PARTITION_DIR ?= build/tlc_chan
+PARTITION_TOP := tlc_chan
+# PARTITION_VIEWS=no synthesizes the cluster with the partitions as bare black boxes, for the
+# constraint check in CI, which runs before the partition is routed.
+PARTITION_VIEWS ?= yes
 ifeq ($(LEVEL),tlc_cluster)
 MACROS     :=
-macro_libs  = $(PARTITION_DIR)/tlc_chan_$(1).lib
+macro_libs  = $(if $(filter yes,$(PARTITION_VIEWS)),$(PARTITION_DIR)/tlc_chan_$(1).lib)
 MACRO_LEFS := $(PARTITION_DIR)/tlc_chan.lef
 BLACKBOXES := tlc_chan
 else
@@ -43,26 +47,41 @@ endif
 LIB_FILES := $(call cell_libs,SS) $(call macro_libs,slow)
 LEF_FILES := $(CELL_LEFS) $(MACRO_LEFS)
 
+# From the clock tree on, timing is repaired at the slow and the fast corner together.
+SLOW_LIB_FILES    := $(LIB_FILES)
+FAST_LIB_FILES    := $(call cell_libs,FF) $(call macro_libs,fast)
+TYPICAL_LIB_FILES := $(call cell_libs,TT) $(call macro_libs,typical)
+
 # Small and fractional drives are kept out for routability. DFFHQx4 has no scan twin,
 # and scan flops come in by the swap after the floorplan.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*
 
 export LEVEL MODE THREADS PLATFORM_DIR BUILD_DIR SDC RTL_FILES PARAMETERS VT_LIST MACROS BLACKBOXES LIB_FILES LEF_FILES DONT_USE
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES PARTITION_DIR PARTITION_TOP
 export TOP := $(LEVEL)
 export OUT_DIR := $(BUILD_DIR)
 export TMPDIR := /tmp
 
 include tools/tools.mk
 
-.PHONY: synth floorplan scan pdn place views equiv check-constraints check-floorplan ci-flow image model clean-level
+.PHONY: ci synth floorplan scan pdn global stitch place cts grt route fill final gds views handoff signoff \
+  equiv check-constraints check-floorplan ci-flow image model clean-level
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
+global: $(BUILD_DIR)/5_1_global.odb
+stitch: $(BUILD_DIR)/5_2_stitch.odb
 place: $(BUILD_DIR)/5_place.odb
-views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib
+cts: $(BUILD_DIR)/6_1_cts.odb
+grt: $(BUILD_DIR)/6_2_grt.odb
+route: $(BUILD_DIR)/6_3_route.odb
+fill: $(BUILD_DIR)/6_4_fill.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib $(BUILD_DIR)/$(LEVEL)_typical.lib
 
 # STAGES
 STAGE_INPUTS := flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc
@@ -84,28 +103,90 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb flow/4_pdn.tcl flow/$(LEVEL)/pdn
 	$(call layout_run,flow/4_pdn.tcl) > $(BUILD_DIR)/4_pdn.log 2>&1 || (tail -20 $(BUILD_DIR)/4_pdn.log; exit 1)
 	tail -1 $(BUILD_DIR)/4_pdn.log
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pdn.odb flow/5_place.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_pdn.odb flow/5_1_global.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/5_1_global.tcl) > $(BUILD_DIR)/5_1_global.log 2>&1 || (tail -20 $(BUILD_DIR)/5_1_global.log; exit 1)
+	tail -1 $(BUILD_DIR)/5_1_global.log
+
+$(BUILD_DIR)/5_2_stitch.odb: $(BUILD_DIR)/5_1_global.odb flow/5_2_stitch.tcl $(STAGE_INPUTS) \
+  $(if $(filter tlc_cluster,$(LEVEL)),$(PARTITION_DIR)/5_2_stitch.chains)
+	$(call layout_run,flow/5_2_stitch.tcl) > $(BUILD_DIR)/5_2_stitch.log 2>&1 || (tail -20 $(BUILD_DIR)/5_2_stitch.log; exit 1)
+	tail -1 $(BUILD_DIR)/5_2_stitch.log
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_stitch.odb flow/5_place.tcl $(STAGE_INPUTS)
 	$(call layout_run,flow/5_place.tcl) > $(BUILD_DIR)/5_place.log 2>&1 || (tail -20 $(BUILD_DIR)/5_place.log; exit 1)
 	tail -1 $(BUILD_DIR)/5_place.log
 
-$(BUILD_DIR)/3_scan.chains: $(BUILD_DIR)/3_scan.odb ;
+# The partition's long stages run on 8 threads, the rest on THREADS.
+LONG_THREADS := $(if $(filter tlc_chan,$(LEVEL)),8,$(THREADS))
+$(BUILD_DIR)/6_1_cts.odb $(BUILD_DIR)/6_2_grt.odb $(BUILD_DIR)/6_3_route.odb: private THREADS := $(LONG_THREADS)
+
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/6_1_cts.tcl flow/$(LEVEL)/cts.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/6_1_cts.tcl) > $(BUILD_DIR)/6_1_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/6_1_cts.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_1_cts.log
+
+$(BUILD_DIR)/6_2_grt.odb: $(BUILD_DIR)/6_1_cts.odb flow/6_2_grt.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/6_2_grt.tcl) > $(BUILD_DIR)/6_2_grt.log 2>&1 || (tail -20 $(BUILD_DIR)/6_2_grt.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_2_grt.log
+
+$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_grt.odb flow/6_3_route.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/6_3_route.tcl) > $(BUILD_DIR)/6_3_route.log 2>&1 || (tail -20 $(BUILD_DIR)/6_3_route.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_3_route.log
+
+$(BUILD_DIR)/6_4_fill.odb: $(BUILD_DIR)/6_3_route.odb flow/6_4_fill.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/6_4_fill.tcl) > $(BUILD_DIR)/6_4_fill.log 2>&1 || (tail -20 $(BUILD_DIR)/6_4_fill.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_4_fill.log
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_fill.odb flow/6_final.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/6_final.tcl) > $(BUILD_DIR)/6_final.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_final.log
+
+$(BUILD_DIR)/5_2_stitch.chains: $(BUILD_DIR)/5_2_stitch.odb ;
 $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.v: $(BUILD_DIR)/5_place.odb ;
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.odb ;
+
+# GDS
+# KLayout streams the routed DEF with the kit's layer map and puts the cells' own layout in.
+# The SRAMs have no layout in the kit and stay as empty cells. The cluster takes the partition's GDS.
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+             $(if $(filter tlc_cluster,$(LEVEL)),$(PARTITION_DIR)/6_final.gds)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py $(GDS_FILES)
+	$(STEP_TIMER) klayout -zz -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
+	  -rd empty="fakeram.*" -rd out=$@ > $(BUILD_DIR)/6_final.gds.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.gds.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_final.gds.log
 
 # VIEWS
-$(BUILD_DIR)/$(LEVEL)_slow.lib: $(BUILD_DIR)/5_place.odb flow/6_views.tcl constraints/$(LEVEL).views.sdc
-	CORNER=slow $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_slow.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_slow.log; exit 1)
+# One session for each corner.
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/6_views.tcl constraints/$(LEVEL).views.sdc
+	CORNER=$* LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	  $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
 
-$(BUILD_DIR)/$(LEVEL)_fast.lib: $(BUILD_DIR)/5_place.odb flow/6_views.tcl constraints/$(LEVEL).views.sdc
-	CORNER=fast LIB_FILES="$(call cell_libs,FF) $(call macro_libs,fast)" \
-	  $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_fast.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_fast.log; exit 1)
+# HAND-OFF
+# GDS, netlist, parasitics and constraints of the routed level, and for the partition its
+# abstract and timing views, which the cluster reads.
+HANDOFF_VIEWS := $(if $(filter tlc_chan,$(LEVEL)),$(BUILD_DIR)/$(LEVEL).lef views)
+handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
+  $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc image
+
+# SIGN-OFF
+# Both levels from a clean build, then the sign-off runs and the project's own checks. The
+# sign-off runs take long and much memory, so they go one after the other.
+signoff:
+	rm -rf build/tlc_chan build/tlc_cluster
+	$(MAKE) LEVEL=tlc_chan handoff
+	$(MAKE) LEVEL=tlc_cluster handoff
+	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
+	signoff run signoff/tlc_chan.toml
+	signoff run signoff/tlc_cluster.toml
 
 # CHECKS
 EQUIV_NETLIST ?= $(BUILD_DIR)/5_place.v
 EQUIV_DIR     ?= $(BUILD_DIR)/equiv
+EQUIV_RESETS  ?= rst_n $(if $(filter tlc_cluster,$(LEVEL)),presetn)
+equiv: export EQUIV_RESETS := $(EQUIV_RESETS)
 equiv: $(EQUIV_NETLIST)
-	$(equivalence_run) $(EQUIV_NETLIST) $(BUILD_DIR)/stages $(EQUIV_DIR) || \
-	  (tail -20 $(EQUIV_DIR)/equiv.log; exit 1)
-	tail -3 $(EQUIV_DIR)/equiv.log
+	$(equivalence_run) $(EQUIV_NETLIST) $(BUILD_DIR)/stages $(EQUIV_DIR)
 
 MODES := func mbist shift
 check-constraints: $(BUILD_DIR)/5_place.odb
@@ -116,9 +197,9 @@ check-constraints: $(BUILD_DIR)/5_place.odb
 	  tail -2 $(BUILD_DIR)/check_constraints.$$mode.log | head -1; \
 	done
 
-check-floorplan: $(BUILD_DIR)/5_place.def $(BUILD_DIR)/3_scan.chains
+check-floorplan: $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_2_stitch.chains
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/5_place.def --settings flow/$(LEVEL)/settings.tcl \
-	  --chains $(BUILD_DIR)/3_scan.chains --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --chains $(BUILD_DIR)/5_2_stitch.chains --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # The partition through global placement, with its constraint checks, then the equivalence proof.
 ci-flow:
@@ -128,12 +209,16 @@ ci-flow:
 	$(MAKE) LEVEL=tlc_chan equiv
 
 # Pictures come from OpenROAD itself, which reads the DEF of a stage.
-STAGE ?= 5_place
+STAGE ?= 6_final
 image: $(BUILD_DIR)/$(STAGE).def
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/$(STAGE).image.log 2>&1
 
 model:
 	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -1,22 +1,11 @@
 source flow/common.tcl
-load_checkpoint 4_pdn
+load_checkpoint 5_2_stitch
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# PORT BUFFERS
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-# Inputs under case analysis are left out of buffer_ports, yet scan_en and test_mode switch in
-# test, so each gets its own buffer, named after the port.
-foreach port $case_inputs {
-  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
-
 # REPAIR
+# repair_design also builds the buffer trees of scan_en and test_mode, which are timed here.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

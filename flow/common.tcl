@@ -5,21 +5,57 @@ set build    $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source flow/$level/settings.tcl
 
+# Stages behind the clock tree set this before they load their checkpoint.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
 # LIBRARIES
-proc read_libraries {} {
+# With corners given, each corner gets its own libraries from SLOW_LIB_FILES, FAST_LIB_FILES
+# and so on, and the first corner is the slow one.
+proc read_libraries {{corners {}}} {
+  set ::loaded_corners $corners
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {![llength $corners]} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# CONSTRAINTS
+# Inputs in free_inputs lose their case analysis, so that the flow buffers them and repairs
+# hold behind them. Paths from those in untimed_inputs are then left out of timing.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  foreach port $::free_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  foreach port $::untimed_inputs {
+    set_false_path -from [get_ports $port]
+  }
+  if {[file exists constraints/$::level.flow.sdc]} {
+    read_sdc constraints/$::level.flow.sdc
   }
 }
 
 # CHECKPOINTS
-proc load_checkpoint {stage} {
-  read_libraries
+proc load_checkpoint {stage {corners {}}} {
+  read_libraries $corners
   read_db $::build/$stage.odb
-  read_sdc $::env(SDC)
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
 }
 
@@ -33,22 +69,43 @@ proc report_stage {stage} {
   set report $::build/$stage.rpt
   set cells 0
   set taps 0
+  set fill 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isBlock]} continue
-    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} {
       incr taps
+    } elseif {[string match FILLER* $master]} {
+      incr fill
     } else {
       incr cells
     }
   }
   set channel [open $report w]
-  puts $channel "cells $cells taps $taps"
+  puts $channel "cells $cells taps $taps fill $fill"
   close $channel
   report_design_area >> $report
   report_wns >> $report
   report_tns >> $report
   report_worst_slack -max >> $report
   report_worst_slack -min >> $report
+  set channel [open $report a]
+  foreach corner $::loaded_corners {
+    puts $channel [format "corner %s setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  if {$::clock_tree_built} {
+    set worst 0
+    set worst_pin ""
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $channel [format "clock pin slew %.1f at %s" $worst $worst_pin]
+  }
+  close $channel
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
   report_checks -path_delay min -digits 1 >> $report
 

@@ -1,11 +1,16 @@
 Runs
 ====
 
-``runs.csv`` holds one row for every placement run of a level: the stage reached, setup WNS and
-TNS, the worst hold slack, the placer's final density overflow, the design area with macros, the
-utilization, the placed cell count without taps and the synthesized cell count. All figures are at
-the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, on ideal clocks and
-estimated parasitics, in the functional mode. ``scripts/record_run.py`` adds a row from a build folder.
+``runs.csv`` holds one row for every decisive run of a level, at placement or at the routed end:
+the stage reached, setup WNS and TNS, the worst hold slack, the overflow, the design area with
+macros, the utilization, the placed cell count without taps and fill, the synthesized cell count
+and the router's violations. At placement all figures are at the slow corner (SS, 0.63 V, 100 C)
+on ideal clocks and estimated parasitics, and the overflow is the placer's final density
+overflow. At the routed end the clocks are propagated, the parasitics extracted, setup is the
+worst of the slow and the fast corner and hold the worst of both, and the overflow counts the
+gcell edges that global routing left over their real capacity. Every figure has 5% OCV and
+28 ps of setup uncertainty, in the functional mode. ``scripts/record_run.py`` adds a row from a
+build folder (``--stage final`` for a routed one).
 
 The records below explain the runs that changed the flow.
 
@@ -13,3 +18,5 @@ The records below explain the runs that changed the flow.
 - ``chan-03.rst``: scan ports in the functional and BIST modes.
 - ``chan-04.rst``: pins spread over the partition edges.
 - ``top-02.rst``: reset inputs of the cluster.
+- ``chan-06.rst``: first routed partition.
+- ``top-03.rst``: first routed cluster.

@@ -1,8 +1,11 @@
-run,level,stage,rtl,wns_ps,tns_ps,hold_ps,overflow,design_area_um2,utilization_pct,cells,synth_cells,note
-chan-01,tlc_chan,placement,"first full RTL, PEND_DEPTH 24",0.00,0.00,19.09,0.0991,10285,71,46393,41666,trial at the planned 170 x 85 um core; 24 chains of up to 389 flops
-chan-02,tlc_chan,placement,"first full RTL, PEND_DEPTH 24",0.00,0.00,19.21,0.0986,10310,54,46359,41666,"core 194.94 x 97.47 um from chan-01; worst setup slack +41.8 ps, SRAM paths +58.9 ps"
-chan-03,tlc_chan,placement,"first full RTL, PEND_DEPTH 24",0.00,0.00,19.10,0.0998,10304,54,46282,41666,scan ports timed on the core clock in func and mbist instead of false paths; all three modes pass check_setup
-top-01,tlc_cluster,placement,"first full RTL, partition views from chan-03",0.00,0.00,48.80,0.0988,160173,49,26602,6252,"L outline in a 1,672.8 x 194.6 um bounding box; worst setup slack +71.0 ps"
-chan-04,tlc_chan,placement,"RTL update, PEND_DEPTH 24",0.00,0.00,14.08,0.0996,10271,54,45707,41009,pins spread evenly over each edge in data-path order (place_pin) instead of packed groups
-top-02,tlc_cluster,placement,"RTL update, partition views from chan-04",0.00,0.00,49.58,0.0985,160192,49,26976,6240,resets count from the port under their delay limit; worst setup slack +4.2 ps (u_chan7 to relay 7)
-chan-05,tlc_chan,placement,"RTL update, PEND_DEPTH 24",0.00,0.00,19.52,0.0992,10271,54,45676,41021,same flow as chan-04 on newer RTL; netlist for the equivalence proof
+run,level,stage,rtl,wns_ps,tns_ps,hold_ps,overflow,design_area_um2,utilization_pct,cells,synth_cells,note,drc
+chan-01,tlc_chan,placement,"first full RTL, PEND_DEPTH 24",0.00,0.00,19.09,0.0991,10285,71,46393,41666,trial at the planned 170 x 85 um core; 24 chains of up to 389 flops,
+chan-02,tlc_chan,placement,"first full RTL, PEND_DEPTH 24",0.00,0.00,19.21,0.0986,10310,54,46359,41666,"core 194.94 x 97.47 um from chan-01; worst setup slack +41.8 ps, SRAM paths +58.9 ps",
+chan-03,tlc_chan,placement,"first full RTL, PEND_DEPTH 24",0.00,0.00,19.10,0.0998,10304,54,46282,41666,scan ports timed on the core clock in func and mbist instead of false paths; all three modes pass check_setup,
+top-01,tlc_cluster,placement,"first full RTL, partition views from chan-03",0.00,0.00,48.80,0.0988,160173,49,26602,6252,"L outline in a 1,672.8 x 194.6 um bounding box; worst setup slack +71.0 ps",
+chan-04,tlc_chan,placement,"RTL update, PEND_DEPTH 24",0.00,0.00,14.08,0.0996,10271,54,45707,41009,pins spread evenly over each edge in data-path order (place_pin) instead of packed groups,
+top-02,tlc_cluster,placement,"RTL update, partition views from chan-04",0.00,0.00,49.58,0.0985,160192,49,26976,6240,resets count from the port under their delay limit; worst setup slack +4.2 ps (u_chan7 to relay 7),
+chan-05,tlc_chan,placement,"RTL update, PEND_DEPTH 24",0.00,0.00,19.52,0.0992,10271,54,45676,41021,same flow as chan-04 on newer RTL; netlist for the equivalence proof,
+chan-06,tlc_chan,final,"RTL update, PEND_DEPTH 16, 32 chains",0.00,0.00,9.32,0,9917,52,44383,,"first routed partition; sign-off slack and electrical pass, clocks fail on 81 ps of clock slew at TT",0
+chan-07,tlc_chan,final,"RTL update, PEND_DEPTH 16, 32 chains",0.00,0.00,10.16,0,9866,52,43481,36461,tree aimed at 30 ps of slew; SRAM clocks on own buffers; 47 ps SRAM margin in the flow; BUFx6f output buffers,0
+top-03,tlc_cluster,final,"RTL update, partition views from chan-07",-49.63,,-9.13,3,161237,50,39161,,first routed cluster; scan ports in the corridor; misses on ch_wr_ready and ch_rd_ready only,0

@@ -181,6 +181,8 @@ def main():
     chained = set()
     if os.path.exists(args.chains):
         for line in open(args.chains):
+            if line.startswith("#") or not line.strip():
+                continue
             chain, _, flop = line.split()
             chains[int(chain)] += 1
             chained.add(flop)

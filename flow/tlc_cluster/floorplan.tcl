@@ -49,15 +49,21 @@ proc cut_rows_in {x0 y0 x1 y1} {
 
 # NOTCH
 # The notch is blocked for placement and on every routing and cut layer. Rows stop short of
-# it, because the supply vias of a row at its edge would reach into the blockage.
+# it, because the supply vias of a row at its edge would reach into the blockage. In the arm
+# they stop further short, clear of partition 0's fabric pins on the arm's east edge.
 set notch [list [to_dbu $arm_east] [to_dbu $notch_low] [to_dbu $die_width] [to_dbu $die_height]]
-cut_rows_in [to_dbu [expr {$arm_east - $notch_clearance}]] [to_dbu [expr {$notch_low - $notch_clearance}]] [to_dbu $die_width] [to_dbu $die_height]
+cut_rows_in [to_dbu [expr {$arm_east - $arm_clearance}]] [to_dbu [expr {$notch_low - $notch_clearance}]] [to_dbu $die_width] [to_dbu $die_height]
 odb::dbBlockage_create $block {*}$notch
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $block $layer {*}$notch
   }
 }
+
+# SOUTH EDGE
+# The lowest rows are cut too, because the router's patches on the supply vias of their rails
+# came within spacing of the channel pins on the south edge.
+cut_rows_in 0 0 [to_dbu $die_width] [to_dbu $edge_clearance]
 
 # PARTITIONS
 set partitions {}
@@ -136,17 +142,47 @@ for {set i 0} {$i < $count} {incr i} {
     -location [list [expr {$arm_east - 0.5 - $pin_length / 2}] [expr {double($y) / $dbu}]]
 }
 
-# Clock, reset and test modes enter at the corridor, scan beside partition 0, APB on the arm.
-set_io_pin_constraint -pin_names {clk rst_n test_mode mbist_mode scan_en} -region left:2-[expr {$corridor_height - 2}] -group -order
-set scan_names {}
+# Clock, reset, test modes and the scan ports of partitions 1 to 7 and of the top's own
+# chains enter at the corridor, which carries their wires east. The 6 um margin west of
+# partition 0 has too few tracks for them. They are spread over the M4 and M6 tracks
+# together, so that each wire can run straight into the corridor. Partition 0's own
+# scan ports stand beside it, and APB on the arm.
+set corridor_names {clk rst_n test_mode mbist_mode scan_en}
+set near_names {}
 foreach direction {in out} {
   set bits {}
   foreach port [get_ports scan_${direction}\[*\]] {
     lappend bits [get_full_name $port]
   }
-  lappend scan_names {*}[lsort -dictionary $bits]
+  foreach name [lsort -dictionary $bits] {
+    regexp {\[(\d+)\]} $name -> chain
+    if {$chain < $partition_chains} {
+      lappend near_names $name
+    } else {
+      lappend corridor_names $name
+    }
+  }
 }
-set_io_pin_constraint -pin_names $scan_names -region left:[expr {$corridor_height + 1}]-[expr {$row_top - 1}] -group -order
+set slots {}
+foreach layer {M4 M6} {
+  foreach y [[$block findTrackGrid [$tech findLayer $layer]] getGridY] {
+    if {$y >= [to_dbu 1] && $y <= [to_dbu [expr {$corridor_height - 1}]]} {
+      lappend slots [list $y $layer]
+    }
+  }
+}
+set slots [lsort -integer -index 0 $slots]
+set count [llength $corridor_names]
+if {$count > [llength $slots]} {
+  error "$count ports do not fit on the corridor's west edge"
+}
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $slots [expr {int(($i + 0.5) * [llength $slots] / $count)}]] y layer
+  lassign [pin_size $layer] pin_width pin_length
+  place_pin -pin_name [lindex $corridor_names $i] -layer $layer -pin_size [list $pin_length $pin_width] \
+    -location [list [expr {$pin_length / 2}] [expr {double($y) / $dbu}]]
+}
+set_io_pin_constraint -pin_names $near_names -region left:[expr {$corridor_height + 1}]-[expr {$row_top - 1}] -group -order
 set apb_names {pclk presetn}
 foreach pattern {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr apb_irq} {
   set bits {}

@@ -13,8 +13,12 @@ set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set fabric_channel    6.0
 set notch_clearance   1.0
+set arm_clearance     2.0
+set edge_clearance    0.54
 
 # PINS
+# Chains of each partition, whose scan ports stand beside partition 0 for partition 0 alone
+set partition_chains  32
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 # Partition 0's fabric ports on the arm's east edge go on M6, because the pin placer leaves
@@ -23,17 +27,63 @@ set arm_pin_layer        M6
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers  M4-M7
+# Clock trunks keep to M6 and M7, the least resistive layers under the grid.
+set clock_layers  M6-M7
 
 # PLACEMENT
 set place_density 0.55
 set port_buffer   BUFx2_ASAP7_75t_R
-set case_inputs   {test_mode scan_en mbist_mode}
+set output_buffer BUFx2_ASAP7_75t_R
+set case_inputs   {mbist_mode}
 set setup_margin  0
+# scan_en and test_mode stay free in the flow, so that their buffer trees are built and the
+# shift paths get hold repair. Their own paths are not timed, because in every sign-off mode
+# they are held by case analysis, and their paths to the far partitions could not meet the
+# core period.
+set free_inputs    {test_mode scan_en}
+set untimed_inputs {test_mode scan_en}
 
 # SCAN
-# The partitions own scan_in and scan_out 0 to 191, and the top's chains follow.
+# The partitions own scan_in and scan_out 0 to 255, and the top's chains follow. The top's
+# flops spread along the corridor, so each chain takes a band across it.
 set scan_chains      8
 set scan_chain_max   300
-set scan_chain_first 192
-set sync_first_stage {stage_q\\?\[0\\?\]}
+set scan_chain_first 256
+# First stages of the synchronizers, whose instances are all named u_sync_*
+set sync_first_stage {u_sync_\w+\.stage_q\\?\[0\\?\]}
+set scan_bands       vertical
+
+# CLOCK TREE
+# The clk trunk runs along the corridor at trunk_height, with a repeater every trunk_step at
+# most, to the middle of the row. A balanced binary tree then feeds the eight taps, and
+# each tap rises in the channel west of its partition to the partition's clock pin.
+set trunk_buffer     BUFx16f_ASAP7_75t_L
+set trunk_height     12.5
+set trunk_step       105.0
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root         BUFx12_ASAP7_75t_L
+set cts_max_skew     30
+set cts_max_slew     30
+set cts_cluster_size 20
+set clock_wire_layer M5
+# The top's own registers wait for the partitions' registers behind a chain of these, each
+# about delay_step ps at the slow corner.
+set delay_buffer     BUFx2_ASAP7_75t_L
+set delay_step       19
+
+# REPAIR
+# Hold at the partitions' inputs takes a buffer or two on most of their 5,000 input pins,
+# more than the usual cap of a fifth of the cells.
+# The margin is wider than the partition's, because the top is not repaired on its global
+# routes, and routing cost its port paths up to 15 ps of hold.
+set hold_margin         20
+set hold_buffer_percent 60
+set repair_corners      {slow fast}
+
+# ROUTE
+# Repair on the global routes overfilled the margin west of partition 0, so the top is
+# repaired behind the tree only.
+set layer_adjustment 0.25
+set grt_repair       0
+# Each threshold has its own fill cells, since a filler must match its neighbours' implant.
+set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

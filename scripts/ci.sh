@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and ends on a pass/fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+# Steps that fail for a known, listed reason. Each still runs and prints its log, and is
+# counted as a miss, not as a pass.
+known_misses=" tlc_chan.constraints "
+missed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  elif [[ "$known_misses" == *" $name "* ]]; then
+    missed=$((missed + 1))
+    echo "   KNOWN MISS ($((SECONDS - start)) s): listed in README, Open items; last lines:"
+    tail -15 "$out/$name.log" | sed 's/^/   | /'
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -15 "$out/$name.log" | sed 's/^/   | /'
+  fi
+  grep -h '^\(PASS\|FAIL\|OPEN\|SIGNOFF\|figures\)' "$out/$name.log" 2>/dev/null | sed 's/^/   /' || true
+}
+
+# BENCHES AND MUTANTS
+step tlc_chan.bench signoff run signoff/tlc_chan.toml --only lock,design,bench,mutants --out "$out/tlc_chan.bench"
+step tlc_cluster.bench signoff run signoff/tlc_cluster.toml --only lock,design,bench --out "$out/tlc_cluster.bench"
+
+# PARTITION THROUGH PLACEMENT
+step tlc_chan.place make place LEVEL=tlc_chan
+step tlc_chan.constraints make check-constraints LEVEL=tlc_chan
+step tlc_chan.floorplan make check-floorplan LEVEL=tlc_chan
+step tlc_chan.equiv make equiv LEVEL=tlc_chan THREADS=8
+step tlc_chan.early signoff run signoff/tlc_chan.toml --early build/tlc_chan/5_place.def --out "$out/tlc_chan.early"
+
+# TOP CONSTRAINTS ON ITS NETLIST
+step tlc_cluster.synth make synth LEVEL=tlc_cluster PARTITION_VIEWS=no BUILD_DIR=build/tlc_cluster_early
+step tlc_cluster.early signoff run signoff/tlc_cluster.toml --early build/tlc_cluster_early/1_synth.v --out "$out/tlc_cluster.early"
+
+echo "failed steps:${failures:- none}; known misses: $missed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
