@@ -64,7 +64,10 @@ export TMPDIR := /tmp
 
 include tools/tools.mk
 
-.PHONY: ci synth floorplan scan pdn global stitch place cts grt route fill final gds views handoff signoff \
+# Own checks on the final netlists and layouts
+-include scripts/gate_sim.mk scripts/targets.mk
+
+.PHONY: ci synth floorplan scan pdn global stitch place cts grt route fill eco final gds views handoff signoff \
   equiv check-constraints check-floorplan ci-flow image model clean-level
 .DELETE_ON_ERROR:
 
@@ -79,6 +82,7 @@ cts: $(BUILD_DIR)/6_1_cts.odb
 grt: $(BUILD_DIR)/6_2_grt.odb
 route: $(BUILD_DIR)/6_3_route.odb
 fill: $(BUILD_DIR)/6_4_fill.odb
+eco: $(BUILD_DIR)/6_5_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib $(BUILD_DIR)/$(LEVEL)_typical.lib
@@ -118,7 +122,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_stitch.odb flow/5_place.tcl $(STAGE_I
 
 # The partition's long stages run on 8 threads, the rest on THREADS.
 LONG_THREADS := $(if $(filter tlc_chan,$(LEVEL)),8,$(THREADS))
-$(BUILD_DIR)/6_1_cts.odb $(BUILD_DIR)/6_2_grt.odb $(BUILD_DIR)/6_3_route.odb: private THREADS := $(LONG_THREADS)
+$(BUILD_DIR)/6_1_cts.odb $(BUILD_DIR)/6_2_grt.odb $(BUILD_DIR)/6_3_route.odb $(BUILD_DIR)/6_5_eco.odb: private THREADS := $(LONG_THREADS)
 
 $(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/6_1_cts.tcl flow/$(LEVEL)/cts.tcl $(STAGE_INPUTS)
 	$(call layout_run,flow/6_1_cts.tcl) > $(BUILD_DIR)/6_1_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/6_1_cts.log; exit 1)
@@ -136,7 +140,11 @@ $(BUILD_DIR)/6_4_fill.odb: $(BUILD_DIR)/6_3_route.odb flow/6_4_fill.tcl $(STAGE_
 	$(call layout_run,flow/6_4_fill.tcl) > $(BUILD_DIR)/6_4_fill.log 2>&1 || (tail -20 $(BUILD_DIR)/6_4_fill.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_4_fill.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_fill.odb flow/6_final.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_fill.odb flow/6_5_eco.tcl $(STAGE_INPUTS)
+	$(call layout_run,flow/6_5_eco.tcl) > $(BUILD_DIR)/6_5_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/6_5_eco.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_5_eco.log
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/6_final.tcl $(STAGE_INPUTS)
 	$(call layout_run,flow/6_final.tcl) > $(BUILD_DIR)/6_final.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_final.log
 

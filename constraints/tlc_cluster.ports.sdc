@@ -38,7 +38,16 @@ set_false_path -hold -from [get_ports presetn]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Fabric ports
+# Fabric and channel ports: 330 and 375 ps at the core clock (Specification, port budgets).
+# In shift mode the tester drives every port at the shift period, so they get 55% of it,
+# like the scan ports.
+if {$clock_period > 5000} {
+  set fabric_budget [expr {0.55 * $clock_period}]
+  set channel_budget [expr {0.55 * $clock_period}]
+} else {
+  set fabric_budget 330
+  set channel_budget 375
+}
 set fabric_inputs {}
 set fabric_outputs {}
 set channel_inputs {}
@@ -52,19 +61,19 @@ for {set k 0} {$k < 8} {incr k} {
   lappend channel_outputs ch${k}_wr_valid ch${k}_wr_addr[*] ch${k}_wr_chop ch${k}_wr_last \
     ch${k}_wr_data[*] ch${k}_rd_valid ch${k}_rd_addr[*] ch${k}_rd_id[*]
 }
-set_input_delay {*}$outside -max 330 [get_ports $fabric_inputs]
+set_input_delay {*}$outside -max $fabric_budget [get_ports $fabric_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $fabric_inputs]
-set_output_delay {*}$outside -max 330 [get_ports $fabric_outputs]
+set_output_delay {*}$outside -max $fabric_budget [get_ports $fabric_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $fabric_outputs]
 
 # Channel ports
-set_input_delay {*}$outside -max 375 [get_ports $channel_inputs]
+set_input_delay {*}$outside -max $channel_budget [get_ports $channel_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $channel_inputs]
-set_output_delay {*}$outside -max 375 [get_ports $channel_outputs]
+set_output_delay {*}$outside -max $channel_budget [get_ports $channel_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $channel_outputs]
 
-# Test mode pins are registered where they are read
-set test_budget [expr {0.5 * $clock_period}]
+# Test mode pins are registered where they are read: half the period, 55% in shift mode
+set test_budget [expr {($clock_period > 5000 ? 0.55 : 0.5) * $clock_period}]
 set_input_delay {*}$outside -max $test_budget [get_ports {test_mode mbist_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {test_mode mbist_mode}]
 

@@ -286,7 +286,8 @@ fabric line's pulse, and it counts even when its data is dropped.
 
 * ``err_corr`` pulses when at least one header or codeword of the line was
   corrected. A header that corrects to a reserved format counts only as
-  uncorrectable.
+  uncorrectable, and so does a line whose header is uncorrectable, since its
+  layout is unknown and single errors in its codewords are not counted.
 * ``err_uncorr`` pulses when the header or a codeword was uncorrectable.
 * ``err_poison`` pulses with beat 0 of every response with poison set, from
   the channel or the buffer.
@@ -323,6 +324,9 @@ the APB ports have no path from input to output. A write to ``CMD`` is also
 taken at the end of its setup phase, and writes to ``CTRL`` and ``IRQ`` take
 effect at the end of the access phase. Unmapped addresses read 0 without
 error, and writes to read-only registers are ignored without error.
+An access whose setup phase falls while ``presetn`` is asserted or in its
+release also completes without wait states, with ``apb_pslverr`` and no
+effect, since the handshake flops have no reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-load_checkpoint 6_4_fill $repair_corners
+load_checkpoint 6_5_eco $repair_corners
 
 # RESULTS
 # Extraction drops the router's patches, so the layout is written first. The constraints are

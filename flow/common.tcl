@@ -60,6 +60,11 @@ proc load_checkpoint {stage {corners {}}} {
 }
 
 proc save_checkpoint {stage} {
+  # Buffers from repair and the tree builder join the supply nets here, once the grid's
+  # connection rules exist.
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
 }

@@ -75,12 +75,12 @@ module tlc_decoder
       port_valid <= ch_rx_valid;
   end
 
+  // The beat is taken every cycle and read only under port_valid. As an enable, ch_rx_valid
+  // fanned out to about 300 flops right behind the pin and missed the cluster's channel budget.
   always_ff @(posedge clk) begin
-    if (ch_rx_valid) begin
-      port_last <= ch_rx_last;
-      port_id <= ch_rx_id;
-      port_data <= ch_rx_data[285:0];
-    end
+    port_last <= ch_rx_last;
+    port_id <= ch_rx_id;
+    port_data <= ch_rx_data[285:0];
   end
 
   // SYNDROME STAGE

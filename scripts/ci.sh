@@ -12,7 +12,7 @@ failures=""
 
 # Steps that fail for a known, listed reason. Each still runs and prints its log, and is
 # counted as a miss, not as a pass.
-known_misses=" tlc_chan.constraints "
+known_misses=" "
 missed=0
 
 step() {
@@ -47,9 +47,11 @@ step tlc_chan.floorplan make check-floorplan LEVEL=tlc_chan
 step tlc_chan.equiv make equiv LEVEL=tlc_chan THREADS=8
 step tlc_chan.early signoff run signoff/tlc_chan.toml --early build/tlc_chan/5_place.def --out "$out/tlc_chan.early"
 
-# TOP CONSTRAINTS ON ITS NETLIST
-step tlc_cluster.synth make synth LEVEL=tlc_cluster PARTITION_VIEWS=no BUILD_DIR=build/tlc_cluster_early
-step tlc_cluster.early signoff run signoff/tlc_cluster.toml --early build/tlc_cluster_early/1_synth.v --out "$out/tlc_cluster.early"
+# TOP THROUGH PLACEMENT
+# The partition is routed and its views written first, since the top places it as a macro.
+step tlc_chan.views make views LEVEL=tlc_chan
+step tlc_cluster.place make place LEVEL=tlc_cluster THREADS=8
+step tlc_cluster.early signoff run signoff/tlc_cluster.toml --early build/tlc_cluster/5_place.def --out "$out/tlc_cluster.early"
 
 echo "failed steps:${failures:- none}; known misses: $missed"
 echo "$passed passed, $failed failed"

@@ -43,7 +43,12 @@ def main():
     else:
         # Global routing overflow: gcell edges over their real capacity
         overflow = str(sum(int(n) for n in re.findall(r"GRT-9014\] (\d+) gcell edges", log)))
-        routes = re.findall(r"Number of violations = (\d+)", open(os.path.join(args.build, route_log)).read())
+        # The ECO's route, where it ran, comes after the main one
+        text = open(os.path.join(args.build, route_log)).read()
+        eco_log = os.path.join(args.build, "6_5_eco.log")
+        if os.path.exists(eco_log):
+            text += open(eco_log).read()
+        routes = re.findall(r"Number of violations = (\d+)", text)
         drc = routes[-1] if routes else ""
     row = {
         "run": args.run,

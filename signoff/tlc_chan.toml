@@ -57,6 +57,18 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# STRUCTURE
+# The channel beat is 288 bits wide and the line format fills the low 286.
+[[allow]]
+what = "constant_output"
+names = ["ch_wr_data[286]", "ch_wr_data[287]"]
+reason = "the two top bits of the 288-bit channel beat carry no part of the line format and are driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ch_rx_data[286]", "ch_rx_data[287]"]
+reason = "the two top bits of the 288-bit channel beat carry no part of the line format"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -34,6 +34,15 @@ sdc = ["constraints/tlc_cluster.mbist.sdc"]
 name = "shift"
 sdc = ["constraints/tlc_cluster.shift.sdc"]
 
+# PORT BUDGETS
+# In func and mbist the scan ports carry no tester data, since scan_en is held at 0, yet
+# they stay timed on the core clock at 55% of its period rather than left out.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5175]
+output_ns = [0.0, 0.5175]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -64,6 +73,18 @@ reason = "held words, loaded on the far side under an enable that follows from t
 scheme = "static"
 from = ["mbist_mode", "test_mode", "scan_en"]
 reason = "mode pins, changed only while rst_n is asserted"
+
+# STRUCTURE
+# The channel beat is 288 bits wide and the line format fills the low 286.
+[[allow]]
+what = "constant_output"
+names = ["ch*_wr_data[286]", "ch*_wr_data[287]"]
+reason = "the two top bits of the 288-bit channel beat carry no part of the line format and are driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ch*_rx_data[286]", "ch*_rx_data[287]"]
+reason = "the two top bits of the 288-bit channel beat carry no part of the line format"
 
 # SCAN
 [[inserted]]

@@ -78,6 +78,7 @@ foreach pin $sram_pins {
 
   # The buffer stands just outside the halo on the pin's side of the macro.
   set name [string map {. _} [$macro getName]]_clk
+  # Instance and net take different names, since a netlist can't give both one name.
   set macro_box [$macro getBBox]
   set halo [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
   if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
@@ -85,7 +86,7 @@ foreach pin $sram_pins {
   } else {
     set buffer_x [expr {[$macro_box xMax] + $halo}]
   }
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent

@@ -61,3 +61,8 @@ set layer_adjustment 0.25
 set grt_repair       1
 # Each threshold has its own fill cells, since a filler must match its neighbours' implant.
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+# One round of repair on the extracted wires after fill, for what routing cost.
+set eco_setup_margin 0
+set eco_hold_margin  10
