@@ -28,9 +28,18 @@ remove_fillers
 set before [placed_cells $block]
 
 # REPAIR
+# Only slack under its margin is repaired. Run on met paths, the repair also pads every
+# endpoint that meets hold narrowly, which took 7,000 buffers at the cluster at +7.7 ps.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps on the extracted wires" $setup_slack $hold_slack]
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {$setup_slack < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {$hold_slack < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 
 # CHANGED NETS

@@ -110,7 +110,7 @@ module tlc_pend_bank
 
   // ENTRY TABLE
   logic [2:0]         state [DEPTH];
-  logic [33:1]        cam [DEPTH];
+  logic [32:0]        cam [DEPTH];     // line address bits 33:1
 
   // QUEUE POINTERS
   logic [ENTRY_W-1:0] tail;
