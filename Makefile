@@ -88,7 +88,8 @@ gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib $(BUILD_DIR)/$(LEVEL)_typical.lib
 
 # STAGES
-STAGE_INPUTS := flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc
+STAGE_INPUTS := flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
+  $(wildcard constraints/$(LEVEL).flow.sdc)
 
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(wildcard constraints/$(LEVEL).*.sdc) tools/synth.tcl $(call macro_libs,slow)
 	mkdir -p $(BUILD_DIR)

@@ -16,6 +16,17 @@ set_clock_uncertainty -setup [expr {28 + $sram_margin}] $sram_captures
 # partition gets no reconvergence credit for the 700 ps of clock trunk that both share, so the
 # trunk's 5% derates take about 90 ps from every path across the partition's edge. The ready
 # inputs have the deepest logic behind their pins, and the cluster read them up to 53 ps short
-# while they kept 104 ps inside, so the flow keeps their paths 170 ps shorter than the budget.
-set ready_margin 170
+# while they kept 104 ps inside, so the flow keeps their paths 200 ps shorter than the budget.
+set ready_margin 200
 set_input_delay {*}[at_mean_arrival clk] -max [expr {415 + $ready_margin}] [get_ports {ch_wr_ready ch_rd_ready}]
+
+# OUTPUTS
+# The cluster missed fab_wr_ready of the westmost partition by 6.6 ps, with 635 ps from the
+# partition's clock pin to the port, because the flop also fed 14 loads inside and the pin sat
+# at the end of their buffer tree. Every fabric and channel output is kept 120 ps shorter than
+# its budget, so that the pin gets its own short branch.
+set output_margin 120
+set_output_delay {*}[at_mean_arrival clk] -max [expr {370 + $output_margin}] \
+  [get_ports {fab_wr_ready fab_rd_ready fab_tu_ready fab_rsp_*}]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {415 + $output_margin}] \
+  [get_ports {ch_wr_valid ch_wr_addr[*] ch_wr_chop ch_wr_last ch_wr_data[*] ch_rd_valid ch_rd_addr[*] ch_rd_id[*]}]

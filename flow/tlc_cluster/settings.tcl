@@ -74,9 +74,10 @@ set delay_step       19
 # REPAIR
 # Hold at the partitions' inputs takes a buffer or two on most of their 5,000 input pins,
 # more than the usual cap of a fifth of the cells.
-# The margin is wider than the partition's, because the top is not repaired on its global
-# routes, and routing cost its port paths up to 15 ps of hold.
-set hold_margin         20
+# Routing costs the port paths up to 17 ps of hold, which the ECO stage repairs on the
+# extracted wires. A wider margin here put five hold buffers on ready inputs that then
+# missed setup.
+set hold_margin         10
 set hold_buffer_percent 60
 set repair_corners      {slow fast}
 
@@ -91,4 +92,4 @@ set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ECO
 # One round of repair on the extracted wires after fill, for what routing cost.
 set eco_setup_margin 0
-set eco_hold_margin  5
+set eco_hold_margin  3
