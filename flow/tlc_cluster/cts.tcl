@@ -185,7 +185,7 @@ proc add_delay {root index} {
   lappend ::trunk_objects $delay
   $input disconnect
   [$delay findITerm A] connect $net
-  set between [clock_net ${root}_delay_$index]
+  set between [clock_net ${root}_delay_${index}_out]
   [$delay findITerm Y] connect $between
   $input connect $between
 }
