@@ -82,11 +82,33 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Scan ports: 55% of the period
+# The stitch gives each clock its own chains in the order of the clock names, so the APB
+# domain's chains (pclk) take the last two ports and count from pclk.
 set scan_budget [expr {0.55 * $clock_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set scan_port_count 264
+set apb_scan_port_count 2
+set core_scan_in {}
+set core_scan_out {}
+for {set scan_index 0} {$scan_index < $scan_port_count - $apb_scan_port_count} {incr scan_index} {
+  lappend core_scan_in scan_in\[$scan_index\]
+  lappend core_scan_out scan_out\[$scan_index\]
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set apb_scan_in [get_ports {scan_in[262] scan_in[263]}]
+set apb_scan_out [get_ports {scan_out[262] scan_out[263]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_budget $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max $scan_budget $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set apb_scan_side [at_mean_arrival pclk]
+set apb_scan_budget [expr {0.55 * 10000}]
+set_input_delay {*}$apb_scan_side -max $apb_scan_budget $apb_scan_in
+set_input_delay {*}$apb_scan_side -min 0 $apb_scan_in
+set_output_delay {*}$apb_scan_side -max $apb_scan_budget $apb_scan_out
+set_output_delay {*}$apb_scan_side -min 0 $apb_scan_out
 
 # APB ports
 set apb_side [at_mean_arrival pclk]

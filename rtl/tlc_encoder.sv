@@ -159,11 +159,20 @@ module tlc_encoder
       ch_wr_valid <= beat_valid;
   end
 
+  // Chop and last qualify the beat on the channel, so they leave reset at 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ch_wr_chop <= 1'b0;
+      ch_wr_last <= 1'b0;
+    end else if (out_free && beat_valid) begin
+      ch_wr_chop <= beat_chop;
+      ch_wr_last <= beat_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_free && beat_valid) begin
       ch_wr_addr <= beat_addr;
-      ch_wr_chop <= beat_chop;
-      ch_wr_last <= beat_last;
       if (beat_header)
         out_data <= {word_encode(beat_data[255:128]), word_encode(beat_data[127:0]), header_encode(beat_format, beat_tags)};
       else

@@ -1,8 +1,10 @@
 # FLOORPLAN
-# The partitions stand in one row above the corridor, partition k at x = 6 + k(W + 12).
+# The partitions stand in one row above the corridor, partition k at x = x0 + k(W + gap).
+# Start and gap are whole sites (0.054 um), 112 and 222, since a position off the site grid
+# was rounded and left two channels 12.036 um wide, over the 12 um limit.
 set partition_count   8
-set partition_x0      6.0
-set partition_gap     12.0
+set partition_x0      6.048
+set partition_gap     11.988
 set corridor_height   25.0
 set strip_height      5.0
 set arm_height        70.0
@@ -39,9 +41,11 @@ set setup_margin  0
 # scan_en and test_mode stay free in the flow, so that their buffer trees are built and the
 # shift paths get hold repair. Their own paths are not timed, because in every sign-off mode
 # they are held by case analysis, and their paths to the far partitions could not meet the
-# core period.
-set free_inputs    {test_mode scan_en}
-set untimed_inputs {test_mode scan_en}
+# core period. mbist_mode stays free as well, so that the functional constraints also time
+# the BIST paths, which missed by 85 ps in the BIST mode's sign-off when the flow held
+# mbist_mode at 0.
+set free_inputs    {test_mode scan_en mbist_mode}
+set untimed_inputs {test_mode scan_en mbist_mode}
 
 # SCAN
 # The partitions own scan_in and scan_out 0 to 255, and the top's chains follow. The top's
