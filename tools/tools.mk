@@ -11,3 +11,8 @@ STEP_TIMER = /usr/bin/time -f 'step time %e s, peak memory %M kB'
 synthesis_run = $(STEP_TIMER) $(SYNTHESIS) tools/synth.tcl
 layout_run    = $(STEP_TIMER) $(LAYOUT) $(1)
 equivalence_run = $(STEP_TIMER) tools/equiv.sh
+
+# GATE-LEVEL SIMULATION
+# Final netlists with the kit's cell models, in four states from X. Specify blocks stay off,
+# so every cell is zero delay, and the run is held to four threads.
+gate_simulation_run = $(STEP_TIMER) $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 4 --build-threads 4 $(3)
