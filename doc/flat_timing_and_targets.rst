@@ -1,0 +1,163 @@
+==============================
+Flat timing and layout targets
+==============================
+
+The cluster is signed off level by level, with each ``tlc_chan`` seen by the
+top as a Liberty view. Two checks of our own look at the routed levels
+together. ``make flat-timing`` times ``tlc_cluster`` flat, with the routed
+partition netlist in each of ``u_chan0`` to ``u_chan7``, and ``make targets``
+measures the targets of the Specification that the sign-off run leaves out.
+Both read ``build/tlc_chan`` and ``build/tlc_cluster`` as they stand and never
+start a layout stage. Each layout session runs on four threads and is stopped
+after ``CHECK_TIMEOUT`` (1,200 s).
+
+
+Flat timing
+===========
+
+One layout-tool session runs for each mode (func, mbist, shift). It reads the
+partition's library lists at the slow and the fast corner, links the top's
+``6_final.v`` with the partition's ``6_final.v`` and checks that all eight
+instances are the partition's netlist. The top's SPEF is read once, and the
+partition's SPEF once for each instance with ``read_spef -path``. The top's
+SDC of the mode is then read with the clocks propagated, so the port budgets
+count from the mean arrival of the whole clock tree.
+
+Setup and hold are reported at both corners. For each mode and corner the
+table gives the worst slack, the total negative slack and the number of
+violating endpoints, and the five worst paths are listed twice, once over
+the whole design and once through the partitions' pins. Full reports go to
+``build/flat_timing/MODE.CORNER.CHECK.rpt`` and ``.crossing.rpt``.
+
+The check fails on any negative slack. It also fails, as unable to run, when a
+file is missing, the link does not give eight partition netlists, a net that
+something reads has no parasitics, a constraint query matches nothing, an
+input is rewritten while it is read, or a session stops or runs out of time.
+Drivers without parasitics are accepted only on nets that nothing reads, such
+as the unused carries of adders (445 in each partition).
+
+The top's SDC derates the SRAMs by 5% like every other cell, while the
+partition's SDC gives their typical-only views 10%. Paths through the SRAMs
+are therefore held to their margin at the partition level, by ``make
+targets``. Pulse width, slew, capacitance and unconstrained endpoints are not
+checked flat.
+
+
+Targets
+=======
+
+===========================================  =================  ============================================
+Target                                       Limit              Measured from
+===========================================  =================  ============================================
+partition utilization                        54% +/- 4 points   partition DEF, cells and SRAMs over the core
+L utilization                                54% +/- 4 points   cluster DEF, cells and partitions over the L
+partition core                               2:1 +/- 0.01       partition DEF rows
+channels between adjacent partitions         at most 12 um      cluster DEF placements, partition LEF width
+SLVT share of logic cells                    at most 32%        both DEFs, for the partition, the top and
+                                                                the whole cluster
+port registers' clock arrival                within 30 ps of    flat functional session, slow, fast and
+                                             their mean         typical corners
+setup slack of paths to and from SRAM pins   at least 47 ps     partition database and SPEF, functional
+                                                                SDC, slow and fast corners
+===========================================  =================  ============================================
+
+The band of 4 points is the one that the floorplan check uses. Fill cells are
+not counted, and taps are. The L is the outline less the notch, the rectangle
+blocked on every routing and cut layer, which gives the Specification's
+230,437 um\ :sup:`2`. Port registers are those behind a partition's inputs and
+in front of its outputs, apart from ``clk``, the static test pins and the scan
+ports, and a register's arrival is the mean of its early and late arrival. The
+SRAM session reads only the mode's SDC, because the layout flow's own SDC
+already adds the 47 ps to the uncertainty. An SRAM pin that no timed path
+reaches fails the check.
+
+The clock arrival comes from ``build/flat_timing/func.arrival``. ``make
+targets`` runs the functional flat session again when that file is missing
+or older than the netlists, SPEF files or SDC that it came from.
+
+
+Cases
+=====
+
+``make flat-timing-cases`` and ``make targets-cases`` run each check on a
+copy of one input spoiled as ``tests/cases/*.case`` says. A case passes only
+when the check fails with the misses that it names, and when the unspoiled
+inputs show none of them. The copies are made at run time under
+``build/cases``.
+
+=============================  ================================================  ==========================================
+Case                           Spoiled input                                     Seen (22 December)
+=============================  ================================================  ==========================================
+flat-timing.hold-margin        hold uncertainty of clk in func from 8 to 108 ps  hold miss of -71.03 ps (slow) and
+                                                                                 -91.93 ps (fast), exit 2
+flat-timing.unlinked           partition netlist's module renamed                link error, mode func reported as unable
+                                                                                 to run, exit 2
+targets.moved-partition        ``u_chan3`` 5 um further east in a DEF copy       channel ``u_chan2`` to ``u_chan3``
+                                                                                 16.988 um, exit 2
+targets.slvt-swap              every other logic cell of the partition SLVT      SLVT share 53.7% (partition) and 48.3%
+                                                                                 (cluster), exit 2
+targets.sram-margin            partition setup uncertainty from 28 to 78 ps      slack from the SRAMs 27.66 ps, exit 2
+=============================  ================================================  ==========================================
+
+A layout rewritten during a run was caught as well. The partition's SPEF,
+replaced while a flat session read it, left 19,108 drivers with partial
+parasitics, and a netlist replaced before the end of a session was reported
+as changed while read. Both stopped the check as unable to run.
+
+
+Results
+=======
+
+The routed partition of 15:42 and the cluster of 15:44 on 22 December gave
+the figures below (slacks in ps).
+
+======  ======  =========  =========  =====  ======  =====  =======  ======  ============
+Mode    Corner  Setup      Setup      Setup  Hold    Hold   Across   Across  Run
+                worst      TNS        ends   worst   ends   setup    hold
+======  ======  =========  =========  =====  ======  =====  =======  ======  ============
+func    slow    -2.47      -4.78      2      28.97   0      -2.47    73.57   47 s, 6.3 GB
+func    fast    240.20     0          0      8.07    0      240.20   8.07
+mbist   slow    -150.05    -372.60    6      28.97   0      -2.84    72.90   38 s, 4.8 GB
+mbist   fast    239.67     0          0      7.54    0      239.67   7.54
+shift   slow    -6325.83   -23047.36  4      28.97   0      1725.22  72.90   38 s, 5.0 GB
+shift   fast    -5594.09   -20984.03  4      7.54    0      3115.12  7.54
+======  ======  =========  =========  =====  ======  =====  =======  ======  ============
+
+The misses are as follows.
+
+* In func and mbist the fabric valids of partitions 6 and 7 reach their ready
+  flops up to 2.84 ps late (``fab6_rd_valid`` to ``u_fab_in.fab_wr_ready``).
+* In mbist the core reset synchronizer's output reaches ``u_mbist.state_q``
+  150 ps late, and ``rst_n`` itself 86 ps late.
+* In shift the APB domain's chains (``scan_in[262]``, ``scan_in[263]`` and
+  the matching ``scan_out``) miss by up to 6.3 ns. Their port delays count
+  from ``clk``, and the crossing bound of 941 ps between ``clk`` and ``pclk``
+  then applies to them.
+
+The targets gave the table below.
+
+===========================================  =====================  =======
+Target                                       Measured               Verdict
+===========================================  =====================  =======
+partition utilization                        52.5%                  pass
+partition core                               2.000 : 1              pass
+L utilization                                70.0%                  miss
+channels ``u_chan0`` to ``u_chan1`` and      12.036 um              miss
+``u_chan4`` to ``u_chan5``
+other channels                               11.988 um              pass
+SLVT share (partition, top, cluster)         7.3%, 1.4%, 6.7%       pass
+port registers' arrival (slow, fast,         +16.4/-13.6, +13.0/    pass
+typical)                                     -11.3, +14.3/-11.9 ps
+SRAM paths, worst at slow (to, from)         111.98 ps, 77.66 ps    pass
+===========================================  =====================  =======
+
+The partitions stand on the 0.054 um site grid, so each pitch of W + 12 um
+snaps to 209.088 or 209.136 um, and two channels come out 36 nm too wide. The
+L holds 157,097 um\ :sup:`2` of partitions and 4,199 um\ :sup:`2` of cells, so
+it is 70% full by the rule that sizes the partition (49.5% of the bounding
+box). The Specification sizes the L from the row and gives no utilization of
+its own, so this limit is to be confirmed.
+
+``make flat-timing`` took 123 s and ``make targets`` 12 s with the arrival file
+at hand, or about a minute when the functional flat session runs again. ``make
+targets-cases`` took 53 s and ``make flat-timing-cases`` 92 s.

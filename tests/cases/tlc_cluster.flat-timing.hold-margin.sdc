@@ -1,0 +1,1 @@
+set_clock_uncertainty -hold 108 [get_clocks clk]
