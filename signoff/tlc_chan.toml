@@ -75,3 +75,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+# FIXED LATENCIES
+# Worst over every run of the bench, in core cycles: a read that hits a pending write
+# returns by T+6, and channel read data reaches the fabric by R+7.
+[[goal]]
+figure = "bench_max_read_hit_latency_cycles"
+max = 6
+
+[[goal]]
+figure = "bench_max_channel_read_latency_cycles"
+max = 7

@@ -3,7 +3,7 @@
 module tlc_chan_tb;
   import tlc_ref_pkg::*;
 
-  localparam int CHAINS = 24;
+  localparam int CHAINS = 32;
 
   localparam int TRIGGER_NONE        = 0;
   localparam int TRIGGER_AFTER_BEAT0 = 1;   // present in the cycle after a write beat 0 is accepted
@@ -234,6 +234,9 @@ module tlc_chan_tb;
   int     late_rmw_hits;
   longint last_read_cycle;
   longint last_return_cycle;
+  longint update_accept_cycle;   // last tag update accepted
+  longint write_ready_cycle;     // first fab_wr_ready after it
+  longint write_release_cycle;   // write_block drops from this cycle on
   bit     tracing;
   bit [33:0] trace_address;
 
@@ -320,6 +323,8 @@ module tlc_chan_tb;
       history.tag_update(update_current.address, update_current.tags);
       trace(update_current.address, $sformatf("tag update %b accepted", update_current.tags));
       update_seen[update_current.address] = 1;
+      update_accept_cycle = now;
+      write_ready_cycle = -1;
     end
 
     if (fab_rd_valid && fab_rd_ready) begin
@@ -639,6 +644,10 @@ module tlc_chan_tb;
       ch_rx_last <= 0;
       return;
     end
+    if (write_release_cycle >= 0 && now + 1 >= write_release_cycle) begin
+      write_block = 0;
+      write_release_cycle = -1;
+    end
     ch_wr_ready <= !write_block && ($urandom_range(0, 99) < write_ready_percent);
     ch_rd_ready <= !read_block && ($urandom_range(0, 99) < read_ready_percent);
 
@@ -701,6 +710,8 @@ module tlc_chan_tb;
       if (err_poison != (fab_rsp_valid && !fab_rsp_last && fab_rsp_poison))
         fail($sformatf("err_poison %0d with response valid %0d last %0d poison %0d", err_poison, fab_rsp_valid,
                        fab_rsp_last, fab_rsp_poison));
+      if (write_ready_cycle < 0 && update_accept_cycle >= 0 && now > update_accept_cycle && fab_wr_ready)
+        write_ready_cycle = now;
       write_stall_cycles += fab_wr_valid && !fab_wr_ready;
       read_stall_cycles += fab_rd_valid && !fab_rd_ready;
       update_stall_cycles += fab_tu_valid && !fab_tu_ready;
@@ -809,6 +820,40 @@ module tlc_chan_tb;
       step();
     if (update_queue.size() != 0 || update_presenting)
       fail("tag update not accepted in time");
+  endtask
+
+  // Used only while nothing else holds writes. An update holds them through its lookup and
+  // decision (A+1, A+2) and, when it takes a new entry, through the allocation at A+3.
+  task automatic check_write_resume(string label, int bound);
+    longint deadline;
+    deadline = update_accept_cycle + 40;
+    while (write_ready_cycle < 0 && now < deadline)
+      step();
+    if (write_ready_cycle < 0)
+      fail($sformatf("%s: fab_wr_ready still low %0d cycles after the tag update", label,
+                     now - update_accept_cycle));
+    else if (write_ready_cycle - update_accept_cycle > bound)
+      fail($sformatf("%s: fab_wr_ready back at A+%0d, bound A+%0d", label,
+                     write_ready_cycle - update_accept_cycle, bound));
+    else
+      $display("%s: fab_wr_ready back at A+%0d", label, write_ready_cycle - update_accept_cycle);
+  endtask
+
+  // Lines one bank holds with the channel stalled.
+  task automatic measure_capacity(bit [33:0] base, output int capacity);
+    longint deadline;
+    write_block = 1;
+    capacity = 0;
+    for (int k = 0; k < 40; k++) begin
+      write_line(base + 2*k, random_full_line(), 4'(k));
+      deadline = now + 40;
+      while ((write_queue.size() != 0 || write_phase != 0) && now < deadline)
+        step();
+      if (write_phase != 0)
+        break;
+      capacity++;
+    end
+    settle("bank capacity");
   endtask
 
   task automatic release_returns(longint first, int spacing);
@@ -1122,6 +1167,8 @@ module tlc_chan_tb;
     bit [33:0] base;
     bit [33:0] address;
     channel_line_t line;
+    int capacity;
+    longint start;
     round_trip = 20;
     rmw_round_trip = 20;
     base = 34'h0_0004_0000;
@@ -1307,6 +1354,57 @@ module tlc_chan_tb;
     wait_fabric();
     write_ready_percent = 100;
     settle("one line under stalls");
+
+    // writes resume once an update has decided, or has allocated its entry
+    address = base + 176;
+    preload(address, encode_line(random_full_line(), 4'b0101, FMT_FULL));
+    update_tags(address, 4'b1010);
+    wait_presented_updates();
+    check_write_resume("update that misses", 4);
+    settle("write ready after an update that misses");
+
+    hold_returns = 1;
+    update_tags(address, 4'b0001);
+    wait_presented_updates();
+    step(10);
+    update_tags(address, 4'b0111);
+    wait_presented_updates();
+    check_write_resume("update of an RMW entry", 3);
+    settle("write ready after an update of an RMW entry");
+
+    write_block = 1;
+    for (int k = 1; k <= 6; k++)
+      write_line(address + 2*k, random_full_line(), 4'(k));
+    write_line(address, random_full_line(), 4'b0011);
+    wait_fabric();
+    step(6);
+    update_tags(address, 4'b1100);
+    wait_presented_updates();
+    check_write_resume("update merged into a complete entry", 3);
+    settle("write ready after a merge");
+
+    // update of the draining head of a nearly full bank
+    // The channel takes the line while the copy is decided and a write follows at once.
+    // The source entry must stay allocated until the copy has read it.
+    measure_capacity(base + 192, capacity);
+    $display("ordering: bank 0 holds %0d lines", capacity);
+    for (int offset = -1; offset <= 1; offset++) begin
+      address = base + 192;
+      write_block = 1;
+      write_line(address, '0);
+      for (int k = 1; k < capacity - 1; k++)
+        write_line(address + 2*k, random_full_line(), 4'(k));
+      wait_fabric();
+      wait_draining(address);
+      start = now + 4;
+      update_tags(address, 4'b0110, TRIGGER_NONE, start);
+      write_release_cycle = start + 2 + offset;
+      write_line(base + 256 + 34'(2*offset + 2), random_full_line(), 4'b1001, 0, 0, start + 2);
+      wait_fabric();
+      read_line(address);
+      wait_fabric();
+      settle("update of the draining head of a full bank");
+    end
   endtask
   // LATENCY
 
@@ -1447,6 +1545,10 @@ module tlc_chan_tb;
     channel_return_t stale;
     bit rmw_waiting;
     bit miss_waiting;
+    longint start;
+    int offset;
+    bit bank;
+    bit slot;
     round_trip = 30;
     rmw_round_trip = 60;
     write_ready_percent = 50;
@@ -1513,6 +1615,42 @@ module tlc_chan_tb;
       settle($sformatf("after reset %0d", iteration));
     end
     write_ready_percent = 100;
+
+    // stale refill around the reservation of a new RMW slot
+    // A stale line with the id of the new read is dropped unless the slot already waits for
+    // its beat 0, so a second update either replaces the pending tags or copies the drained
+    // stale line. Neither may wait for the held read. The stale beats repeat the channel's
+    // line, so the data is right either way. Slot 1 is reached with slot 0 held in bank 0.
+    for (int run = 0; run < 20; run++) begin
+      bank = run % 2;
+      slot = (run / 2) % 2;
+      offset = run / 4 - 3;
+      address = 34'h0_0006_2000 + 34'(2*run + bank);
+      core_reset(3);
+      hold_returns = 1;
+      if (slot) begin
+        preload(address + 64 - bank, encode_line(random_full_line(), 4'b0001, FMT_FULL));
+        update_tags(address + 64 - bank, 4'b1000);
+        wait_presented_updates();
+        step(8);
+      end
+      preload(address, encode_line(random_full_line(), 4'b0110, FMT_FULL));
+      start = now + 4;
+      update_tags(address, 4'b1001, TRIGGER_NONE, start);
+      stale.id = {1'b1, slot, bank, 1'b0, 5'(slot && !bank)};
+      stale.address = address;
+      stale.beat0 = memory_line(address).beat0;
+      stale.beat1 = memory_line(address).beat1;
+      stale.ready = start + 1 + offset;
+      returns.push_back(stale);
+      wait_presented_updates();
+      step(12);
+      update_tags(address, 4'b0011);
+      wait_presented_updates();
+      check_write_resume($sformatf("update after a stale refill, slot %0d bank %0d offset %0d", slot, bank,
+                                   offset), 4);
+      settle("stale refill around a reservation");
+    end
   endtask
 
   // RANDOM TRAFFIC WITH CHANNEL STALLS
@@ -1995,6 +2133,9 @@ module tlc_chan_tb;
     miss_responses = 0;
     rmw_reads = 0;
     late_rmw_hits = 0;
+    update_accept_cycle = -1;
+    write_ready_cycle = -1;
+    write_release_cycle = -1;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -2020,8 +2161,10 @@ module tlc_chan_tb;
     endcase
     settle("end of test");
 
-    $display("FIGURE hit_latency_max %0d", hit_latency_max);
-    $display("FIGURE channel_latency_max %0d", channel_latency_max);
+    if (hit_responses != 0)
+      $display("FIGURE read_hit_latency_cycles %0d", hit_latency_max);
+    if (miss_responses != 0)
+      $display("FIGURE channel_read_latency_cycles %0d", channel_latency_max);
     $display("FIGURE refill_wait_max %0d", refill_wait_max);
     $display("test %s: %0d cycles, %0d write lines, %0d channel lines, %0d hit and %0d miss responses, %0d RMW reads, %0d reads waiting on a refill",
              test_name, now, write_lines, channel_lines, hit_responses, miss_responses, rmw_reads, late_rmw_hits);

@@ -1094,6 +1094,20 @@ module tlc_cluster_tb;
     channel_error[key] = kind;
   endfunction
 
+  // A FULL line straight into the channel memory, with one bit of one codeword flipped
+  // (codeword 0 is the header, 1 to 4 are words 0 to 3).
+  function automatic void store_with_error(int p, logic [33:0] addr, int codeword, int position);
+    line_t data;
+    tlc_ref_pkg::channel_line_t line;
+    logic [36:0] key;
+    data = random_line(0);
+    line = tlc_ref_pkg::encode_line(data.data, data.tags, tlc_ref_pkg::FMT_FULL);
+    line = tlc_ref_pkg::flip_bit(line, codeword, position);
+    key = key_of(p, addr);
+    channel_mem[key] = {line.beat1, line.beat0};
+    channel_error[key] = E_SINGLE;
+  endfunction
+
   task automatic wait_core_out_of_reset();
     logic [31:0] status;
     for (int i = 0; i < 50; i++) begin
@@ -1471,6 +1485,7 @@ module tlc_cluster_tb;
   task automatic test_counters();
     int saved_corr [PARTS], saved_uncorr [PARTS], saved_poison [PARTS];
     int singles, doubles, headers;
+    int index;
     cycle_limit = 40000;
     start_up(0);
     apb_write(A_CTRL, 32'h3);
@@ -1534,6 +1549,20 @@ module tlc_cluster_tb;
     wait_traffic(2000);
     command(CMD_SNAPSHOT);
     check_counters("one line after clear");
+
+    // a single error at every bit of every codeword
+    for (int p = 0; p < PARTS; p++) begin
+      index = 0;
+      for (int codeword = 0; codeword <= 4; codeword++)
+        for (int position = 0; position < (codeword == 0 ? 12 : 137); position++) begin
+          store_with_error(p, region(12, index), codeword, position);
+          read_queue[p].push_back(region(12, index));
+          index++;
+        end
+    end
+    wait_traffic(4000);
+    command(CMD_SNAPSHOT);
+    check_counters("a single error at every bit");
   endtask
 
   // CORE RESET
