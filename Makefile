@@ -88,36 +88,48 @@ gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib $(BUILD_DIR)/$(LEVEL)_typical.lib
 
 # STAGES
-STAGE_INPUTS := flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
-  $(wildcard constraints/$(LEVEL).flow.sdc)
+# A stage depends on stamps of the project files that it reads. A stamp is rewritten only
+# when its file's content changes, so a stage redoes when what it reads changes, not when a
+# file is merely touched or checked out again.
+STAMP_DIR := build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+.PHONY: FORCE
+FORCE:
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(wildcard constraints/$(LEVEL).*.sdc) tools/synth.tcl $(call macro_libs,slow)
+STAGE_INPUTS := $(call stamp,flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
+  $(wildcard constraints/$(LEVEL).flow.sdc))
+
+$(BUILD_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) $(wildcard constraints/$(LEVEL).*.sdc) tools/synth.tcl) \
+  $(call macro_libs,slow)
 	mkdir -p $(BUILD_DIR)
 	$(synthesis_run) > $(BUILD_DIR)/1_synth.log 2>&1 || (tail -20 $(BUILD_DIR)/1_synth.log; exit 1)
 	tail -1 $(BUILD_DIR)/1_synth.log
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/2_floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call stamp,flow/2_floorplan.tcl flow/$(LEVEL)/floorplan.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/2_floorplan.tcl) > $(BUILD_DIR)/2_floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1)
 	tail -1 $(BUILD_DIR)/2_floorplan.log
 
-$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb flow/3_scan.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb $(call stamp,flow/3_scan.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/3_scan.tcl) > $(BUILD_DIR)/3_scan.log 2>&1 || (tail -20 $(BUILD_DIR)/3_scan.log; exit 1)
 	tail -1 $(BUILD_DIR)/3_scan.log
 
-$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb flow/4_pdn.tcl flow/$(LEVEL)/pdn.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb $(call stamp,flow/4_pdn.tcl flow/$(LEVEL)/pdn.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/4_pdn.tcl) > $(BUILD_DIR)/4_pdn.log 2>&1 || (tail -20 $(BUILD_DIR)/4_pdn.log; exit 1)
 	tail -1 $(BUILD_DIR)/4_pdn.log
 
-$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_pdn.odb flow/5_1_global.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_pdn.odb $(call stamp,flow/5_1_global.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/5_1_global.tcl) > $(BUILD_DIR)/5_1_global.log 2>&1 || (tail -20 $(BUILD_DIR)/5_1_global.log; exit 1)
 	tail -1 $(BUILD_DIR)/5_1_global.log
 
-$(BUILD_DIR)/5_2_stitch.odb: $(BUILD_DIR)/5_1_global.odb flow/5_2_stitch.tcl $(STAGE_INPUTS) \
+$(BUILD_DIR)/5_2_stitch.odb: $(BUILD_DIR)/5_1_global.odb $(call stamp,flow/5_2_stitch.tcl) $(STAGE_INPUTS) \
   $(if $(filter tlc_cluster,$(LEVEL)),$(PARTITION_DIR)/5_2_stitch.chains)
 	$(call layout_run,flow/5_2_stitch.tcl) > $(BUILD_DIR)/5_2_stitch.log 2>&1 || (tail -20 $(BUILD_DIR)/5_2_stitch.log; exit 1)
 	tail -1 $(BUILD_DIR)/5_2_stitch.log
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_stitch.odb flow/5_place.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_stitch.odb $(call stamp,flow/5_place.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/5_place.tcl) > $(BUILD_DIR)/5_place.log 2>&1 || (tail -20 $(BUILD_DIR)/5_place.log; exit 1)
 	tail -1 $(BUILD_DIR)/5_place.log
 
@@ -125,27 +137,27 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_stitch.odb flow/5_place.tcl $(STAGE_I
 LONG_THREADS := $(if $(filter tlc_chan,$(LEVEL)),8,$(THREADS))
 $(BUILD_DIR)/6_1_cts.odb $(BUILD_DIR)/6_2_grt.odb $(BUILD_DIR)/6_3_route.odb $(BUILD_DIR)/6_5_eco.odb: private THREADS := $(LONG_THREADS)
 
-$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/6_1_cts.tcl flow/$(LEVEL)/cts.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb $(call stamp,flow/6_1_cts.tcl flow/$(LEVEL)/cts.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_1_cts.tcl) > $(BUILD_DIR)/6_1_cts.log 2>&1 || (tail -20 $(BUILD_DIR)/6_1_cts.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_1_cts.log
 
-$(BUILD_DIR)/6_2_grt.odb: $(BUILD_DIR)/6_1_cts.odb flow/6_2_grt.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_2_grt.odb: $(BUILD_DIR)/6_1_cts.odb $(call stamp,flow/6_2_grt.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_2_grt.tcl) > $(BUILD_DIR)/6_2_grt.log 2>&1 || (tail -20 $(BUILD_DIR)/6_2_grt.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_2_grt.log
 
-$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_grt.odb flow/6_3_route.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_grt.odb $(call stamp,flow/6_3_route.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_3_route.tcl) > $(BUILD_DIR)/6_3_route.log 2>&1 || (tail -20 $(BUILD_DIR)/6_3_route.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_3_route.log
 
-$(BUILD_DIR)/6_4_fill.odb: $(BUILD_DIR)/6_3_route.odb flow/6_4_fill.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_4_fill.odb: $(BUILD_DIR)/6_3_route.odb $(call stamp,flow/6_4_fill.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_4_fill.tcl) > $(BUILD_DIR)/6_4_fill.log 2>&1 || (tail -20 $(BUILD_DIR)/6_4_fill.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_4_fill.log
 
-$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_fill.odb flow/6_5_eco.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_fill.odb $(call stamp,flow/6_5_eco.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_5_eco.tcl) > $(BUILD_DIR)/6_5_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/6_5_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_5_eco.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/6_final.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb $(call stamp,flow/6_final.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_final.tcl) > $(BUILD_DIR)/6_final.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_final.log
 
@@ -158,7 +170,7 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUIL
 # The SRAMs have no layout in the kit and stay as empty cells. The cluster takes the partition's GDS.
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
              $(if $(filter tlc_cluster,$(LEVEL)),$(PARTITION_DIR)/6_final.gds)
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py $(GDS_FILES)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(GDS_FILES) $(call stamp,flow/gds.py)
 	$(STEP_TIMER) klayout -zz -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(BUILD_DIR)/6_final.def \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
 	  -rd empty="fakeram.*" -rd out=$@ > $(BUILD_DIR)/6_final.gds.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.gds.log; exit 1)
@@ -166,7 +178,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py $(GDS_FILES)
 
 # VIEWS
 # One session for each corner.
-$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/6_views.tcl constraints/$(LEVEL).views.sdc
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(call stamp,flow/6_views.tcl constraints/$(LEVEL).views.sdc)
 	CORNER=$* LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
 	  $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
@@ -179,7 +191,8 @@ handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
   $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc image
 
 # SIGN-OFF
-# Both levels from a clean build, then the sign-off runs and the project's own checks. The
+# Both levels from a clean build, then the sign-off runs and the project's own checks: scan
+# shift and reset simulations on both final netlists, flat timing and the targets. The
 # sign-off runs take long and much memory, so they go one after the other.
 signoff:
 	rm -rf build/tlc_chan build/tlc_cluster
@@ -188,6 +201,9 @@ signoff:
 	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
 	signoff run signoff/tlc_chan.toml
 	signoff run signoff/tlc_cluster.toml
+	$(MAKE) LEVEL=tlc_chan gate-sim
+	$(MAKE) LEVEL=tlc_cluster gate-sim
+	$(MAKE) flat-timing targets
 
 # CHECKS
 EQUIV_NETLIST ?= $(BUILD_DIR)/5_place.v
@@ -217,10 +233,12 @@ ci-flow:
 	$(MAKE) LEVEL=tlc_chan check-floorplan
 	$(MAKE) LEVEL=tlc_chan equiv
 
-# Pictures come from OpenROAD itself, which reads the DEF of a stage.
+# Pictures come from OpenROAD itself, which reads the DEF of a stage. The resolution is in
+# microns per pixel; the pictures in doc/images are taken at 0.4 and 1.0.
 STAGE ?= 6_final
+IMAGE_RESOLUTION ?= 0.1
 image: $(BUILD_DIR)/$(STAGE).def
-	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/$(STAGE).image.log 2>&1
+	STAGE=$(STAGE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/$(STAGE).image.log 2>&1
 
 model:
 	$(MAKE) -C model

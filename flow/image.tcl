@@ -2,4 +2,4 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(BUILD_DIR)/$::env(STAGE).def
-save_image -resolution 0.1 $::env(BUILD_DIR)/$::env(STAGE).png
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(BUILD_DIR)/$::env(STAGE).png

@@ -16,7 +16,22 @@ module tlc_reset_sync (
       stage_q <= {stage_q[0], 1'b1};
   end
 
-  // Scan takes reset straight from the port.
-  assign rst_out_n = test_mode ? rst_in_n : stage_q[1];
+  // Scan takes reset straight from the port. The bypass is built from kit cells, so that
+  // test_mode at 0 blocks the port at one gate. Synthesis had merged the written mux into the
+  // logic behind it, where the port reached the BIST state registers in every mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (stage_q[1]),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

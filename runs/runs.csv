@@ -9,3 +9,5 @@ chan-05,tlc_chan,placement,"RTL update, PEND_DEPTH 24",0.00,0.00,19.52,0.0992,10
 chan-06,tlc_chan,final,"RTL update, PEND_DEPTH 16, 32 chains",0.00,0.00,9.32,0,9917,52,44383,,"first routed partition; sign-off slack and electrical pass, clocks fail on 81 ps of clock slew at TT",0
 chan-07,tlc_chan,final,"RTL update, PEND_DEPTH 16, 32 chains",0.00,0.00,10.16,0,9866,52,43481,36461,tree aimed at 30 ps of slew; SRAM clocks on own buffers; 47 ps SRAM margin in the flow; BUFx6f output buffers,0
 top-03,tlc_cluster,final,"RTL update, partition views from chan-07",-49.63,,-9.13,3,161237,50,39161,,first routed cluster; scan ports in the corridor; misses on ch_wr_ready and ch_rd_ready only,0
+chan-08,tlc_chan,final,"encoder chop/last reset, zero-based CAM rows",0.00,0.00,11.06,0,10011,53,44950,35600,ECO stage on extracted wires; M6 straps at 2.7 um; outputs 120 ps and ready inputs 200 ps inside budget in the flow; sign-off PASS at 022c01b (previous RTL),0
+top-04,tlc_cluster,final,"encoder chop/last reset, zero-based CAM rows",0.00,0.00,12.45,0,161135,50,38654,6262,partition views from chan-08; mbist_mode free in the flow; 11.988 um channels; flat timing met in every mode,0

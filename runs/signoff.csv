@@ -1,23 +1,23 @@
 name,figure,value
-tlc_chan,bench_channel_latency_max,5
+tlc_chan,bench_channel_read_latency_cycles,5
 tlc_chan,bench_cycles,1683
-tlc_chan,bench_hit_latency_max,0
 tlc_chan,bench_read_beats_per_cycle,1
+tlc_chan,bench_read_hit_latency_cycles,5
 tlc_chan,bench_refill_wait_max,0
 tlc_chan,bench_rmw_stall_cycles,111
 tlc_chan,bench_steady_end_ns,1234.6
 tlc_chan,bench_steady_start_ns,293.6
 tlc_chan,bench_write_beats_per_cycle,1
 tlc_chan,bench_write_beats_per_cycle_after_rmw,1
-tlc_chan,cell_area_um2,6683.17
+tlc_chan,cell_area_um2,6712.34
 tlc_chan,core_area_um2,19000.8
 tlc_chan,die_area_um2,19637.1
 tlc_chan,excepted_endpoints,0
 tlc_chan,exceptions,9
-tlc_chan,hold_slack_ns,0.010974
+tlc_chan,hold_slack_ns,0.010797
 tlc_chan,period_ns,0.941
-tlc_chan,power_mw,59.8738
-tlc_chan,setup_slack_ns,0.045565
-tlc_chan,synth_cells,35619
+tlc_chan,power_mw,59.709
+tlc_chan,setup_slack_ns,0.057719
+tlc_chan,synth_cells,35596
 tlc_chan,timed_endpoints,54612
-tlc_chan,wire_length_um,387384
+tlc_chan,wire_length_um,385412

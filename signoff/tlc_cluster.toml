@@ -70,6 +70,13 @@ from = ["u_xing_cmd.apb_last", "u_mbist.refused", "u_count.snap", "u_mbist.resul
 reason = "held words, loaded on the far side under an enable that follows from the command or result toggle's synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan inputs reach only the scan inputs of the partitions' scan flops, which scan_en, held at 0 in these modes, keeps deselected"
+
+[[crossing]]
 scheme = "static"
 from = ["mbist_mode", "test_mode", "scan_en"]
 reason = "mode pins, changed only while rst_n is asserted"
@@ -81,10 +88,16 @@ what = "constant_output"
 names = ["ch*_wr_data[286]", "ch*_wr_data[287]"]
 reason = "the two top bits of the 288-bit channel beat carry no part of the line format and are driven 0"
 
+# Registers are word aligned, and no writable field lies above bit 2.
 [[allow]]
 what = "unread_input"
-names = ["ch*_rx_data[286]", "ch*_rx_data[287]"]
-reason = "the two top bits of the 288-bit channel beat carry no part of the line format"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+  "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+  "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "registers are 32-bit words at word-aligned addresses, and the writable fields (CTRL, CMD, IRQ) use only bits 2 to 0"
 
 # SCAN
 [[inserted]]

@@ -513,8 +513,12 @@ module tlc_chan_tb;
       entry.beat1 = line.beat1;
       trip = ch_rd_id[8] ? rmw_round_trip : round_trip;
       entry.ready = hold_returns ? NEVER : now + trip + (return_jitter > 0 ? $urandom_range(0, return_jitter) : 0);
-      if (last_ready_of.exists(ch_rd_addr) && last_ready_of[ch_rd_addr] > entry.ready)
-        entry.ready = last_ready_of[ch_rd_addr];
+      // A missing key is never read: Verilator may evaluate both operands, and the read would
+      // create the key with the start value of the run.
+      if (last_ready_of.exists(ch_rd_addr)) begin
+        if (last_ready_of[ch_rd_addr] > entry.ready)
+          entry.ready = last_ready_of[ch_rd_addr];
+      end
       last_ready_of[ch_rd_addr] = entry.ready;
       returns.push_back(entry);
       trace(ch_rd_addr, $sformatf("channel read id %03h accepted", ch_rd_id));

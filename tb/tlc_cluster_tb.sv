@@ -624,7 +624,11 @@ module tlc_cluster_tb;
     id = ch_rd_id[p];
     key = key_of(p, ch_rd_addr[p]);
     item.id = id;
-    item.beats = channel_mem.exists(key) ? channel_mem[key] : '0;
+    // Looked up only once the key is known to exist: Verilator may evaluate both arms of a
+    // conditional, and reading a missing key creates it with the start value of the run.
+    item.beats = '0;
+    if (channel_mem.exists(key))
+      item.beats = channel_mem[key];
     item.due = cycle + latency[p];
     if (!id[8]) begin
       if (!reads[p][id[7:0]].active)
@@ -636,7 +640,9 @@ module tlc_cluster_tb;
         fail($sformatf("partition %0d: second channel read for fabric id %h", p, id));
       else begin
         reads[p][id[7:0]].miss = 1;
-        reads[p][id[7:0]].planted = channel_error.exists(key) && channel_error[key] != E_NONE;
+        reads[p][id[7:0]].planted = 0;
+        if (channel_error.exists(key))
+          reads[p][id[7:0]].planted = channel_error[key] != E_NONE;
         reads[p][id[7:0]].decoded = tlc_ref_pkg::decode_line(item.beats[287:0], item.beats[575:288]);
         misses[p]++;
       end

@@ -18,6 +18,8 @@ module tlc_sram_model #(
   // +sram_fault=TAG,ADDR,BIT,VALUE holds bit BIT of word ADDR at VALUE in each model whose
   // instance path holds the dot-separated names of TAG in order, each as a whole name.
   // TAG u_chan3.u_tag1 matches tb.dut.u_chan3.u_collar.u_tag1.u_macro.u_model, for example.
+  // A name also matches with a prefix joined by an underscore, as a flattened netlist may
+  // rename u_chan3 to u_u_chan3.
   bit fault_on;
   int fault_addr;
   int fault_bit;
@@ -35,15 +37,20 @@ module tlc_sram_model #(
     string padded;
     string name;
     int position;
+    int found;
+    int prefixed;
     padded = {".", path, "."};
     position = 0;
     name = "";
     for (int i = 0; i <= tag.len(); i++) begin
       if (i == tag.len() || tag.getc(i) == ".") begin
-        position = find_from(padded, {".", name, "."}, position);
-        if (name.len() == 0 || position < 0)
+        found = find_from(padded, {".", name, "."}, position);
+        prefixed = find_from(padded, {"_", name, "."}, position);
+        if (found < 0 || (prefixed >= 0 && prefixed < found))
+          found = prefixed;
+        if (name.len() == 0 || found < 0)
           return 0;
-        position = position + name.len() + 1;
+        position = found + name.len() + 1;
         name = "";
       end else begin
         name = {name, tag.substr(i, i)};
