@@ -37,8 +37,8 @@ step() {
 }
 
 # BENCHES AND MUTANTS
-step tlc_chan.bench signoff run signoff/tlc_chan.toml --only lock,design,bench,mutants --out "$out/tlc_chan.bench"
-step tlc_cluster.bench signoff run signoff/tlc_cluster.toml --only lock,design,bench --out "$out/tlc_cluster.bench"
+step tlc_chan.bench signoff run signoff/tlc_chan.toml --only lock,design,bench,coverage,mutants --out "$out/tlc_chan.bench"
+step tlc_cluster.bench signoff run signoff/tlc_cluster.toml --only lock,design,bench,coverage,mutants --out "$out/tlc_cluster.bench"
 
 # PARTITION THROUGH PLACEMENT
 step tlc_chan.place make place LEVEL=tlc_chan
