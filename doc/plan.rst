@@ -555,8 +555,10 @@ The top is an L. Its database is the bounding box, with the notch over
 partitions 1 to 7 blocked for placement and on every routing and cut layer,
 because the home agent fills it.
 
-* The partitions sit in one row along the south edge, all in R0, 12 um
-  apart. Partition ``k`` is placed at x = 6 + k(W + 12), y = 25.
+* The partitions sit in one row along the south edge, all in R0, 11.988 um
+  (222 sites) apart. Partition ``k`` is placed at x = 6.048 + k(W + 11.988),
+  y = 25, so that every position is on the site grid and no channel is wider
+  than 12 um.
 * A 25 um corridor runs under the row. It holds the channel port buffers,
   the clock trunk, the relays and every east-west top-level net. ASAP7's M7
   is vertical, so no east-west net can cross a partition on M7.
@@ -572,16 +574,16 @@ because the home agent fills it.
 * Cells keep a 1 um halo from the partitions, and the rows stop 1 um short of
   the notch.
 
-The row is 6 + 8W + 7 x 12 + 6 = 8W + 96 long, and the die is 25 + H + 70
-high. The L covers the row up to the strip plus the arm above it.
+The row is 6.048 + 8W + 7 x 11.988 + 6 = 8W + 95.964 long, and the die is
+25 + H + 70 high. The L covers the row up to the strip plus the arm above it.
 
 ==========================  ==================  ====================
 Figure                      First estimate      As placed
 ==========================  ==================  ====================
 partition, W by H           170 by 85 um        197.10 by 99.63 um
-row length, 8W + 96         1,456 um            1,672.8 um
+row length, 8W + 96         1,456 um            1,672.764 um
 die height, H + 95          180 um              194.63 um
-arm, W + 12                 182 um              209.10 um
+arm, to mid-channel         182 um              209.142 um
 L area                      0.179 mm2           0.230 mm2
 ==========================  ==================  ====================
 
@@ -589,8 +591,8 @@ With the placed partition the L covers
 
 .. math::
 
-   1672.8 \times (25 + 99.63 + 5) + 209.10 \times 65
-   = 216{,}845 + 13{,}592 = 230{,}437\ \mu m^2 ,
+   1672.764 \times (25 + 99.63 + 5) + 209.142 \times 65
+   = 216{,}840 + 13{,}594 = 230{,}435\ \mu m^2 ,
 
 where the first term is the row with its strip and the second the arm above
 the notch edge. The first estimate gives 1,456 x 115 + 182 x 65 = 179,270
@@ -601,13 +603,15 @@ Power grid and IR drop
 ----------------------
 
 The partition grid has M1 rails, M2 rails over them, M5 vertical and M6
-horizontal straps, and supply pins on M6. M5 straps cross every macro's M4
-supply pins. The top adds M7, M8 and M9 straps over the L and is fed from
+horizontal straps, and supply pins on M6. M5 straps at 5.4 um cross every
+macro's M4 supply pins at 1.8 um. The M6 straps run at 2.7 um, because at
+5.4 um the 11.2 um tall tag macros met only two M6 straps of each supply, and
+their few M5 to M6 cuts dropped 0.71% (routed partition, sign-off ir check). The top adds M7, M8 and M9 straps over the L and is fed from
 bumps on M9.
 
 Drops in the two levels add, so the specification's 3% per rail is shared
 out as 0.6% in a partition and 2.4% in the top. A partition fed over all its
-M6 pins drops about 0.35%. The top, at about 2.8 W/mm\ :sup:`2` and fed from
+M6 pins drops 0.42% at the sign-off workload's 59.7 mW. The top, at about 2.8 W/mm\ :sup:`2` and fed from
 bumps 50 um apart, drops about 2.1% to 2.4%, so it takes the larger share.
 The top's drop check uses the real bump positions. Macro power is taken as
 9 mW per 64x256 and 2 mW per 32x46, so both drop figures are estimates.

@@ -151,7 +151,11 @@ module tlc_tag_update
                     !bank && (phase == MREAD || phase == MWRITE || phase == WRITE)};
   assign tag_we = phase != MREAD;
   assign tag_wd = word;
-  assign lock = phase == ACT || phase == ALLOC || phase == MREAD || phase == MWAIT || phase == MWRITE || phase == WRITE;
+  // An update that misses holds no entry while it waits in ACT. Its target is then only the
+  // match index, and a lock there kept a full bank from draining the entry at its pick, so
+  // that the update waited for room forever.
+  assign lock = (phase == ACT && !miss) || phase == ALLOC || phase == MREAD || phase == MWAIT ||
+                phase == MWRITE || phase == WRITE;
   assign writing = phase == WRITE;
 
   // The copy source must not be freed between the decision and the slot taking it over.

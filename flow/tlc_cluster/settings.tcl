@@ -94,6 +94,9 @@ set grt_repair       0
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# One round of repair on the extracted wires after fill, for what routing cost.
+# One round of repair on the extracted wires after fill, for what routing cost. Sign-off read
+# hold on the partitions' channel inputs up to 14 ps worse than the flow does on the same
+# layout (-1.4 ps against +12.5 ps, fast corner), with its clock trunk about a fifth slower,
+# so hold is repaired up to 20 ps here.
 set eco_setup_margin 0
-set eco_hold_margin  3
+set eco_hold_margin  20
