@@ -2,6 +2,7 @@
 """Gate-level checks of the final netlists, and the edited copies that they must fail on."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -12,7 +13,9 @@ CELL_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 SRAM_MODELS = ("tb/models/tlc_sram_model.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram_32x46.sv")
 RESETS = ("rst_n", "presetn")
 PARTITION = "tlc_chan"
-CHECKS = {"scan-shift": "scan", "reset-x": "reset"}
+CHECKS = {"scan-shift": "scan", "reset-x": "reset", "gate-bist": "bist"}
+BIST_TOP = "tlc_cluster_tb"
+BIST_TESTS = ("bist_pass", "bist_fault")
 
 
 class CheckError(Exception):
@@ -235,6 +238,11 @@ def write_header(path, module, ports, clocks, cases, controls):
 
 
 def setup(args):
+    if args.check == "gate-bist":
+        setup_bist(args)
+        return
+    if not args.sdc or not args.bench:
+        fail(f"{args.check} needs --sdc and --bench")
     for path in (args.netlist, args.sdc, args.bench, args.interface):
         need_file(path)
     os.makedirs(args.out, exist_ok=True)
@@ -293,6 +301,149 @@ def setup(args):
     print(f"{args.check} {module}: {len(ports)} ports, clocks {' '.join(sorted(clocks))}, {summary}")
 
 
+# BIST SESSION
+
+def bist_runs(design):
+    """The bench's BIST runs in the design file, as (name, plusargs)."""
+    bench = json.load(open(design)).get("bench") or {}
+    runs = []
+    for entry in bench.get("plusargs", []):
+        words = entry.split()
+        if not words or words[0] not in [f"+test={test}" for test in BIST_TESTS]:
+            continue
+        # The words reach the simulator through the shell unquoted.
+        for word in words:
+            if not re.fullmatch(r"\+[\w.,:=/-]+", word):
+                fail(f"{design}: plusarg {word} not understood")
+        test = words[0].split("=", 1)[1]
+        faults = [word.split("=", 1)[1] for word in words if word.startswith("+sram_fault=")]
+        if len(faults) != (test == "bist_fault"):
+            fail(f"{design}: {entry} has {len(faults)} SRAM faults")
+        runs.append(("-".join([test] + [fault.replace(",", "-") for fault in faults]), words))
+    names = [name for name, _ in runs]
+    for test in BIST_TESTS:
+        if not any(name.split("-")[0] == test for name in names):
+            fail(f"{design}: no {test} run listed for the bench")
+    if len(set(names)) != len(names):
+        fail(f"{design}: a BIST run is listed twice")
+    return bench, runs
+
+
+def setup_bist(args):
+    if not args.partition or not args.design:
+        fail("gate-bist needs --partition and --design")
+    for path in (args.netlist, args.partition, args.design):
+        need_file(path)
+    bench, runs = bist_runs(args.design)
+    if bench.get("top") != BIST_TOP:
+        fail(f"{args.design}: the bench top is {bench.get('top')}, not {BIST_TOP}")
+    module = read_ports(args.netlist)[0]
+    if module != args.level or module == PARTITION:
+        fail(f"{args.netlist}: top is {module}, not the cluster {args.level}")
+    if read_ports(args.partition)[0] != PARTITION:
+        fail(f"{args.partition}: top is not {PARTITION}")
+
+    # A stopped session must leave no result behind.
+    os.makedirs(args.out, exist_ok=True)
+    for name in os.listdir(args.out):
+        if name.endswith((".log", ".status")) or name == "summary.txt":
+            os.remove(os.path.join(args.out, name))
+
+    sources = write_cells(args.cell_models, args.out) + list(SRAM_MODELS) + [args.partition, args.netlist]
+    sources += bench.get("files", [])
+    for source in sources:
+        need_file(source)
+    write_stamps(os.path.join(args.out, "inputs.txt"), sources + [args.design])
+    with open(os.path.join(args.out, "files.f"), "w") as files:
+        for folder in bench.get("inc", []):
+            files.write(f"+incdir+{os.path.abspath(folder)}\n")
+        for source in sources:
+            files.write(os.path.abspath(source) + "\n")
+    with open(os.path.join(args.out, "runs.txt"), "w") as table:
+        for name, words in runs:
+            table.write(f"{name} {' '.join(words)}\n")
+    print(f"gate-bist {module}: {PARTITION} from {args.partition}, runs {' '.join(name for name, _ in runs)}")
+
+
+# Lines that a BIST run may print. Any other line fails the run.
+BIST_LINES = (r"BENCH (PASS|FAIL)\b", r"ERROR at \d+", r"FIGURE \w+ ", r"planted fault: ", r"test \w+ done after \d+ cycles$",
+              r"APB access to \w+ abandoned", r"\s+partition \d+ ", r"\S+: bit \d+ of word \d+ stuck at [01]$",
+              r"step time [\d.]+ s")
+BENCH_MISS = "the bench failed"
+
+
+def bist_run(directory, name, words, timeout):
+    """Verdict, reason and lines to show of one run."""
+    log = os.path.join(directory, f"{name}.log")
+    status_file = os.path.join(directory, f"{name}.status")
+    if not os.path.isfile(log) or not os.path.isfile(status_file):
+        return "FAIL", "the run did not finish", []
+    status = open(status_file).read().strip()
+    if not status.isdigit():
+        return "FAIL", f"exit status {status!r} not understood", []
+    status = int(status)
+    lines = [line for line in open(log, errors="replace").read().splitlines() if line.strip()]
+    unknown = [line for line in lines if not any(re.match(pattern, line) for pattern in BIST_LINES)]
+    errors = [line for line in lines if line.startswith("ERROR at ")]
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    planted = len([line for line in lines if re.search(r": bit \d+ of word \d+ stuck at", line)])
+    wanted = len([word for word in words if word.startswith("+sram_fault=")])
+    cycles = re.findall(r"^FIGURE bist_cycles (\d+)$", "\n".join(lines), re.M)
+    seconds = re.findall(r"^step time ([\d.]+) s", "\n".join(lines), re.M)
+    detail = f"{seconds[-1]} s" if seconds else "no run time"
+
+    if status == 124:
+        return "FAIL", f"time-out after {timeout} s", lines[-10:]
+    if unknown:
+        return "FAIL", f"{len(unknown)} lines not understood, exit {status}", unknown[:10]
+    if status != 0:
+        return "FAIL", f"the simulator stopped with exit {status}", lines[-10:]
+    if planted != wanted:
+        return "FAIL", f"the SRAM fault went into {planted} models, not {wanted}", []
+    if any(line.startswith("BENCH FAIL") for line in verdicts) or errors:
+        text = " ".join(line[len("BENCH FAIL"):].strip() for line in verdicts if line.startswith("BENCH FAIL"))
+        return "FAIL", f"{BENCH_MISS} ({text or 'errors without a verdict'}), {detail}", errors[:10]
+    if verdicts != ["BENCH PASS"]:
+        return "FAIL", f"no single verdict from the bench, {detail}", []
+    session = f"session {cycles[-1]} cycles, " if cycles else ""
+    return "PASS", session + detail, []
+
+
+def verdict_bist(args):
+    if not args.dir:
+        fail("gate-bist needs --dir")
+    need_file(os.path.join(args.dir, "runs.txt"))
+    runs = []
+    for number, line in enumerate(open(os.path.join(args.dir, "runs.txt")), 1):
+        words = line.split()
+        if len(words) < 2:
+            fail(f"{args.dir}/runs.txt:{number}: line not understood")
+        runs.append((words[0], words[1:]))
+    if not runs:
+        fail(f"{args.dir}/runs.txt: no run")
+    summary = []
+    failed = 0
+    for name, words in runs:
+        result, reason, shown = bist_run(args.dir, name, words, args.timeout)
+        failed += result != "PASS"
+        summary.append(f"gate-bist run {name}: {result}, {reason}")
+        print(summary[-1])
+        for line in shown:
+            print(f"  {line}")
+    changed = changed_inputs(os.path.join(args.dir, "inputs.txt"))
+    if changed:
+        final = f"FAIL, inputs changed during the run: {' '.join(changed)}"
+    elif failed:
+        final = f"FAIL, {failed} of {len(runs)} runs failed"
+    else:
+        final = f"PASS, {len(runs)} runs"
+    summary.append(f"gate-bist {args.level}: {final}")
+    print(summary[-1])
+    open(os.path.join(args.dir, "summary.txt"), "w").write("\n".join(summary) + "\n")
+    if not final.startswith("PASS"):
+        sys.exit(1)
+
+
 # VERDICT
 # The flow may rewrite a netlist while a check runs, so a run whose inputs changed fails.
 
@@ -320,6 +471,11 @@ def changed_inputs(path):
 
 def verdict(args):
     """Passes only on exit 0 with the bench's own PASS line and no FAIL."""
+    if args.check == "gate-bist":
+        verdict_bist(args)
+        return
+    if args.log is None or args.status is None:
+        fail(f"{args.check} needs --log and --status")
     word = CHECKS[args.check]
     need_file(args.log)
     lines = open(args.log, errors="replace").read().splitlines()
@@ -357,7 +513,7 @@ def read_case(path):
         if not fields:
             continue
         key, values = fields[0], fields[1:]
-        if key in ("level", "check") and len(values) == 1 and key not in case:
+        if key in ("level", "check", "netlist") and len(values) == 1 and key not in case:
             case[key] = values[0]
         elif key == "edit" and values and "edit" not in case:
             case[key] = values
@@ -370,6 +526,9 @@ def read_case(path):
             fail(f"{path}: no {key}")
     if case["check"] not in CHECKS or not case["expect"]:
         fail(f"{path}: unknown check or nothing expected")
+    case.setdefault("netlist", "level")
+    if case["netlist"] not in ("level", "partition") or (case["netlist"] == "partition" and case["level"] == PARTITION):
+        fail(f"{path}: netlist {case['netlist']} not understood at {case['level']}")
     return case
 
 
@@ -392,12 +551,23 @@ def pin_net(block, pin, name):
     return found[0]
 
 
+def port_driver(text, port, case):
+    """Start and end of the cell whose output pin is the only connection of the port."""
+    drivers = list(re.finditer(r"\.\w+\(" + re.escape(port) + r"\)", text))
+    if len(drivers) != 1:
+        fail(f"{case}: {port} is connected to {len(drivers)} pins, not one")
+    start = text.rfind(";", 0, drivers[0].start()) + 1
+    end = text.index(");", drivers[0].end()) + 2
+    return start, end
+
+
 def edit(args):
     case = read_case(args.case)
     if case["level"] != args.level or case["check"] != args.check:
         fail(f"{args.case}: written for {case['check']} at {case['level']}")
-    need_file(args.netlist)
-    text = open(args.netlist).read()
+    source = args.partition if case["netlist"] == "partition" else args.netlist
+    need_file(source)
+    text = open(source).read()
     action, values = case["edit"][0], case["edit"][1:]
 
     if action == "skip-flop" and len(values) == 2:
@@ -420,11 +590,7 @@ def edit(args):
     elif action == "unknown-output" and len(values) == 1:
         # Every input of the cell that drives the port is tied to x.
         port = values[0]
-        drivers = list(re.finditer(r"\.\w+\(" + re.escape(port) + r"\)", text))
-        if len(drivers) != 1:
-            fail(f"{args.case}: {port} is connected to {len(drivers)} pins, not one")
-        start = text.rfind(";", 0, drivers[0].start()) + 1
-        end = text.index(");", drivers[0].end()) + 2
+        start, end = port_driver(text, port, args.case)
         block = text[start:end]
         inputs = [pin for pin in re.findall(r"\.(\w+)\([^()]*\)", block) if f".{pin}({port})" not in block]
         if not inputs:
@@ -434,24 +600,58 @@ def edit(args):
         text = text[:start] + block + text[end:]
         note = f"inputs {' '.join(inputs)} of the driver of {port} tied to x"
 
+    elif action == "tie-output" and len(values) == 2 and values[1] in ("0", "1"):
+        # The output buffer of the port reads a constant, so the port holds it.
+        port, value = values
+        start, end = port_driver(text, port, args.case)
+        block = text[start:end]
+        cell = re.match(r"\s*(\S+)\s+(\S+)", block)
+        pins = re.findall(r"\.(\w+)\([^()]*\)", block)
+        if not cell or not cell.group(1).startswith("BUF") or len(pins) != 2:
+            fail(f"{args.case}: {port} is not driven by a buffer")
+        pin = [pin for pin in pins if f".{pin}({port})" not in block][0]
+        block = re.sub(r"\." + pin + r"\([^()]*\)", f".{pin}(1'b{value})", block)
+        text = text[:start] + block + text[end:]
+        note = f"{port} tied to {value} at the input {pin} of its buffer {cell.group(2)}"
+
     else:
         fail(f"{args.case}: edit not understood")
 
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    open(args.out, "w").write(text)
-    print(f"case {os.path.basename(args.case)}: {note}")
+    # The edited copy takes the place of its netlist in the check's run.
+    folder = os.path.dirname(os.path.abspath(args.out))
+    os.makedirs(folder, exist_ok=True)
+    if case["netlist"] == "partition":
+        out, variable = os.path.join(folder, f"{PARTITION}.6_final.v"), "GATE_PARTITION_NETLIST"
+    else:
+        out, variable = args.out, "GATE_NETLIST"
+    open(out, "w").write(text)
+    open(os.path.join(folder, "edit.vars"), "w").write(f"{variable}={out}\n")
+    print(f"case {os.path.basename(args.case)}: {note} in {case['netlist']} netlist {os.path.basename(source)}")
 
 
 def misses(word, lines):
-    """Chains that failed, or outputs reported unknown, in a bench's lines."""
+    """Chains that failed, outputs reported unknown, or BIST runs that the bench failed."""
+    if word == "bist":
+        return {line.split()[2].rstrip(":") for line in lines
+                if re.match(rf"gate-bist run \S+: FAIL, {BENCH_MISS} ", line)}
     if word == "scan":
         return {line.split()[1] for line in lines if re.match(r"scan:\s+\d+\s", line) and "FAIL" in line}
     return {line.split()[1] for line in lines if re.match(r"reset: \w+ unknown in", line)}
 
 
+def result_log(check, folder):
+    return os.path.join(folder, "summary.txt" if check == "gate-bist" else "sim.log")
+
+
+def other_failures(lines):
+    """BIST runs that failed for a reason other than the bench's verdict."""
+    return [line for line in lines
+            if re.match(r"gate-bist run \S+: FAIL", line) and not re.match(rf"gate-bist run \S+: FAIL, {BENCH_MISS} ", line)]
+
+
 def fresh(args):
     """Whether a check's folder holds a finished run on inputs that have not changed since."""
-    log = os.path.join(args.dir, "sim.log")
+    log = result_log(args.check, args.dir)
     need_file(log)
     changed = changed_inputs(os.path.join(args.dir, "inputs.txt"))
     if changed:
@@ -463,14 +663,22 @@ def judge(args):
     case = read_case(args.case)
     word = CHECKS[case["check"]]
     name = os.path.basename(args.case)
-    fresh(argparse.Namespace(dir=args.baseline))
-    baseline_lines = open(os.path.join(args.baseline, "sim.log"), errors="replace").read().splitlines()
-    if not any(re.search(rf"{word}: (PASS|FAIL)", line) for line in baseline_lines):
+    fresh(argparse.Namespace(check=case["check"], dir=args.baseline))
+    baseline_lines = open(result_log(case["check"], args.baseline), errors="replace").read().splitlines()
+    verdict_word = "gate-bist \\w+" if word == "bist" else word
+    if not any(re.search(rf"{verdict_word}: (PASS|FAIL)", line) for line in baseline_lines):
         fail(f"case {name}: the unedited run in {args.baseline} has no verdict")
     need_file(args.log)
     lines = open(args.log, errors="replace").read().splitlines()
     if args.status == 0 or not any(line.startswith(f"{case['check']} {case['level']}: FAIL") for line in lines):
         fail(f"case {name}: the check did not fail")
+    if word == "bist":
+        # Only the bench's own verdicts count, so that a crash or a time-out cannot pass a case.
+        for label, found in (("the unedited run", other_failures(baseline_lines)), ("the edited run", other_failures(lines))):
+            if found:
+                fail(f"case {name}: {label} has a failure that is not the bench's: {found[0]}")
+        if any(line.startswith(f"{case['check']} {case['level']}: FAIL, inputs changed") for line in lines):
+            fail(f"case {name}: inputs changed during the edited run")
     expected = set(case["expect"])
     before = misses(word, baseline_lines)
     after = misses(word, lines)
@@ -479,8 +687,12 @@ def judge(args):
     if after != before | expected:
         fail(f"case {name}: missed {' '.join(sorted(after)) or 'nothing'}, "
              f"expected {' '.join(sorted(before | expected))}")
-    report = (f"chains {' '.join(sorted(expected, key=int))} missed" if word == "scan"
-              else f"{' '.join(sorted(expected))} unknown")
+    if word == "scan":
+        report = f"chains {' '.join(sorted(expected, key=int))} missed"
+    elif word == "bist":
+        report = f"runs {' '.join(sorted(expected))} failed by the bench"
+    else:
+        report = f"{' '.join(sorted(expected))} unknown"
     if before:
         report += f", on top of {len(before)} misses without the edit"
     print(f"case {name}: PASS, the check failed as expected ({report})")
@@ -495,18 +707,20 @@ def main():
     command.add_argument("--level", required=True)
     command.add_argument("--netlist", required=True)
     command.add_argument("--partition")
-    command.add_argument("--sdc", required=True)
+    command.add_argument("--sdc")
     command.add_argument("--chains")
     command.add_argument("--interface", default="doc/interface.rst")
+    command.add_argument("--design")
     command.add_argument("--cell-models", required=True)
-    command.add_argument("--bench", required=True)
+    command.add_argument("--bench")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("verdict")
     command.add_argument("--check", choices=CHECKS, required=True)
     command.add_argument("--level", required=True)
-    command.add_argument("--log", required=True)
-    command.add_argument("--status", type=int, required=True)
+    command.add_argument("--log")
+    command.add_argument("--status", type=int)
+    command.add_argument("--dir")
     command.add_argument("--timeout", default="?")
 
     command = commands.add_parser("edit")
@@ -514,10 +728,12 @@ def main():
     command.add_argument("--check", choices=CHECKS, required=True)
     command.add_argument("--level", required=True)
     command.add_argument("--netlist", required=True)
+    command.add_argument("--partition")
     command.add_argument("--chains")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("fresh")
+    command.add_argument("--check", choices=CHECKS, required=True)
     command.add_argument("--dir", required=True)
 
     command = commands.add_parser("judge")
