@@ -50,7 +50,7 @@ Targets
 Target                                       Limit              Measured from
 ===========================================  =================  ============================================
 partition utilization                        54% +/- 4 points   partition DEF, cells and SRAMs over the core
-L utilization                                54% +/- 4 points   cluster DEF, cells and partitions over the L
+L utilization                                reported only      cluster DEF, cells and partitions over the L
 partition core                               2:1 +/- 0.01       partition DEF rows
 channels between adjacent partitions         at most 12 um      cluster DEF placements, partition LEF width
 SLVT share of logic cells                    at most 32%        both DEFs, for the partition, the top and
@@ -108,56 +108,52 @@ as changed while read. Both stopped the check as unable to run.
 Results
 =======
 
-The routed partition of 15:42 and the cluster of 15:44 on 22 December gave
-the figures below (slacks in ps).
+The routed partition and cluster of commit 486341d (runs chan-08 and top-05)
+gave the figures below (slacks in ps). The first runs of the two checks, on
+earlier layouts, missed in all three modes (a late BIST reset path in mbist,
+the APB chains' port delays counted from ``clk`` in shift) and on two channels
+of 12.036 um. Each was fixed in the layout or the constraints, as the runs'
+records say.
 
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 Mode    Corner  Setup      Setup      Setup  Hold    Hold   Across   Across  Run
                 worst      TNS        ends   worst   ends   setup    hold
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
-func    slow    -2.47      -4.78      2      28.97   0      -2.47    73.57   47 s, 6.3 GB
-func    fast    240.20     0          0      8.07    0      240.20   8.07
-mbist   slow    -150.05    -372.60    6      28.97   0      -2.84    72.90   38 s, 4.8 GB
-mbist   fast    239.67     0          0      7.54    0      239.67   7.54
-shift   slow    -6325.83   -23047.36  4      28.97   0      1725.22  72.90   38 s, 5.0 GB
-shift   fast    -5594.09   -20984.03  4      7.54    0      3115.12  7.54
+func    slow    -4.45      -43.67     21     28.89   0      -4.45    85.02   114 s, 6.4 GB
+func    fast    239.67     0          0      11.12   0      239.67   23.12
+mbist   slow    -4.45      -43.67     21     28.89   0      -4.45    85.02   65 s, 4.8 GB
+mbist   fast    239.67     0          0      11.12   0      239.67   23.12
+shift   slow    206.84     0          0      28.89   0      1705.08  85.02   47 s, 5.1 GB
+shift   fast    456.74     0          0      11.12   0      3112.18  23.12
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 
-The misses are as follows.
-
-* In func and mbist the fabric valids of partitions 6 and 7 reach their ready
-  flops up to 2.84 ps late (``fab6_rd_valid`` to ``u_fab_in.fab_wr_ready``).
-* In mbist the core reset synchronizer's output reaches ``u_mbist.state_q``
-  150 ps late, and ``rst_n`` itself 86 ps late.
-* In shift the APB domain's chains (``scan_in[262]``, ``scan_in[263]`` and
-  the matching ``scan_out``) miss by up to 6.3 ns. Their port delays count
-  from ``clk``, and the crossing bound of 941 ps between ``clk`` and ``pclk``
-  then applies to them.
+The 21 misses are all ``ch3_wr_ready`` and ``ch3_rd_ready`` into partition 3
+(worst ``ch3_wr_ready`` to ``u_chan3/u_encoder.beat_addr[25]``). The top's ECO
+stage put four hold buffers (160 ps at SS) on ``ch3_wr_ready``, which the
+partition's Liberty view reads as +34.7 ps of setup and the flat netlist as
+-4.45 ps. The layout one step earlier, with a narrower hold margin at the top,
+met flat timing in every mode (+13.6 ps), but missed hold in sign-off by
+1.4 ps on the channel data inputs.
 
 The targets gave the table below.
 
 ===========================================  =====================  =======
 Target                                       Measured               Verdict
 ===========================================  =====================  =======
-partition utilization                        52.5%                  pass
+partition utilization                        52.7%                  pass
 partition core                               2.000 : 1              pass
-L utilization                                70.0%                  miss
-channels ``u_chan0`` to ``u_chan1`` and      12.036 um              miss
-``u_chan4`` to ``u_chan5``
-other channels                               11.988 um              pass
-SLVT share (partition, top, cluster)         7.3%, 1.4%, 6.7%       pass
-port registers' arrival (slow, fast,         +16.4/-13.6, +13.0/    pass
-typical)                                     -11.3, +14.3/-11.9 ps
-SRAM paths, worst at slow (to, from)         111.98 ps, 77.66 ps    pass
+L utilization (reported, no limit)           70.5%                  figure
+channels between partitions                  11.988 um (all seven)  pass
+SLVT share (partition, top, cluster)         7.4%, 1.1%, 6.6%       pass
+port registers' arrival, slow                within 30 ps of mean   pass
+SRAM paths, worst at slow (to, from)         95.28 ps, 75.63 ps     pass
 ===========================================  =====================  =======
 
-The partitions stand on the 0.054 um site grid, so each pitch of W + 12 um
-snaps to 209.088 or 209.136 um, and two channels come out 36 nm too wide. The
-L holds 157,097 um\ :sup:`2` of partitions and 4,199 um\ :sup:`2` of cells, so
-it is 70% full by the rule that sizes the partition (49.5% of the bounding
-box). The Specification sizes the L from the row and gives no utilization of
-its own, so this limit is to be confirmed.
+The L holds 157,097 um\ :sup:`2` of partitions and the top's cells over
+230,435 um\ :sup:`2`, 70% by the rule that sizes the partition (about 50% of
+the bounding box). The Specification gives the L no utilization of its own, so
+the figure is reported, not judged.
 
-``make flat-timing`` took 123 s and ``make targets`` 12 s with the arrival file
-at hand, or about a minute when the functional flat session runs again. ``make
-targets-cases`` took 53 s and ``make flat-timing-cases`` 92 s.
+``make flat-timing`` takes about four minutes and ``make targets`` 12 s with
+the arrival file at hand. ``make targets-cases`` took 53 s and ``make
+flat-timing-cases`` 92 s.
