@@ -60,6 +60,7 @@
       "+test=bist_pass",
       "+test=bist_fault +sram_fault=u_chan5.u_tag0,17,33,1",
       "+test=bist_fault +sram_fault=u_chan2.u_data1,45,200,0",
+      "+test=bist_fault +sram_fault=u_chan7.u_data1,50,187,0",
       "+test=counters",
       "+test=reset_core",
       "+test=reset_apb",
