@@ -61,6 +61,7 @@
       "+test=bist_fault +sram_fault=u_chan5.u_tag0,17,33,1",
       "+test=bist_fault +sram_fault=u_chan2.u_data1,45,200,0",
       "+test=bist_fault +sram_fault=u_chan7.u_data1,50,187,0",
+      "+test=bist_cells +sram_fault=u_chan3.u_data0,10,4,1 +sram_fault2=u_chan3.u_data0,5,0,0",
       "+test=counters",
       "+test=reset_core",
       "+test=reset_apb",

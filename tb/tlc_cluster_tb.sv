@@ -1481,6 +1481,99 @@ module tlc_cluster_tb;
     check_irq_pin(1);
   endtask
 
+  // TWO STUCK CELLS
+  typedef struct {
+    int partition;
+    int macro;
+    int address;
+    int bit_index;
+    bit value;
+  } stuck_cell_t;
+
+  function automatic bit parse_cell(string spec, output stuck_cell_t fault);
+    string fields [4];
+    string names [4] = '{"u_data0", "u_tag0", "u_data1", "u_tag1"};
+    int count;
+    count = 0;
+    foreach (fields[i]) fields[i] = "";
+    for (int i = 0; i < spec.len(); i++) begin
+      if (spec.getc(i) == ",") count++;
+      else if (count < 4) fields[count] = {fields[count], spec.substr(i, i)};
+    end
+    fault.partition = find_text(fields[0], "u_chan");
+    if (fault.partition >= 0)
+      fault.partition = int'(fields[0].getc(fault.partition + 6)) - 48;
+    fault.macro = -1;
+    foreach (names[m])
+      if (find_text(fields[0], names[m]) >= 0)
+        fault.macro = m;
+    fault.address = fields[1].atoi();
+    fault.bit_index = fields[2].atoi();
+    fault.value = fields[3].atoi() != 0;
+    return count == 3 && fault.partition >= 0 && fault.partition < PARTS && fault.macro >= 0;
+  endfunction
+
+  // The record a session should leave, found by walking March C- over the stuck cells.
+  // Reads see the stuck value whatever was written, and the first failing read of the
+  // lowest failing partition is recorded, lowest macro and lowest bit first.
+  function automatic logic [31:0] march_record(stuck_cell_t faults [$]);
+    int read_inv [6] = '{-1, 0, 1, 0, 1, 0};
+    bit going_down [6] = '{0, 0, 0, 1, 1, 0};
+    logic [255:0] pattern;
+    int address, lowest, width;
+    for (int p = 0; p < PARTS; p++)
+      for (int background = 0; background < 4; background++)
+        for (int element = 1; element < 6; element++)
+          for (int step = 0; step < 64; step++) begin
+            address = going_down[element] ? 63 - step : step;
+            pattern = tlc_ref_pkg::bist_pattern(2'(background), read_inv[element] == 1);
+            for (int m = 0; m < 4; m++) begin
+              if (!tlc_ref_pkg::bist_compared(m, 6'(address)))
+                continue;
+              width = m % 2 == 0 ? 256 : 46;
+              lowest = width;
+              foreach (faults[c])
+                if (faults[c].partition == p && faults[c].macro == m && faults[c].address == address &&
+                    faults[c].bit_index < lowest && faults[c].value != pattern[faults[c].bit_index])
+                  lowest = faults[c].bit_index;
+              if (lowest < width)
+                return {1'b1, 12'd0, 8'(lowest), 6'(address), 2'(m), 3'(p)};
+            end
+          end
+    return '0;
+  endfunction
+
+  task automatic test_bist_cells();
+    string spec;
+    stuck_cell_t fault;
+    stuck_cell_t faults [$];
+    logic [31:0] status, expected;
+    cycle_limit = 40000;
+    if (!$value$plusargs("sram_fault=%s", spec) || !parse_cell(spec, fault)) begin
+      fail("bist_cells needs +sram_fault=TAG,ADDR,BIT,VALUE naming a partition and macro");
+      return;
+    end
+    faults.push_back(fault);
+    if (!$value$plusargs("sram_fault2=%s", spec) || !parse_cell(spec, fault)) begin
+      fail("bist_cells needs +sram_fault2=TAG,ADDR,BIT,VALUE naming a partition and macro");
+      return;
+    end
+    faults.push_back(fault);
+    expected = march_record(faults);
+    $display("planted faults: expected BIST_RESULT %h", expected);
+
+    start_up(0);
+    apb_write(A_CTRL, 32'h3);
+    core_reset_pulse(1, 40);
+    wait_core_out_of_reset();
+    run_bist_session(status);
+    if (status[ST_BIST_PASS] == expected[31])
+      fail($sformatf("STATUS.bist_pass %0d with two planted faults, STATUS %h", status[ST_BIST_PASS], status));
+    apb_expect(A_BIST_RESULT, expected, 32'h8007_FFFF);
+    apb_expect(A_IRQ, 32'h1, 32'h1);
+    check_irq_pin(1);
+  endtask
+
   // COUNTERS
   task automatic counter_reads(int p, bit errored_only);
     for (int i = 0; i < 24; i++)
@@ -1896,6 +1989,7 @@ module tlc_cluster_tb;
       "apb":        test_apb();
       "bist_pass":  test_bist_pass();
       "bist_fault": test_bist_fault();
+      "bist_cells": test_bist_cells();
       "counters":   test_counters();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();

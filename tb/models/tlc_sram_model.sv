@@ -19,11 +19,11 @@ module tlc_sram_model #(
   // instance path holds the dot-separated names of TAG in order, each as a whole name.
   // TAG u_chan3.u_tag1 matches tb.dut.u_chan3.u_collar.u_tag1.u_macro.u_model, for example.
   // A name also matches with a prefix joined by an underscore, as a flattened netlist may
-  // rename u_chan3 to u_u_chan3.
-  bit fault_on;
-  int fault_addr;
-  int fault_bit;
-  bit fault_value;
+  // rename u_chan3 to u_u_chan3. +sram_fault2 plants a second stuck bit in the same way.
+  bit fault_on [2];
+  int fault_addr [2];
+  int fault_bit [2];
+  bit fault_value [2];
 
   function automatic int find_from(string text, string part, int start);
     for (int i = start; i + part.len() <= text.len(); i++) begin
@@ -60,29 +60,38 @@ module tlc_sram_model #(
   endfunction
 
   initial begin : fault_setup
+    string path;
     string spec;
+    bit given;
     string fields [4];
     int count;
-    fault_on = 0;
-    fault_addr = 0;
-    fault_bit = 0;
-    fault_value = 0;
-    if ($value$plusargs("sram_fault=%s", spec)) begin
-      count = 0;
-      for (int i = 0; i < 4; i++)
-        fields[i] = "";
-      for (int i = 0; i < spec.len(); i++) begin
-        if (spec.getc(i) == ",")
-          count++;
-        else if (count < 4)
-          fields[count] = {fields[count], spec.substr(i, i)};
-      end
-      if (count == 3 && path_holds($sformatf("%m"), fields[0])) begin
-        fault_on = 1;
-        fault_addr = fields[1].atoi();
-        fault_bit = fields[2].atoi();
-        fault_value = fields[3].atoi() != 0;
-        $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_addr, fault_value);
+    path = $sformatf("%m");
+    for (int f = 0; f < 2; f++) begin
+      fault_on[f] = 0;
+      fault_addr[f] = 0;
+      fault_bit[f] = 0;
+      fault_value[f] = 0;
+      if (f == 0)
+        given = $value$plusargs("sram_fault=%s", spec);
+      else
+        given = $value$plusargs("sram_fault2=%s", spec);
+      if (given) begin
+        count = 0;
+        for (int i = 0; i < 4; i++)
+          fields[i] = "";
+        for (int i = 0; i < spec.len(); i++) begin
+          if (spec.getc(i) == ",")
+            count++;
+          else if (count < 4)
+            fields[count] = {fields[count], spec.substr(i, i)};
+        end
+        if (count == 3 && path_holds(path, fields[0])) begin
+          fault_on[f] = 1;
+          fault_addr[f] = fields[1].atoi();
+          fault_bit[f] = fields[2].atoi();
+          fault_value[f] = fields[3].atoi() != 0;
+          $display("%s: bit %0d of word %0d stuck at %0d", path, fault_bit[f], fault_addr[f], fault_value[f]);
+        end
       end
     end
   end
@@ -90,8 +99,9 @@ module tlc_sram_model #(
   function automatic logic [BITS-1:0] with_fault(logic [BITS-1:0] word, logic [ADDR_W-1:0] address);
     logic [BITS-1:0] result;
     result = word;
-    if (fault_on && int'(address) == fault_addr && fault_bit < BITS)
-      result[fault_bit] = fault_value;
+    for (int f = 0; f < 2; f++)
+      if (fault_on[f] && int'(address) == fault_addr[f] && fault_bit[f] < BITS)
+        result[fault_bit[f]] = fault_value[f];
     return result;
   endfunction
 
