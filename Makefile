@@ -6,6 +6,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/$(LEVEL)
 SDC          ?= constraints/$(LEVEL).$(MODE).sdc
 
+# A sub-make for the other level inherits the values that its parent exported. Those that
+# follow the level are derived again unless the command line gives them.
+ifeq ($(origin BUILD_DIR),environment)
+BUILD_DIR := build/$(LEVEL)
+endif
+ifeq ($(origin SDC),environment)
+SDC := constraints/$(LEVEL).$(MODE).sdc
+endif
+
 # SOURCES
 # Packages go first, since the other units import them.
 RTL_FILES ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
