@@ -20,3 +20,9 @@ The records below explain the runs that changed the flow.
 - ``top-02.rst``: reset inputs of the cluster.
 - ``chan-06.rst``: first routed partition.
 - ``top-03.rst``: first routed cluster.
+- ``chan-08.rst``: the partition's whole sign-off runs, to SIGNOFF PASS.
+- ``top-05.rst``: the cluster's whole sign-off runs.
+
+``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
+``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared
+with.

@@ -40,9 +40,10 @@ first, 9c637e2        FAIL, 6 checks              causes above
 022c01b               PASS, 28 checks             10.4 min
 9576ecf               PASS, 28 checks             chop and last reset
 8c11bae               PASS, 28 checks             benches with five more checks
+486341d               PASS, 28 checks             tag-update lock fix (top-05)
 ====================  ==========================  ============================
 
-At 8c11bae: setup +57.7 ps (func, SS), hold +10.8 ps (FF), IR drop 0.42% (2.97 mV), power
-59.7 mW at TT on the workload, clock skew 19.8 ps, port-register skew 6.7 ps, 44,950 placed
-cells at 52.7% utilization, no router or DRC violation. The summary lines are in
+At 486341d: setup +46.1 ps (func, SS), hold +10.7 ps (FF), IR drop 0.42%, power 59.7 mW at
+TT on the workload, clock skew 23.6 ps, port-register skew 11.0 ps, 45,007 placed cells at
+52.7% utilization, no router or DRC violation. The summary lines are in
 ``signoff/tlc_chan.txt`` under this folder.

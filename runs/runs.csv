@@ -11,3 +11,5 @@ chan-07,tlc_chan,final,"RTL update, PEND_DEPTH 16, 32 chains",0.00,0.00,10.16,0,
 top-03,tlc_cluster,final,"RTL update, partition views from chan-07",-49.63,,-9.13,3,161237,50,39161,,first routed cluster; scan ports in the corridor; misses on ch_wr_ready and ch_rd_ready only,0
 chan-08,tlc_chan,final,"encoder chop/last reset, zero-based CAM rows",0.00,0.00,11.06,0,10011,53,44950,35600,ECO stage on extracted wires; M6 straps at 2.7 um; outputs 120 ps and ready inputs 200 ps inside budget in the flow; sign-off PASS at 022c01b (previous RTL),0
 top-04,tlc_cluster,final,"encoder chop/last reset, zero-based CAM rows",0.00,0.00,12.45,0,161135,50,38654,6262,partition views from chan-08; mbist_mode free in the flow; 11.988 um channels; flat timing met in every mode,0
+top-05,tlc_cluster,final,"tag update lock fix, reset bypass in kit cells (486341d)",0.00,0.00,20.29,0,162546,50,55307,6257,ECO hold margin 20 ps; flat timing -4.45 ps setup on partition 3's ready inputs; sign-off run 1e1a53e,0
+chan-09,tlc_chan,final,tag update lock fix (486341d),0.00,0.00,11.12,0,10017,53,45007,35812,sign-off PASS at 486341d,0
