@@ -8,67 +8,125 @@ bursts, and keeps writes in flight in a two-bank pending buffer with a
 one-cycle address CAM. The top holds the March C- memory BIST controller for
 all 32 SRAMs, the APB register file on its own clock and the error counters.
 
-![routed tlc_chan](doc/images/tlc_chan_routed.png)
+![routed tlc_cluster](doc/images/tlc_cluster_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
-protocol models are described in `doc/protocol_models.rst`. Runs are recorded
-in `runs/`.
+protocol models are described in `doc/protocol_models.rst`. The project's own
+checks are described in `doc/flat_timing_and_targets.rst` and
+`tb/gl/README.rst`. Runs are recorded in `runs/` (`runs/chan-08.rst` and
+`runs/top-05.rst` for the sign-off runs), with the summary lines of the
+sign-off reports in `runs/signoff/`. The routed partition is in
+`doc/images/tlc_chan_routed.png`.
 
 ## Status
 
-The design is not signed off. No whole sign-off run has been made yet at
-either level. Both levels are routed to GDS, the partition with no negative
-slack and the top with setup and hold misses on the channel ready inputs.
+The partition is signed off: `signoff run signoff/tlc_chan.toml` gave
+SIGNOFF PASS on the RTL and layout of commit 486341d (28 checks passed).
+The cluster is not signed off yet. Its whole sign-off run
+(`signoff run signoff/tlc_cluster.toml --record`, RTL and layout of 486341d,
+configuration of 1e1a53e) had passed 20 checks when the session ended: lock,
+size, structure, design, equiv, rtl, bench, gatesim, coverage, placement,
+mutants, grid, macros, crossings, power, parasitics, electrical, corners,
+slack (every mode, every corner) and DRC. Routing, IR drop,
+LVS, clocks, SDC, constrained, exceptions, levels, goals and record had not
+reported (`runs/signoff/tlc_cluster.txt`).
+The exception audit of each mode takes about 35 minutes on one thread, so the
+run needs about two and a half hours; it has to be repeated whole.
 
-Figures from commit 4b4006e and the runs named (figures that rest on the
-abstract SRAM models are estimates).
+RTL freeze: the RTL of both levels is frozen at commit 486341d. Later
+commits change benches, constraints of the sign-off configuration and
+documents only.
+
+Final outlines, for the specification's limits: the partition is
+197.10 x 99.63 um (core 194.94 x 97.47 um, 19,001 um2), the cluster's die is
+the L in a 1,672.764 x 194.63 um box, with an area of
+1,672.764 x 129.63 + 209.142 x 65 = 230,435 um2 (see the plan, Top outline).
+The partition is 52.7% full (6,718 um2 of cells and 3,248 um2 of SRAMs over
+its core); the L is 70.5% full by the same rule (157,097 um2 of partitions and
+5,449 um2 of the top's cells), 49.9% of the bounding box.
+
+## Targets and results
+
+Figures from the sign-off runs and own checks named, on the RTL and layouts
+of commit 486341d. Figures that rest on the abstract SRAM models (SRAM
+paths, power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| write throughput, lowest partition | 1.0 beat/cycle | 1.000 (partition and cluster) | `signoff --only bench`, both levels |
+| write throughput, lowest partition | 1.0 beat/cycle | 1.000 (partition and cluster) | sign-off bench, both levels |
 | read throughput, lowest partition | 1.0 beat/cycle | 1.000 (partition and cluster) | same |
-| read-hit latency | beat 0 by T+6 | at most T+6, asserted on every response | tlc_chan_tb `test=latency` |
-| channel data latency | beat 0 by R+7 | at most R+7, asserted on every response | same |
-| partition size | about 27,000 cells | 36,461 synthesized, 43,481 placed and routed (PEND_DEPTH 16) | chan-07 |
-| top logic | about 12,000 cells | 6,240 synthesized | top-02 |
-| partition utilization | 54% | 54% placed, 52% final | chan-05, chan-07 |
-| partition timing, SS | WNS >= 0 | 0 ps (worst +10 ps), hold +10 ps at FF | chan-07 (flow's own timing) |
-| top timing, SS | WNS >= 0 | -49.6 ps setup, -9.1 ps hold (ch_wr_ready, ch_rd_ready) | top-03 |
-| SLVT share | at most 32% | 6.0% of cells | floorplan check |
-| equivalence, placed partition | proved | EQUIVALENT | `make equiv LEVEL=tlc_chan` |
-| mutants, partition | 26 of 30 and 14 of 20 | pass, 6 survivors listed below | `signoff --only mutants` |
+| read-hit latency | beat 0 by T+6 | at most 6 cycles over every run (goal) | partition sign-off |
+| channel data latency | beat 0 by R+7 | at most 7 cycles over every run (goal) | same |
+| partition setup, SS, every mode | >= 0 | +46.1 ps | partition sign-off |
+| partition hold, FF, every mode | >= 0 | +10.7 ps | same |
+| cluster setup and hold, every mode | >= 0 | met in sign-off (slack check, 63 of 63 items); +32.4 ps setup, +20.3 ps hold in the flow | cluster sign-off |
+| flat timing, both levels, every mode | >= 0 | func and mbist -4.45 ps setup (21 endpoints, partition 3's ready inputs); shift met; hold +11.1 ps | `make flat-timing` |
+| partition IR drop | <= 0.6% (share of 3%) | 0.42% | partition sign-off |
+| partition utilization | 54% | 52.7% | `make targets` |
+| channels between partitions | <= 12 um | 11.988 um | same |
+| SLVT share | <= 32% | 7.4% partition, 1.1% top, 6.6% cluster | same |
+| SRAM-pin setup slack, func | >= 47 ps | 95.3 ps to, 75.6 ps from the SRAMs | same |
+| port-register clock arrival | (own budget) | within +21/-17 ps of the mean across all eight partitions | same |
+| partition size | about 27,000 cells | 35,773 logic cells, 45,007 placed (PEND_DEPTH 16) | partition sign-off |
+| top logic | about 12,000 cells | 6,262 synthesized | cluster synthesis |
+| scan | chains <= 300 | 32 chains of up to 264 flops in the partition, 264 chains at the top, all shifted intact | `make scan-shift` |
+| reset | no unknown control output | none, both levels | `make reset-x` |
+| BIST on final netlists | session passes, faults reported | every BIST run of the bench passes | `make gate-bist` |
+| coverage | 90% lines and branches | 99.4%/99.0% partition, 99.5%/98.8% cluster | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18; cluster 27 and 19 at 778bdcc (passed in the whole run at 1e1a53e) | sign-off mutants |
+| partition power, TT workload | (none) | 59.7 mW | partition sign-off |
 
 ## Open items
 
-- Top setup (-49.6 ps) and hold (-9.1 ps) on the partitions' channel ready
-  inputs, and 3 global-route edges over capacity (top-03).
-- The partition's placed database has 128 unconnected supply pins in the
-  constraint check (`make check-constraints LEVEL=tlc_chan`). CI runs the check
-  and reports it as a known miss.
-- The cluster's shift-mode SDC keeps the functional port budgets where the
-  specification asks 55% of the shift period (`signoff/pending`).
-- Six partition mutants survive and need better tests: tlc_tag_update.sv:178,
-  tlc_chan.sv:358, tlc_fab_in.sv:192, tlc_rmw.sv:167, tlc_rmw.sv:214 and
-  tlc_pend_bank.sv:171. Mutants of the cluster bench are not in CI yet.
+- Flat timing misses setup by 4.45 ps in func and mbist on 21 endpoints,
+  all `ch3_wr_ready` and `ch3_rd_ready` into partition 3, behind four hold
+  buffers from the top's ECO stage. The partition's Liberty view reads the
+  same path as +34.7 ps, so the cluster's sign-off does not see it
+  (`signoff/pending`, row `flat-timing`).
+- The cluster's whole sign-off run did not finish in the session (see
+  Status); the checks that had not reported are listed there.
 - The planned partition size of 27,000 cells is not reachable: every
-  PEND_DEPTH from 16 to 32 synthesizes above 37,000 cells, so the nearest
-  depth (16) is used and the planned size needs correcting.
-- Not run yet: a whole sign-off run of either level, flat timing, the scan
-  shift simulation, the four-state reset check, gate-level BIST, coverage.
+  PEND_DEPTH from 16 to 32 synthesizes above 35,000 cells, so the nearest
+  depth (16) is used and the planned size needs correcting. The top's own
+  logic is 6,262 cells against the planned 12,000.
+- Mutants that survive and are taken as equivalent (reasons in
+  `runs/top-05.rst` and the bench commits): the reset bypass inverter's input
+  stuck at 0, the reducer's `code_valid` stuck at 1, the decoder's
+  `fix_valid` stuck at 1. Still to be caught by a better test: element 0 of
+  the March sending clears instead of writes (needs another fault model), and
+  in the partition `tlc_chan.sv:358`, `tlc_fab_in.sv:192` and
+  `tlc_rmw.sv:214`, which no stimulus within the interface rules is known to
+  reach.
+- The tag-update deadlock fixed at 486341d was found only by the cluster's
+  gate-level runs at another seed; the partition bench has no run that fills a
+  bank behind a missing tag update at the drain pick.
+- Sign-off's fast corner reads the top's clock trunk about a fifth slower than
+  the flow does, so the top's ECO keeps a 20 ps hold margin, which pads many
+  endpoints with hold buffers (55,307 placed cells at the top).
 
 ## Use
 
 The test command, which CI runs, is `make ci` (`scripts/ci.sh`). It runs the
-sign-off command's lock, design, bench and mutant checks, the partition flow
-through placement with its constraint and floorplan checks and the
-equivalence proof, and the early constraint checks of both levels.
+sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, the partition flow through placement with its constraint and
+floorplan checks and the equivalence proof, the partition's routing and
+views, the cluster's placement, and the early constraint checks of both
+levels on their placed layouts.
 
 - `make place LEVEL=tlc_chan` (stages `synth` to `place`), then `cts`,
-  `grt`, `route`, `fill`, `final`, `gds`, `views`; the same with
-  `LEVEL=tlc_cluster` after the partition's views.
-- `make handoff`, `make signoff`, and `make model` for the protocol models
-  (outside CI; needs the Debian package rumur).
+  `grt`, `route`, `fill`, `eco`, `final`, `gds`, `views`; the same with
+  `LEVEL=tlc_cluster` after the partition's views. Stages redo when the
+  content of a file they read changes.
+- `make handoff` writes the hand-off views of a level (GDS, LEF and Liberty
+  of the partition, netlist, SPEF, SDC, picture).
+- `make signoff` rebuilds both levels from a clean checkout, runs the
+  sign-off command on both and then the project's own checks.
+- Own checks: `make scan-shift`, `make reset-x` (either level),
+  `make gate-bist`, `make flat-timing`, `make targets`, each with a
+  `-cases` target that shows it failing on a spoiled input.
+- `make model` runs the protocol models (outside CI; needs the Debian
+  package rumur).
 
 The project needs the installed `signoff` command, whose verdict is the
 sign-off, and the team's synthesis, layout, simulation and equivalence tools,
