@@ -35,8 +35,8 @@ The exception audit of each mode takes about 35 minutes on one thread, so the
 run needs about two and a half hours; it has to be repeated whole.
 
 RTL freeze: the RTL of both levels is frozen at commit 486341d. Later
-commits change benches, constraints of the sign-off configuration and
-documents only.
+commits change benches, own check scripts, the Makefile, the sign-off
+configuration and documents only.
 
 Final outlines, for the specification's limits: the partition is
 197.10 x 99.63 um (core 194.94 x 97.47 um, 19,001 um2), the cluster's die is
