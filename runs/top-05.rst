@@ -56,9 +56,10 @@ Third run
 The third run (layout of 486341d, configuration of 1e1a53e) passed every check that reported
 before the session ended: lock, size, structure, design, equiv, rtl, bench, gatesim (22 of 22),
 coverage, placement, mutants, grid, macros, crossings, power, parasitics, electrical, corners,
-slack (63 of 63, every mode at every corner) and DRC (672 windows). Routing, IR drop, LVS,
-clocks, SDC, constrained, exceptions, levels, goals and record had not reported after 85
-minutes. The exception audit runs one mode at a time on one thread, about 35 minutes each.
+slack (63 of 63, every mode at every corner), DRC (672 windows), clocks, exceptions,
+constrained and SDC. It failed IR drop, 3.52% on VDD and 3.48% on VSS against 2.4%, at the
+centre of partition 3 with each partition at its own run's 59.7 mW. Routing, LVS, levels,
+goals and record had not reported after 97 minutes.
 The summary lines are in ``signoff/tlc_cluster.txt`` under this folder.
 
 Flat timing of this layout misses setup by 4.45 ps in func and mbist on the ready inputs of

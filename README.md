@@ -28,11 +28,10 @@ The cluster is not signed off yet. Its whole sign-off run
 configuration of 1e1a53e) had passed 20 checks when the session ended: lock,
 size, structure, design, equiv, rtl, bench, gatesim, coverage, placement,
 mutants, grid, macros, crossings, power, parasitics, electrical, corners,
-slack (every mode, every corner) and DRC. Routing, IR drop,
-LVS, clocks, SDC, constrained, exceptions, levels, goals and record had not
-reported (`runs/signoff/tlc_cluster.txt`).
-The exception audit of each mode takes about 35 minutes on one thread, so the
-run needs about two and a half hours; it has to be repeated whole.
+slack (every mode, every corner), DRC, clocks, exceptions, constrained and SDC.
+It failed IR drop: 3.52% on VDD and 3.48% on VSS against the top's 2.4% share,
+at the centre of partition 3 (`signoff/pending`). Routing, LVS, levels, goals
+and record had not reported (`runs/signoff/tlc_cluster.txt`).
 
 RTL freeze: the RTL of both levels is frozen at commit 486341d. Later
 commits change benches, own check scripts, the Makefile, the sign-off
@@ -84,6 +83,10 @@ paths, power, IR drop) are estimates.
   buffers from the top's ECO stage. The partition's Liberty view reads the
   same path as +34.7 ps, so the cluster's sign-off does not see it
   (`signoff/pending`, row `flat-timing`).
+- The cluster's static IR drop is 3.52% (VDD) and 3.48% (VSS) against its
+  2.4% share, worst at partition 3's centre, with every partition at its own
+  run's 59.7 mW. The top's grid over the partitions needs strengthening; the
+  cause has not been analysed yet.
 - The cluster's whole sign-off run did not finish in the session (see
   Status); the checks that had not reported are listed there.
 - The planned partition size of 27,000 cells is not reachable: every
