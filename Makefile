@@ -142,8 +142,9 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_stitch.odb $(call stamp,flow/5_place.
 	$(call layout_run,flow/5_place.tcl) > $(BUILD_DIR)/5_place.log 2>&1 || (tail -20 $(BUILD_DIR)/5_place.log; exit 1)
 	tail -1 $(BUILD_DIR)/5_place.log
 
-# The partition's long stages run on 8 threads, the rest on THREADS.
-LONG_THREADS := $(if $(filter tlc_chan,$(LEVEL)),8,$(THREADS))
+# The long stages of both levels run on 8 threads, the rest on THREADS, since a stage repeats
+# exactly only at a fixed thread count.
+LONG_THREADS := 8
 $(BUILD_DIR)/6_1_cts.odb $(BUILD_DIR)/6_2_grt.odb $(BUILD_DIR)/6_3_route.odb $(BUILD_DIR)/6_5_eco.odb: private THREADS := $(LONG_THREADS)
 
 $(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb $(call stamp,flow/6_1_cts.tcl flow/$(LEVEL)/cts.tcl) $(STAGE_INPUTS)

@@ -5,14 +5,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, M7 straps down to them and to the partitions, and an M8 and M9
-# mesh for the bumps, with the supply pins on M9.
+# Rails on M1 and M2, M7 straps down to them, and an M8 and M9 mesh for the bumps, with
+# the supply pins on M9. M8 and M9 carry no signals, so they run at the M7 pitch: at twice
+# that, each partition's current reached the bumps through only four or five M8 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 # Vias above M6 get wider cut pitches, because the stock arrays break the kit's via spacing rules.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
@@ -20,6 +21,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions bring their supply pins up on M6, and the M7 straps land on them.
+# The partitions bring their supply pins up on M6, one pair every 2.7 um. Over each
+# partition the M7 straps run at that pitch, four times the core's, so that every M6 pin
+# meets a strap of its net within 1.35 um. With the core's 10.8 um pitch, the partition's
+# current ran up to 5.4 um along its 0.288 um M6 pins to the nearest strap, and the
+# cluster's drop reached 3.5% over a partition (sign-off run of 1e1a53e).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tlc_chan -halo {1 1 1 1}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.448 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}

@@ -37,7 +37,12 @@ set place_density 0.55
 set port_buffer   BUFx2_ASAP7_75t_R
 set output_buffer BUFx2_ASAP7_75t_R
 set case_inputs   {mbist_mode}
-set setup_margin  0
+# Setup is repaired to 30 ps. The partitions' Liberty views read paths from the cluster's
+# ports into a partition about 40 ps better than flat timing with each partition's own
+# wires does (ch3_rd_ready: +34.7 ps against -4.45 ps), since the views carry the
+# partition's clock tree without the derates. At a margin of 0, flat timing missed by up to
+# 9 ps (fab0_wr_valid into partition 0); at 30 it met with 15 ps to spare.
+set setup_margin  30
 # scan_en and test_mode stay free in the flow, so that their buffer trees are built and the
 # shift paths get hold repair. Their own paths are not timed, because in every sign-off mode
 # they are held by case analysis, and their paths to the far partitions could not meet the
@@ -98,5 +103,6 @@ set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # hold on the partitions' channel inputs up to 14 ps worse than the flow does on the same
 # layout (-1.4 ps against +12.5 ps, fast corner), with its clock trunk about a fifth slower,
 # so hold is repaired up to 20 ps here.
-set eco_setup_margin 0
+# Setup keeps the 30 ps margin of the earlier stages, for the same reason.
+set eco_setup_margin 30
 set eco_hold_margin  20
