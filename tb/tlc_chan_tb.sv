@@ -1409,6 +1409,34 @@ module tlc_chan_tb;
       wait_fabric();
       settle("update of the draining head of a full bank");
     end
+
+    // an update that misses into a full bank waits for room, while the drain must go on
+    // taking the bank's lines. The lookup gives entry 0 as the match index of a miss, so the
+    // waiting update must not hold entry 0 from the drain. The bank's head is an RMW entry
+    // whose channel read is held back, so that the drain has taken no line of the full bank
+    // when the update arrives. Each round starts the bank one entry further on (an RMW entry,
+    // capacity - 1 writes and the waiting update's own entry), so that in one of them the
+    // head is entry 0.
+    for (int round = 0; round < capacity; round++) begin
+      address = base + 34'h1_0000 + 34'(32'h1000 * round);
+      preload(address + 1024, encode_line(random_full_line(), 4'b0011, FMT_FULL));
+      preload(address + 1026, encode_line(random_full_line(), 4'b1100, FMT_FULL));
+      hold_returns = 1;
+      update_tags(address + 1026, 4'b0101);
+      wait_miss_issued(address + 1026);
+      for (int k = 1; k < capacity; k++)
+        write_line(address + 2*k, random_full_line(), 4'(k));
+      wait_presented();
+      update_tags(address + 1024, 4'b0110);
+      wait_presented_updates();
+      step(20);
+      hold_returns = 0;
+      release_returns(now + 2, 2);
+      read_line(address + 1024);
+      read_line(address + 1026);
+      wait_fabric();
+      settle("update that misses into a full bank");
+    end
   endtask
   // LATENCY
 
