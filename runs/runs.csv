@@ -13,3 +13,4 @@ chan-08,tlc_chan,final,"encoder chop/last reset, zero-based CAM rows",0.00,0.00,
 top-04,tlc_cluster,final,"encoder chop/last reset, zero-based CAM rows",0.00,0.00,12.45,0,161135,50,38654,6262,partition views from chan-08; mbist_mode free in the flow; 11.988 um channels; flat timing met in every mode,0
 top-05,tlc_cluster,final,"tag update lock fix, reset bypass in kit cells (486341d)",0.00,0.00,20.29,0,162546,50,55307,6257,ECO hold margin 20 ps; flat timing -4.45 ps setup on partition 3's ready inputs; sign-off run 1e1a53e,0
 chan-09,tlc_chan,final,tag update lock fix (486341d),0.00,0.00,11.12,0,10017,53,45007,35812,sign-off PASS at 486341d,0
+top-06,tlc_cluster,final,"RTL of 486341d, flow of 4568cb9",0.00,0.00,22.41,0,162307,50,52766,6257,"M7 at 2.7 um over the partitions, M8 and M9 at 10.8 um; setup repaired to 30 ps; flat timing met in every mode (+15.1 ps); sign-off ir alone 1.02% VDD",0
