@@ -108,32 +108,32 @@ as changed while read. Both stopped the check as unable to run.
 Results
 =======
 
-The routed partition and cluster of commit 486341d (runs chan-08 and top-05)
-gave the figures below (slacks in ps). The first runs of the two checks, on
-earlier layouts, missed in all three modes (a late BIST reset path in mbist,
-the APB chains' port delays counted from ``clk`` in shift) and on two channels
-of 12.036 um. Each was fixed in the layout or the constraints, as the runs'
-records say.
+The routed partition of commit 486341d and the cluster of commit 4568cb9 (runs
+chan-09 and top-06) gave the figures below (slacks in ps). The first runs of the
+two checks, on earlier layouts, missed in all three modes (a late BIST reset
+path in mbist, the APB chains' port delays counted from ``clk`` in shift) and on
+two channels of 12.036 um. Each was fixed in the layout or the constraints, as
+the runs' records say.
 
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 Mode    Corner  Setup      Setup      Setup  Hold    Hold   Across   Across  Run
                 worst      TNS        ends   worst   ends   setup    hold
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
-func    slow    -4.45      -43.67     21     28.89   0      -4.45    85.02   114 s, 6.4 GB
-func    fast    239.67     0          0      11.12   0      239.67   23.12
-mbist   slow    -4.45      -43.67     21     28.89   0      -4.45    85.02   65 s, 4.8 GB
-mbist   fast    239.67     0          0      11.12   0      239.67   23.12
-shift   slow    206.84     0          0      28.89   0      1705.08  85.02   47 s, 5.1 GB
-shift   fast    456.74     0          0      11.12   0      3112.18  23.12
+func    slow    15.08      0          0      28.89   0      15.08    69.62   48 s, 6.5 GB
+func    fast    247.97     0          0      11.12   0      247.97   15.91
+mbist   slow    15.08      0          0      28.89   0      15.08    69.62   35 s, 4.9 GB
+mbist   fast    247.97     0          0      11.12   0      247.97   15.91
+shift   slow    119.88     0          0      28.89   0      1683.24  69.62   32 s, 5.1 GB
+shift   fast    418.54     0          0      11.12   0      3091.01  15.91
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 
-The 21 misses are all ``ch3_wr_ready`` and ``ch3_rd_ready`` into partition 3
-(worst ``ch3_wr_ready`` to ``u_chan3/u_encoder.beat_addr[25]``). The top's ECO
-stage put four hold buffers (160 ps at SS) on ``ch3_wr_ready``, which the
-partition's Liberty view reads as +34.7 ps of setup and the flat netlist as
--4.45 ps. The layout one step earlier, with a narrower hold margin at the top,
-met flat timing in every mode (+13.6 ps), but missed hold in sign-off by
-1.4 ps on the channel data inputs.
+The worst setup path runs from ``fab0_wr_valid`` to
+``u_chan0/u_fab_in.fab_rd_ready``. The partitions' Liberty views read the
+paths from the cluster's ports into a partition about 40 ps better than the
+flat netlist does, so the cluster's flow now repairs setup to a 30 ps margin.
+Before that (top-05, commit 486341d) flat timing missed by 4.45 ps on 21
+endpoints of ``ch3_wr_ready`` and ``ch3_rd_ready`` behind four hold buffers of
+the top's ECO stage, and by 9.0 ps on the new grid with a margin of 0.
 
 The targets gave the table below.
 
@@ -142,14 +142,14 @@ Target                                       Measured               Verdict
 ===========================================  =====================  =======
 partition utilization                        52.7%                  pass
 partition core                               2.000 : 1              pass
-L utilization (reported, no limit)           70.5%                  figure
+L utilization (reported, no limit)           70.4%                  figure
 channels between partitions                  11.988 um (all seven)  pass
-SLVT share (partition, top, cluster)         7.4%, 1.1%, 6.6%       pass
-port registers' arrival, slow                within 30 ps of mean   pass
-SRAM paths, worst at slow (to, from)         95.28 ps, 75.63 ps     pass
+SLVT share (partition, top, cluster)         8.2%, 0.5%, 7.2%       pass
+port registers' arrival, slow                +20.9 / -18.0 ps       pass
+SRAM paths, worst at slow (to, from)         97.38 ps, 92.93 ps     pass
 ===========================================  =====================  =======
 
-The L holds 157,097 um\ :sup:`2` of partitions and the top's cells over
+The L holds 157,097 um\ :sup:`2` of partitions and 5,210 um\ :sup:`2` of the top's cells over
 230,435 um\ :sup:`2`, 70% by the rule that sizes the partition (about 50% of
 the bounding box). The Specification gives the L no utilization of its own, so
 the figure is reported, not judged.

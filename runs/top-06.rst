@@ -48,11 +48,12 @@ placed cells at the top (55,307 in top-05), 0 DRC after the ECO stage.
 Whole sign-off run
 ------------------
 
-The cluster's whole run on this layout (configuration of 4568cb9) read IR drop at 1.00% on
-VDD and 0.98% on VSS, over 155 M9 pin shapes of each supply, and failed the ir check only
-because its pending row (``tlc_cluster:ir``) no longer covered a failure; sign-off asks for
-such a row to be removed. Every check that had reported by then passed: lock, size,
-structure, equiv, design, rtl, bench, coverage, placement, gatesim (24 of 24), crossings,
-grid, mutants, power, macros, LVS, parasitics, electrical, slack (63 of 63), corners and DRC
-(672 windows). The row and the flat-timing row were removed (flat timing met on this layout),
-and the whole run was started again.
+The cluster's whole run on this layout (configuration of 4568cb9, 102 minutes with 10
+cores) read IR drop at 1.00% on VDD and 0.98% on VSS, over 155 M9 pin shapes of each supply,
+and failed the ir check only because its pending row (``tlc_cluster:ir``) no longer covered
+a failure; sign-off asks for such a row to be removed. The other 28 checks passed: lock,
+size, structure, equiv, design, rtl, bench, coverage, placement, gatesim (24 of 24),
+crossings, grid, mutants, power, macros, LVS, parasitics, electrical, slack (63 of 63),
+corners, DRC (672 windows), clocks, exceptions, constrained, SDC, routing, levels and goals.
+The row and the flat-timing row were removed (flat timing met on this layout), and the whole
+run was started again at 2b7aec8.

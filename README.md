@@ -14,42 +14,48 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 protocol models are described in `doc/protocol_models.rst`. The project's own
 checks are described in `doc/flat_timing_and_targets.rst` and
-`tb/gl/README.rst`. Runs are recorded in `runs/` (`runs/chan-08.rst` and
-`runs/top-05.rst` for the sign-off runs), with the summary lines of the
-sign-off reports in `runs/signoff/`. The routed partition is in
+`tb/gl/README.rst`. Runs are recorded in `runs/` (`runs/chan-08.rst`,
+`runs/top-05.rst` and `runs/top-06.rst` for the sign-off runs), with the
+summary lines of the sign-off reports in `runs/signoff/`. The picture above is
+the routed cluster of commit 4568cb9. The routed partition is in
 `doc/images/tlc_chan_routed.png`.
 
 ## Status
 
-The partition is signed off: `signoff run signoff/tlc_chan.toml` gave
-SIGNOFF PASS on the RTL and layout of commit 486341d (28 checks passed).
-The cluster is not signed off yet. Its whole sign-off run
-(`signoff run signoff/tlc_cluster.toml --record`, RTL and layout of 486341d,
-configuration of 1e1a53e) had passed 20 checks when the session ended: lock,
-size, structure, design, equiv, rtl, bench, gatesim, coverage, placement,
-mutants, grid, macros, crossings, power, parasitics, electrical, corners,
-slack (every mode, every corner), DRC, clocks, exceptions, constrained and SDC.
-It failed IR drop: 3.52% on VDD and 3.48% on VSS against the top's 2.4% share,
-at the centre of partition 3 (`signoff/pending`). Routing, LVS, levels, goals
-and record had not reported (`runs/signoff/tlc_cluster.txt`).
+The partition is signed off: `signoff run signoff/tlc_chan.toml --record`
+gave SIGNOFF PASS at commit 6654ea2 (28 checks passed; RTL and layout of
+486341d, unchanged since), as it had at 486341d (`runs/signoff/tlc_chan.txt`).
+
+The cluster is not signed off yet. Its whole sign-off run on the layout of
+commit 4568cb9 (top's grid strengthened over the partitions, setup margin
+30 ps) passed 28 checks, among them slack in every mode at every corner, DRC,
+LVS, routing and levels, and read IR drop at 1.00% (VDD) and 0.98% (VSS)
+against the top's 2.4% share. It failed only the ir check, because the
+pending row for the earlier IR miss no longer covered a failure; the row was
+removed at 2b7aec8, and the whole run at that commit had not finished when
+this was written (`runs/top-06.rst`).
 
 RTL freeze: the RTL of both levels is frozen at commit 486341d. Later
-commits change benches, own check scripts, the Makefile, the sign-off
+commits change benches, own check scripts, the cluster's layout flow (its
+grid and repair margins at 4568cb9), the Makefile, the sign-off
 configuration and documents only.
 
 Final outlines, for the specification's limits: the partition is
 197.10 x 99.63 um (core 194.94 x 97.47 um, 19,001 um2), the cluster's die is
 the L in a 1,672.764 x 194.63 um box, with an area of
 1,672.764 x 129.63 + 209.142 x 65 = 230,435 um2 (see the plan, Top outline).
-The partition is 52.7% full (6,718 um2 of cells and 3,248 um2 of SRAMs over
-its core); the L is 70.5% full by the same rule (157,097 um2 of partitions and
-5,449 um2 of the top's cells), 49.9% of the bounding box.
+The partition is 52.7% full (6,768 um2 of cells with taps and 3,248 um2 of
+SRAMs over its core, as `make targets` counts them; sign-off's cell area,
+without the taps, is 6,718 um2); the L is 70.4% full by the same rule
+(157,097 um2 of partitions and 5,210 um2 of the top's cells at 4568cb9),
+49.9% of the bounding box.
 
 ## Targets and results
 
-Figures from the sign-off runs and own checks named, on the RTL and layouts
-of commit 486341d. Figures that rest on the abstract SRAM models (SRAM
-paths, power, IR drop) are estimates.
+Figures from the sign-off runs and own checks named, on the RTL of commit
+486341d, the partition's layout of 486341d and the cluster's layout of
+4568cb9. Figures that rest on the abstract SRAM models (SRAM paths, power,
+IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,54 +65,51 @@ paths, power, IR drop) are estimates.
 | channel data latency | beat 0 by R+7 | at most 7 cycles over every run (goal) | same |
 | partition setup, SS, every mode | >= 0 | +46.1 ps | partition sign-off |
 | partition hold, FF, every mode | >= 0 | +10.7 ps | same |
-| cluster setup and hold, every mode | >= 0 | met in sign-off (slack check, 63 of 63 items); +32.4 ps setup, +20.3 ps hold in the flow | cluster sign-off |
-| flat timing, both levels, every mode | >= 0 | func and mbist -4.45 ps setup (21 endpoints, partition 3's ready inputs); shift met; hold +11.1 ps | `make flat-timing` |
+| cluster setup and hold, every mode | >= 0 | met in sign-off (slack check, 63 of 63 items); +40.2 ps setup, +22.4 ps hold in the flow | cluster sign-off |
+| flat timing, both levels, every mode | >= 0 | +15.1 ps setup, +11.1 ps hold (+15.9 ps across a partition's edge) | `make flat-timing` |
 | partition IR drop | <= 0.6% (share of 3%) | 0.42% | partition sign-off |
+| cluster IR drop | <= 2.4% (top's share) | 1.00% VDD, 0.98% VSS | cluster sign-off |
 | partition utilization | 54% | 52.7% | `make targets` |
 | channels between partitions | <= 12 um | 11.988 um | same |
-| SLVT share | <= 32% | 7.4% partition, 1.1% top, 6.6% cluster | same |
-| SRAM-pin setup slack, func | >= 47 ps | 95.3 ps to, 75.6 ps from the SRAMs | same |
-| port-register clock arrival | (own budget) | within +21/-17 ps of the mean across all eight partitions | same |
+| SLVT share | <= 32% | 8.2% partition, 0.5% top, 7.2% cluster | same |
+| SRAM-pin setup slack, func | >= 47 ps | 97.4 ps to, 92.9 ps from the SRAMs | same |
+| port-register clock arrival | (own budget) | within +20.9/-18.0 ps of the mean across all eight partitions | same |
 | partition size | about 27,000 cells | 35,773 logic cells, 45,007 placed (PEND_DEPTH 16) | partition sign-off |
-| top logic | about 12,000 cells | 6,262 synthesized | cluster synthesis |
+| top logic | about 12,000 cells | 6,257 synthesized | cluster synthesis |
 | scan | chains <= 300 | 32 chains of up to 264 flops in the partition, 264 chains at the top, all shifted intact | `make scan-shift` |
 | reset | no unknown control output | none, both levels | `make reset-x` |
 | BIST on final netlists | session passes, faults reported | every BIST run of the bench passes | `make gate-bist` |
 | coverage | 90% lines and branches | 99.4%/99.0% partition, 99.5%/98.8% cluster | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18; cluster 27 and 19 at 778bdcc (passed in the whole run at 1e1a53e) | sign-off mutants |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18; cluster 27 and 19 | sign-off mutants |
 | partition power, TT workload | (none) | 59.7 mW | partition sign-off |
 
 ## Open items
 
-- Flat timing misses setup by 4.45 ps in func and mbist on 21 endpoints,
-  all `ch3_wr_ready` and `ch3_rd_ready` into partition 3, behind four hold
-  buffers from the top's ECO stage. The partition's Liberty view reads the
-  same path as +34.7 ps, so the cluster's sign-off does not see it
-  (`signoff/pending`, row `flat-timing`).
-- The cluster's static IR drop is 3.52% (VDD) and 3.48% (VSS) against its
-  2.4% share, worst at partition 3's centre, with every partition at its own
-  run's 59.7 mW. The top's grid over the partitions needs strengthening; the
-  cause has not been analysed yet.
-- The cluster's whole sign-off run did not finish in the session (see
-  Status); the checks that had not reported are listed there.
 - The planned partition size of 27,000 cells is not reachable: every
   PEND_DEPTH from 16 to 32 synthesizes above 35,000 cells, so the nearest
   depth (16) is used and the planned size needs correcting. The top's own
-  logic is 6,262 cells against the planned 12,000.
+  logic is 6,257 cells against the planned 12,000.
 - Mutants that survive and are taken as equivalent (reasons in
   `runs/top-05.rst` and the bench commits): the reset bypass inverter's input
   stuck at 0, the reducer's `code_valid` stuck at 1, the decoder's
   `fix_valid` stuck at 1. Still to be caught by a better test: element 0 of
-  the March sending clears instead of writes (needs another fault model), and
-  in the partition `tlc_chan.sv:358`, `tlc_fab_in.sv:192` and
-  `tlc_rmw.sv:214`, which no stimulus within the interface rules is known to
-  reach.
-- The tag-update deadlock fixed at 486341d was found only by the cluster's
-  gate-level runs at another seed; the partition bench has no run that fills a
-  bank behind a missing tag update at the drain pick.
+  the March sending clears instead of writes (needs another fault model),
+  the read path's `res_bank` stuck at 1 in `hit_first && res_bank`
+  (`tlc_read_path.sv:330`, timing only), and in the partition
+  `tlc_chan.sv:358`, `tlc_fab_in.sv:192` and `tlc_rmw.sv:214`, which no
+  stimulus within the interface rules is known to reach.
 - Sign-off's fast corner reads the top's clock trunk about a fifth slower than
   the flow does, so the top's ECO keeps a 20 ps hold margin, which pads many
-  endpoints with hold buffers (55,307 placed cells at the top).
+  endpoints with hold buffers (52,766 placed cells at the top).
+- The partitions' Liberty views read the paths from the cluster's ports into
+  a partition about 40 ps better than flat timing does, so the top's repair
+  keeps a 30 ps setup margin; the cluster's sign-off, which reads the views,
+  does not see that difference. Flat timing (`make flat-timing`) is the check
+  of those paths.
+- Sign-off's IR drop analysis takes each partition as one load at the middle
+  of its supply pins; the top's grid has M7 straps at the pins' 2.7 um pitch
+  over the partitions partly for that reason (`runs/top-06.rst`). The real
+  spread of a partition's current is not modelled at the top.
 
 ## Use
 
