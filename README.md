@@ -123,7 +123,10 @@ levels on their placed layouts.
 - `make place LEVEL=tlc_chan` (stages `synth` to `place`), then `cts`,
   `grt`, `route`, `fill`, `eco`, `final`, `gds`, `views`; the same with
   `LEVEL=tlc_cluster` after the partition's views. Stages redo when the
-  content of a file they read changes.
+  content of a file they read changes. The long stages (tree, global and
+  detailed routing, ECO) run on 8 threads at both levels and the rest on
+  `THREADS` (4 by default); the figures here come from those counts, and a
+  stage repeats exactly only at the same count.
 - `make handoff` writes the hand-off views of a level (GDS, LEF and Liberty
   of the partition, netlist, SPEF, SDC, picture).
 - `make signoff` rebuilds both levels from a clean checkout, runs the
