@@ -57,3 +57,10 @@ crossings, grid, mutants, power, macros, LVS, parasitics, electrical, slack (63 
 corners, DRC (672 windows), clocks, exceptions, constrained, SDC, routing, levels and goals.
 The row and the flat-timing row were removed (flat timing met on this layout), and the whole
 run was started again at 2b7aec8.
+
+The run at 2b7aec8 (same RTL and layout, 8 cores, 111 minutes) gave SIGNOFF PASS with 29
+checks passed: setup +33.2 ps and hold +14.3 ps over every mode and corner (the partitions by
+their Liberty views), IR drop 1.00% on VDD and 0.98% on VSS, DRC clean in 672 of 3,360
+windows, LVS and routing clean, gatesim 24 of 24, coverage 99.7% of lines and 99.2% of
+branches, mutants 27 of 30 and 19 of 20, and 495.3 mW at the TT workload. Its summary lines
+are in ``signoff/tlc_cluster.txt`` under this folder and its figures in ``signoff.csv``.

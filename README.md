@@ -26,14 +26,15 @@ The partition is signed off: `signoff run signoff/tlc_chan.toml --record`
 gave SIGNOFF PASS at commit 6654ea2 (28 checks passed; RTL and layout of
 486341d, unchanged since), as it had at 486341d (`runs/signoff/tlc_chan.txt`).
 
-The cluster is not signed off yet. Its whole sign-off run on the layout of
-commit 4568cb9 (top's grid strengthened over the partitions, setup margin
-30 ps) passed 28 checks, among them slack in every mode at every corner, DRC,
-LVS, routing and levels, and read IR drop at 1.00% (VDD) and 0.98% (VSS)
-against the top's 2.4% share. It failed only the ir check, because the
-pending row for the earlier IR miss no longer covered a failure; the row was
-removed at 2b7aec8, and the whole run at that commit had not finished when
-this was written (`runs/top-06.rst`).
+The cluster is signed off: `signoff run signoff/tlc_cluster.toml --record`
+gave SIGNOFF PASS at commit 2b7aec8 (29 checks passed, in 111 minutes on 8
+cores), on the RTL of 486341d and the layout of 4568cb9, with the partition's
+sign-off report of 6654ea2 for the levels check (`runs/signoff/tlc_cluster.txt`,
+`runs/top-06.rst`). The run before it, on the same layout, failed only because
+a pending row for the earlier IR drop miss no longer covered a failure.
+`signoff/pending` is empty. The test command (`make ci`) passed on a clean
+clone at 1f4d0eb (10 of 10 steps, about 18 minutes); later commits change
+records and documents only.
 
 RTL freeze: the RTL of both levels is frozen at commit 486341d. Later
 commits change benches, own check scripts, the cluster's layout flow (its
@@ -65,7 +66,7 @@ IR drop) are estimates.
 | channel data latency | beat 0 by R+7 | at most 7 cycles over every run (goal) | same |
 | partition setup, SS, every mode | >= 0 | +46.1 ps | partition sign-off |
 | partition hold, FF, every mode | >= 0 | +10.7 ps | same |
-| cluster setup and hold, every mode | >= 0 | met in sign-off (slack check, 63 of 63 items); +40.2 ps setup, +22.4 ps hold in the flow | cluster sign-off |
+| cluster setup and hold, every mode | >= 0 | +33.2 ps setup, +14.3 ps hold in sign-off (63 of 63 items, partitions by their Liberty views); +40.2 ps and +22.4 ps in the flow | cluster sign-off |
 | flat timing, both levels, every mode | >= 0 | +15.1 ps setup, +11.1 ps hold (+15.9 ps across a partition's edge) | `make flat-timing` |
 | partition IR drop | <= 0.6% (share of 3%) | 0.42% | partition sign-off |
 | cluster IR drop | <= 2.4% (top's share) | 1.00% VDD, 0.98% VSS | cluster sign-off |
@@ -79,9 +80,9 @@ IR drop) are estimates.
 | scan | chains <= 300 | 32 chains of up to 264 flops in the partition, 264 chains at the top, all shifted intact | `make scan-shift` |
 | reset | no unknown control output | none, both levels | `make reset-x` |
 | BIST on final netlists | session passes, faults reported | every BIST run of the bench passes | `make gate-bist` |
-| coverage | 90% lines and branches | 99.4%/99.0% partition, 99.5%/98.8% cluster | sign-off coverage |
+| coverage | 90% lines and branches | 99.4%/99.0% partition, 99.7%/99.2% cluster | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition 29 and 18; cluster 27 and 19 | sign-off mutants |
-| partition power, TT workload | (none) | 59.7 mW | partition sign-off |
+| power, TT workload | (none) | 59.7 mW a partition, 495.3 mW the cluster | sign-off power, both levels |
 
 ## Open items
 
@@ -92,8 +93,9 @@ IR drop) are estimates.
 - Mutants that survive and are taken as equivalent (reasons in
   `runs/top-05.rst` and the bench commits): the reset bypass inverter's input
   stuck at 0, the reducer's `code_valid` stuck at 1, the decoder's
-  `fix_valid` stuck at 1. Still to be caught by a better test: element 0 of
-  the March sending clears instead of writes (needs another fault model),
+  `fix_valid` stuck at 1 (all three survived the cluster's sign-off run at
+  2b7aec8). Still to be caught by a better test: element 0 of the March
+  sending clears instead of writes (an earlier draw; needs another fault model),
   the read path's `res_bank` stuck at 1 in `hit_first && res_bank`
   (`tlc_read_path.sv:330`, timing only), and in the partition
   `tlc_chan.sv:358`, `tlc_fab_in.sv:192` and `tlc_rmw.sv:214`, which no
