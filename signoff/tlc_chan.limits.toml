@@ -33,3 +33,8 @@ min = 1.0
 [[goal]]
 figure = "bench_read_beats_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 197.10 x 99.63 um die, core 194.94 x 97.47 um at 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 19640

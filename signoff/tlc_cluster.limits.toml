@@ -70,3 +70,8 @@ min = 1.0
 [[goal]]
 figure = "bench_read_beats_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: the L's 1,672.764 x 194.63 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 325600
