@@ -11,7 +11,15 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $build/6_final.spef
 
-write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+# The level above derates the view's delay arcs as it derates its own cells, but not its setup
+# and hold arcs. Those are taken from a second model written with the derates inside, so
+# that the paths across the edge see them as flat timing does.
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.delays.lib
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.checks.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }

@@ -72,3 +72,26 @@ flat-timing-cases targets-cases: %-cases:
 	  --cluster-def $(CLUSTER_DEF) --partition-def $(PARTITION_DEF) --lef $(LEF_FILES) --cases $(call check_cases,$*)
 
 endif
+
+# VIEWS AGAINST FLAT TIMING
+# The paths across the partitions' edges at the cluster, once through the partitions' Liberty
+# views (with the cluster's library lists) and once flat (with the partition's).
+VIEW_DIR   ?= build/view_check
+VIEW_MODES ?= func
+view_session = MODE=$(1) VIEW_SOURCE=$(2) CLUSTER_DIR=$(CLUSTER_DIR) VIEW_DIR=$(VIEW_DIR) \
+  timeout $(CHECK_TIMEOUT) $(call layout_run,flow/view_check.tcl) > $(VIEW_DIR)/$(2).$(1).log 2>&1
+
+.PHONY: view-check view-session
+view-check:
+	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/*.results
+	$(MAKE) --no-print-directory LEVEL=tlc_cluster VIEW_SOURCE=views view-session
+	$(MAKE) --no-print-directory LEVEL=tlc_chan VIEW_SOURCE=flat view-session
+	python3 scripts/view_check.py --dir $(VIEW_DIR) --modes $(VIEW_MODES)
+
+view-session: override THREADS := 4
+view-session:
+	@for mode in $(VIEW_MODES); do \
+	  $(call view_session,$$mode,$(VIEW_SOURCE)) || { echo "$(VIEW_SOURCE) session of $$mode did not finish:"; \
+	    grep -v -e '^\[INFO' $(VIEW_DIR)/$(VIEW_SOURCE).$$mode.log | tail -4; exit 1; }; \
+	done
