@@ -108,7 +108,7 @@ $(STAMP_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-STAGE_INPUTS := $(call stamp,flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
+STAGE_INPUTS := $(call stamp,flow/common.tcl flow/extract.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
   $(wildcard constraints/$(LEVEL).flow.sdc))
 
 $(BUILD_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) $(wildcard constraints/$(LEVEL).*.sdc) tools/synth.tcl) \
@@ -188,9 +188,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(GDS_FILES) $(call stamp,flo
 
 # VIEWS
 # One session for each corner.
-$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(call stamp,flow/6_views.tcl constraints/$(LEVEL).views.sdc)
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(call stamp,flow/6_views.tcl scripts/merge_views.py constraints/$(LEVEL).views.sdc)
 	CORNER=$* LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
 	  $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
+	python3 scripts/merge_views.py --delays $(BUILD_DIR)/$(LEVEL)_$*.delays.lib --checks $(BUILD_DIR)/$(LEVEL)_$*.checks.lib --out $@
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
 
 # HAND-OFF
@@ -202,18 +203,24 @@ handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
 
 # SIGN-OFF
 # Both levels from a clean build, then the sign-off runs and the project's own checks: scan
-# shift and reset simulations on both final netlists, flat timing and the targets. The
-# sign-off runs take long and much memory, so they go one after the other.
+# shift and reset simulations on both final netlists, flat timing, the views against flat
+# timing and the targets. The cluster's run reads the partition's, so they go one after the
+# other, and the own checks run beside the cluster's. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 8
 signoff:
 	rm -rf build/tlc_chan build/tlc_cluster
 	$(MAKE) LEVEL=tlc_chan handoff
 	$(MAKE) LEVEL=tlc_cluster handoff
 	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
-	signoff run signoff/tlc_chan.toml
-	signoff run signoff/tlc_cluster.toml
-	$(MAKE) LEVEL=tlc_chan gate-sim
-	$(MAKE) LEVEL=tlc_cluster gate-sim
-	$(MAKE) flat-timing targets
+	signoff run signoff/tlc_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tlc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_cluster.log 2>&1 & \
+	status=0; \
+	$(MAKE) LEVEL=tlc_chan gate-sim || status=1; \
+	$(MAKE) LEVEL=tlc_cluster gate-sim || status=1; \
+	$(MAKE) flat-timing targets view-check || status=1; \
+	wait $$! || status=1; \
+	tail -3 build/signoff_cluster.log; exit $$status
 
 # CHECKS
 EQUIV_NETLIST ?= $(BUILD_DIR)/5_place.v
@@ -252,6 +259,24 @@ image: $(BUILD_DIR)/$(STAGE).def
 
 model:
 	$(MAKE) -C model
+
+# HAND-OFF DOCUMENTS
+# Generated from the routed layouts, the sign-off runs of both levels and flat timing as they
+# stand in build/. The commits name the layouts and runs that the documents describe.
+LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
+SIGNOFF_COMMIT ?= $(LAYOUT_COMMIT)
+.PHONY: pin-order timing-results cell-census
+pin-order:
+	python3 scripts/pin_order.py --def build/tlc_chan/6_final.def $(LAYOUT_COMMIT) \
+	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --out-dir doc/pins
+
+timing-results:
+	python3 scripts/timing_results.py --signoff build/signoff/tlc_chan $(SIGNOFF_COMMIT) \
+	  --signoff build/signoff/tlc_cluster $(SIGNOFF_COMMIT) --flat build/flat_timing $(LAYOUT_COMMIT) \
+	  --sram-cell fakeram7_64x256 --sram-cell fakeram_32x46 --out doc/timing.rst
+
+cell-census:
+	python3 scripts/cell_census.py --def $(BUILD_DIR)/6_final.def --netlist $(BUILD_DIR)/1_synth.v
 
 # CONTINUOUS INTEGRATION
 ci:

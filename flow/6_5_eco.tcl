@@ -8,11 +8,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The last misses are judged on the extracted wires, as sign-off reads them.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_5_eco.before.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build/6_5_eco.before.spef
-}
+read_extracted 6_4_fill $repair_corners
 report_stage 6_5_eco_before
 
 # CELLS BEFORE

@@ -12,11 +12,7 @@ set_propagated_clock [all_clocks]
 write_sdc $build/6_final.sdc
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build/6_final.spef
-}
+read_extracted 6_final $repair_corners
 
 report_clock_skew > $build/6_final.skew.rpt
 report_stage 6_final

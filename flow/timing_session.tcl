@@ -86,7 +86,10 @@ proc check_annotation {} {
     incr listed
     set pin [get_pins -quiet $line]
     if {![llength $pin]} {
-      lappend loaded "$line (no such pin)"
+      set pin [get_ports -quiet $line]
+    }
+    if {![llength $pin]} {
+      lappend loaded "$line (no such pin or port)"
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
