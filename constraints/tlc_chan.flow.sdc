@@ -12,20 +12,19 @@ set_clock_uncertainty -setup [expr {28 + $sram_margin}] [get_pins -of_objects $s
 set_clock_uncertainty -setup [expr {28 + $sram_margin}] $sram_captures
 
 # READY INPUTS
-# In the cluster a port's delay counts from the top's own registers, and the capture in the
-# partition gets no reconvergence credit for the 700 ps of clock trunk that both share, so the
-# trunk's 5% derates take about 90 ps from every path across the partition's edge. The ready
-# inputs have the deepest logic behind their pins, and the cluster read them up to 53 ps short
-# while they kept 104 ps inside, so the flow keeps their paths 200 ps shorter than the budget.
-set ready_margin 200
+# In the cluster a port's delay counts from the top's own registers, and a capture inside the
+# partition shares only the tree above its tap with them. The 5% derates on the rest of the
+# clock path take about 80 ps from every input path across the partition's edge at the slow
+# corner (flat timing of the cluster with and without derates). The ready inputs have the
+# deepest logic behind their pins, so the flow keeps their paths 100 ps shorter than the budget.
+set ready_margin 100
 set_input_delay {*}[at_mean_arrival clk] -max [expr {415 + $ready_margin}] [get_ports {ch_wr_ready ch_rd_ready}]
 
 # OUTPUTS
-# The cluster missed fab_wr_ready of the westmost partition by 6.6 ps, with 635 ps from the
-# partition's clock pin to the port, because the flop also fed 14 loads inside and the pin sat
-# at the end of their buffer tree. Every fabric and channel output is kept 120 ps shorter than
-# its budget, so that the pin gets its own short branch.
-set output_margin 120
+# The same derates take about 73 ps from every output path. The outputs are kept 90 ps
+# shorter than their budget, which also gives each output flop a short branch of its own
+# rather than the end of a buffer tree for its other loads.
+set output_margin 90
 set_output_delay {*}[at_mean_arrival clk] -max [expr {370 + $output_margin}] \
   [get_ports {fab_wr_ready fab_rd_ready fab_tu_ready fab_rsp_*}]
 set_output_delay {*}[at_mean_arrival clk] -max [expr {415 + $output_margin}] \

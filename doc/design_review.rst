@@ -3,8 +3,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and a second review later worked six more cases through it. Every case
-below held for the plan as it then stood, and the plan now carries the fix.
+and a second review later worked six more cases through it. A third review
+worked the move of the top's ``clk`` pin from the west edge to the south
+edge through the changed plan (cases 20 to 25). Every case below held for
+the plan as it then stood, and the plan now carries the fix.
 Runs of the partition testbench are named ``tlc_chan_tb test=...`` and those
 of the cluster testbench ``tlc_cluster_tb test=...``.
 
@@ -179,3 +181,55 @@ of the cluster testbench ``tlc_cluster_tb test=...``.
        the update is done, so no accepted read meets an unfinished copy.
      - ``tlc_chan_tb test=latency``, ``tlc_chan_tb test=ordering``, the
        protocol models (make model)
+   * - 20
+     - The schedulers abut the south edge, and the channel ports fill it under
+       every partition. The moved ``clk`` pin stands in the 12 um gap under
+       the channel between partitions 3 and 4, so the chip's clock can reach
+       it only between the schedulers of channels 3 and 4. The plan named no
+       such route and no pin layer.
+     - serious
+     - The plan and the integration notes state the pin's layer (M5) and
+       position, and that the schedulers of channels 3 and 4 must leave that
+       gap to the chip's clock route. The west entry stays available as a
+       flow setting (``clock_entry``) should the chip not give the gap.
+     - not covered by a check of the block. The generated pin order gives
+       the pin's position.
+   * - 21
+     - The gain claimed for the move did not follow from the plan. The
+       trunk above the root is common to both ends of a register path, so
+       its derates cancel there, and only port paths, whose budgets count
+       from the mean arrival, gain, by about 13 to 25 ps.
+     - moderate
+     - The gain was measured rather than estimated. With the same partition
+       and flow, the west entry missed setup by 24.9 ps and hold by 14.1 ps
+       at the top and placed 56,445 top cells, against +12.5 ps, +7.5 ps and
+       34,712 cells with the south entry. The derate cost on the worst input
+       port path fell from about 104 to 85 ps at the slow corner.
+     - ``make flat-timing``, runs/top-07.rst
+   * - 22
+     - The plan did not say where the top's own registers branch off the tree
+       or what bounds their skew against the partitions' registers.
+     - moderate
+     - The plan states the second branch beside each tap, balanced by delay
+       cells to the partitions' mean register arrival at the slow corner.
+     - flat timing in every mode, sign-off clocks check
+   * - 23
+     - The pin's position was given relative to an undefined x0.
+     - minor
+     - The plan gives x = 6.048 + 4(W + 11.988) - 5.994 on M5.
+     - the generated pin order (doc/pins)
+   * - 24
+     - Tap 0 was said to rise in the channel west of partition 0, which has
+       none.
+     - minor
+     - The plan states that tap 0 stands in the middle of the 6 um margin, as
+       the flow places it.
+     - sign-off routing and DRC of the top
+   * - 25
+     - The plan did not say whether the port budgets count from the built
+       tree or from a fixed latency, which moved by about 200 ps.
+     - minor
+     - The plan states that the budgets count from the propagated tree's mean
+       arrival at each corner, and the hand-off views and integration notes
+       carry the new latency.
+     - sign-off port checks, the integration notes

@@ -100,7 +100,7 @@ width and timing are those of the partition port.
    :header: Name, Dir, Width, Clock, Side, Meaning
    :widths: 22, 6, 6, 6, 8, 52
 
-   ``clk``, in, 1, , west, core clock
+   ``clk``, in, 1, , south, "core clock, under the channel between partitions 3 and 4"
    ``rst_n``, in, 1, clk, west, "core reset, active low, asynchronous assertion"
    ``pclk``, in, 1, , west, APB clock
    ``presetn``, in, 1, pclk, west, "APB reset, active low, asynchronous assertion"

@@ -510,7 +510,10 @@ hold buffering and the clock tree. The core then needs (4,500 + 3,248) / 0.54 =
 The first placement of the full design (``PEND_DEPTH`` 24) filled that core
 to 71%, with 7,040 um\ :sup:`2` of cells. The same rule gives (7,040 + 3,248)
 / 0.54 = 19,050 um\ :sup:`2`, and in whole sites (0.054 um) and rows (0.27
-um) the core is 194.94 by 97.47 um, 3,610 sites by 361 rows, at about 54%. A
+um) the core is 194.94 by 97.47 um, 3,610 sites by 361 rows, at about 54%.
+At this size a row pair (0.54 um) moves the utilization by 0.30 points and a
+site column by 0.015 points, so the floorplan check holds the placed
+partition to 54% within 0.3 points, one step of a 2:1 outline on the grid. A
 1.08 um margin around it makes the partition W = 197.10 by H = 99.63 um. The
 placed cell areas are recorded in runs/, and the outline is set again if the
 depth changes.
@@ -569,8 +572,9 @@ because the home agent fills it.
   the BIST controller, the register file and the counters. Partition 0's
   fabric ports lie on the arm's east edge on M6, and a 5 um band along the
   foot of the arm, kept free of cells, carries their wires to the partition.
-* ``clk``, ``rst_n`` and the mode pins enter on the west edge at the
-  corridor, the scan ports beside partition 0, and APB on the arm.
+* ``clk`` enters on the south edge under the channel between partitions 3
+  and 4. ``rst_n`` and the mode pins enter on the west edge at the corridor,
+  the scan ports beside partition 0, and APB on the arm.
 * Cells keep a 1 um halo from the partitions, and the rows stop 1 um short of
   the notch.
 
@@ -623,15 +627,39 @@ The partition's clock pin is on the west edge, in the middle of the pin
 window, and its tree is built by the clock tree step, with the SRAM clock
 pins on the register tree.
 
-The top's ``clk`` enters at the west edge of the corridor and runs as a
-designed trunk along the corridor to the root of a balanced binary tree.
-Each of the eight taps rises in the channel west of its partition, at x =
-k(W + 12). The root is at the middle of the taps, x = 3.5(W + 12), and each
-path from the root runs 2(W + 12) + (W + 12) + (W + 12)/2 = 3.5(W + 12) to
-its tap, which is 732 um with the placed width, so every tap sees the same
-wire. The top's own registers are balanced to the partitions' insertion
-delay. The port registers of all eight
-partitions must arrive within 30 ps of their mean at every corner.
+The top's ``clk`` enters on the south edge on M5, under the middle of the
+channel between partitions 3 and 4, at x = 6.048 + 4(W + 11.988) - 5.994.
+The channel ports fill the south edge under each partition, so the chip's
+clock must reach the pin through the gap that the schedulers of channels 3
+and 4 leave under that channel. A short trunk in the corridor runs half a
+pitch west to the root of a balanced binary tree. Each of the eight taps
+rises in the channel west of its partition, at x = k(W + 12), and the tap of
+partition 0 in the middle of the 6 um margin. The root is at the middle of
+the taps, x = 3.5(W + 12), and each path from the root runs 2(W + 12) + (W +
+12) + (W + 12)/2 = 3.5(W + 12) to its tap, so every tap sees the same wire.
+
+The top's own registers hang on a second branch beside each tap, the one
+nearest to them in x, so the counters, the BIST controller and the register
+file in the arm are clocked from the tap of partition 0. Delay cells ahead of
+each of these branches bring the mean arrival of its registers to the mean
+arrival at the partitions' registers at the slow corner. The port registers
+of all eight partitions must arrive within 30 ps of their mean at every
+corner. The port budgets count from the mean arrival of the built tree at
+each corner, which the constraints take from the propagated clock, and the
+partitions' timing views carry the partitions' own latency.
+
+The pin stood first at the west end of the corridor, 3.5(W + 12) from the
+root, so the trunk was as long as the tree. Its repeaters, one every 105 um
+of M6 and M7 at about 42 ps each at the slow corner, put 300 ps ahead of the
+root, and the insertion delay at the partitions' registers was about 880 ps
+there (runs/top-07.rst). A port path's budget counts from the top's own
+registers, and a capture inside a partition shares only the trunk and tree
+above its tap with them, so the 5% derates took about 5% of the whole
+insertion from both ends of every path across a partition's edge. With the
+pin beside the root, the trunk is (W + 12)/2 long and one repeater, which
+removes about six stages and their share of that derate cost. The pin lies
+under a channel because the channel ports fill the south edge under each
+partition.
 
 
 Budgets
@@ -675,45 +703,113 @@ is an estimate.
 Sizes
 =====
 
-===========================  =========================================  ======================
-Level                        Planned cells                              Macros
-===========================  =========================================  ======================
-``tlc_chan``                 27,000 (specification), 45,707 placed at   2 x 64x256, 2 x 32x46
-                             ``PEND_DEPTH`` 24
-``tlc_cluster`` top alone    12,000 of logic (specification), about     none
-                             6,240 synthesized, 26,976 placed with
-                             the port buffers
-===========================  =========================================  ======================
+Both levels came out far from the specification's first estimates of 27,000
+cells a partition and 12,000 cells of top logic, so we plan with the sizes
+that synthesis and layout give at ``PEND_DEPTH`` 16. The design is neither
+padded nor cut to reach a size. Cell counts leave out macros, taps and fill.
 
-Synthesis of the top alone gives about 6,240 cells with the relays kept
-apart. The 24 counters and their two snapshot copies take 1,152 flops
-and the relays 576. The top is therefore about half the specification's
-estimate of 12,000, and we correct the planned figure rather than pad the
-design. The top's port buffers are counted apart.
+===========================  =================  =============  ======================
+Level                        Synthesized cells  Placed cells   Macros
+===========================  =================  =============  ======================
+``tlc_chan``                 35,808             about 45,000   2 x 64x256, 2 x 32x46
+``tlc_cluster`` top alone    6,249              about 52,800   8 x ``tlc_chan``
+===========================  =================  =============  ======================
 
-``PEND_DEPTH`` is the number of entries per bank, 24 planned. We set it
-within 16 to 32 to the value whose placed partition comes nearest 27,000
-cells, provided that the one-cycle CAM match still closes. The cell counts of
-each trial are recorded in runs/. If no value in the range comes near, the
-planned size is corrected, and the design is neither padded nor cut.
+The synthesized counts are those of the flat netlists of chan-09 and top-06
+(35,812 and 6,257 instances with the macros).
 
-======================  ===========  ===========  ===========
-``PEND_DEPTH``          16           24           32
-======================  ===========  ===========  ===========
-synthesized cells       37,737       41,009       44,745
-flops                   8,663        9,351        10,039
-setup slack estimate    +3 ps        +2 ps        +1 ps
-placed cells            not run      45,707       not run
-======================  ===========  ===========  ===========
+Cells by unit
+-------------
 
-The synthesis figures are estimates at the slow corner, and every depth meets
-the clock in them.
+Synthesis at the slow corner with every module kept (``make sizes``, RTL of
+486341d) gives each unit's own cells, flops and area. The kept borders cost
+0.9% more cells in the partition and 2.6% in the top than the flat netlists.
+A clock gate is counted in the unit that holds it.
 
-Every depth is far above 27,000, so the planned partition size is corrected
-to the placed count. The nearest depth is 16, and it is taken once a
-placement at 16 confirms the count and the CAM timing. Until then the runs
-use 24. ``PEND_DEPTH`` changes no port, and the top instantiates
-``tlc_chan`` without a parameter override.
+=============================================  ======  =====  ============
+Partition unit                                 Cells   Flops  Area (um2)
+=============================================  ======  =====  ============
+fabric input (``u_fab_in``)                    1,154   443    180.1
+reducer (``u_fab_in/u_reducer``)               2,425   135    286.4
+pending bank 0 (``g_bank[0].u_bank``)          4,243   875    583.3
+pending bank 1 (``g_bank[1].u_bank``)          4,221   875    581.7
+read path (``u_read_path``)                    4,178   1,397  656.0
+tag update (``u_tag_update``)                  391     95     55.3
+read-modify-write (``u_rmw``)                  2,938   1,161  546.8
+drain (``u_drain``)                            2,804   999    479.4
+encoder (``u_encoder``)                        5,006   1,060  721.1
+decoder (``u_decoder``)                        5,925   1,307  877.6
+BIST collar (``u_collar``)                     2,768   85     303.7
+``tlc_chan`` itself                            85      3      7.3
+total                                          36,138  8,435  5,278.7
+=============================================  ======  =====  ============
+
+The codec units (reducer, encoder, decoder and collar) take 16,124 cells,
+and the two pending banks 8,464. The four SRAMs add 3,248.4 um\ :sup:`2`.
+
+=============================================  ======  =====  ============
+Top unit                                       Cells   Flops  Area (um2)
+=============================================  ======  =====  ============
+error and poison counters (``u_count``)        3,152   768    418.6
+register file (``u_regs``)                     1,613   425    230.3
+relays, 16 (``g_relay[k].u_down``, ``u_up``)   1,152   576    193.2
+BIST controller (``u_mbist``)                  272     48     36.3
+command crossing (``u_xing_cmd``)              99      30     13.7
+result crossing (``u_xing_result``)            78      24     11.2
+compression enable synchronizer                4       2      0.7
+reset synchronizers, 2                         14      4      2.1
+``tlc_cluster`` itself                         29      0      2.1
+total                                          6,413   1,877  908.1
+=============================================  ======  =====  ============
+
+The two crossings include their eight synchronizers. The counters and the
+register file hold 1,193 of the top's 1,877 flops, and the relays 576.
+
+Placed cells by kind
+--------------------
+
+``scripts/cell_census.py`` sorts the instances of a routed DEF by the names
+and masters that each step of the flow gives them. The figures below are
+from the layouts of chan-09 (486341d) and top-06 (RTL of 486341d, flow of
+4568cb9), and they change with every layout.
+
+=============================================  ============  ===============
+Kind                                           ``tlc_chan``  ``tlc_cluster``
+                                                             top alone
+=============================================  ============  ===============
+logic from synthesis                           26,434        4,338
+scan flops                                     8,435         1,873
+flops off the chains (reset synchronizers)     0             4
+clock tree and trunk                           479           329
+hold buffers                                   3,868         27,542
+port buffers                                   1,417         10,604
+repair buffers                                 3,437         8,037
+gates rebuilt by repair                        933           30
+tie cell copies                                4             9
+cells                                          45,007        52,766
+taps and end caps                              1,727         11,714
+fill                                           301,042       2,028,498
+=============================================  ============  ===============
+
+The partition keeps 34,869 of its 35,808 synthesized cells, and repair
+resized 6,342 of them. The rest of its 45,007 cells are hold buffers (8.6%),
+repair buffers and rebuilt gates (9.7%), port buffers and the clock tree.
+
+The top keeps 6,215 of its 6,249 synthesized cells, which are only 12% of
+the placed top. Hold buffers make up more than half of it, because hold at
+the partitions' input pins takes a buffer or two on most of them, and port
+buffers are the next largest share.
+
+Buffer depth
+------------
+
+``PEND_DEPTH`` is the number of entries per bank. Trial synthesis at depths
+16, 24 and 32 (RTL of chan-04) gave 37,737, 41,009 and 44,745 cells with
+8,663, 9,351 and 10,039 flops, and every depth met the clock by the estimate.
+All were far above 27,000, so we took 16, the nearest. The partition at 16
+has since been routed and signed off (chan-09), which shows that the
+one-cycle CAM match closes at that depth. ``PEND_DEPTH`` changes no port,
+and the top instantiates ``tlc_chan`` without a parameter override.
 
 
 Risks

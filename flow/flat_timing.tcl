@@ -107,6 +107,14 @@ proc static_port {port} {
   return 0
 }
 
+proc pin_clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in corner $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
 if {$measure_arrival} {
   set register_clocks {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -152,11 +160,7 @@ if {$measure_arrival} {
     foreach corner $corners {
       set times {}
       foreach name [dict keys $clocks] {
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name]}
-        if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-          error "no rising clk arrival at $name in corner $corner"
-        }
-        dict set times $name [expr {($early + $late) / 2.0}]
+        dict set times $name [pin_clock_arrival [get_pins $name] $corner]
       }
       set sorted [lsort -real -stride 2 -index 1 $times]
       set values [dict values $times]
@@ -167,6 +171,44 @@ if {$measure_arrival} {
     puts "clock arrival taken at [dict size $clocks] port registers of $instance ([elapsed])"
   }
   close $arrival
+
+  # INSERTION DELAY
+  # From the clock port to each partition's clock pin and to the top's own registers on clk
+  proc spread {times} {
+    set sorted [lsort -real $times]
+    list [format %.2f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
+      [format %.2f [lindex $sorted 0]] [format %.2f [lindex $sorted end]]
+  }
+  set own {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![string match u_chan* [get_full_name $pin]]} {
+      lappend own $pin
+    }
+  }
+  if {![llength $own]} {
+    error "no registers of the top found on clk"
+  }
+  # A partition's clock pin is hierarchical here, so the first cell inside stands for it.
+  set clock_pins [dict create]
+  foreach instance $instances {
+    set loads [get_pins -quiet -of_objects [get_nets $instance/clk] -filter "direction == input"]
+    set leaf [lsearch -inline -not -glob [lmap pin $loads {get_full_name $pin}] $instance/clk]
+    if {$leaf eq ""} {
+      error "no cell inside $instance on its clock net"
+    }
+    dict set clock_pins $instance [get_pins $leaf]
+  }
+  set insertion [open $out/$mode.insertion w]
+  puts $insertion [join {# point corner count mean_ps min_ps max_ps} \t]
+  foreach corner $corners {
+    foreach instance $instances {
+      set time [pin_clock_arrival [dict get $clock_pins $instance] $corner]
+      puts $insertion [join [list $instance/clk $corner 1 {*}[spread [list $time]]] \t]
+    }
+    set times [lmap pin $own {pin_clock_arrival $pin $corner}]
+    puts $insertion [join [list own_registers $corner [llength $times] {*}[spread $times]] \t]
+  }
+  close $insertion
 }
 
 require_unchanged

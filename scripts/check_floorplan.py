@@ -82,7 +82,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=54.0)
-    parser.add_argument("--tolerance", type=float, default=4.0)
+    # The band is one step of the site and row grid at this size. On the 194.94 by 97.47 um
+    # core at 54%, a row pair (0.54 um) moves the utilization by 0.30 points and a site
+    # column (0.054 um) by 0.015, so a 2:1 outline in whole sites and rows can always be set
+    # within 0.3 points of the target.
+    parser.add_argument("--tolerance", type=float, default=0.3)
     args = parser.parse_args()
 
     failures = []
@@ -115,7 +119,7 @@ def main():
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in cells)
     utilization = 100.0 * (macro_area + cell_area) / core_area
     check(abs(utilization - args.utilization) <= args.tolerance,
-          "utilization %.1f%% (cells %.0f um2, macros %.0f um2) within %.0f of %.0f%%"
+          "utilization %.2f%% (cells %.0f um2, macros %.0f um2) within %.1f points of %g%%"
           % (utilization, cell_area, macro_area, args.tolerance, args.utilization))
 
     # MACROS

@@ -1,8 +1,8 @@
 # FLOORPLAN
-# Placed cells with scan (7,040 um2 at PEND_DEPTH 24) plus 3,248 um2 of SRAMs at 54%, as a
-# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um). PEND_DEPTH 16 fills it to 51%.
-set core_width   194.94
-set core_height  97.47
+# Placed cells with scan (6,322 um2 at PEND_DEPTH 16) plus 3,248 um2 of SRAMs at 54%, as a
+# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,490 sites by 349 rows.
+set core_width   188.46
+set core_height  94.23
 set core_margin  1.08
 set site         asap7sc7p5t
 set macro_halo   2.0

@@ -65,7 +65,7 @@ foreach partition $partitions {
 }
 
 # TRUNK
-# The port feeds the trunk at the west edge, and the trunk runs east to the middle of the row.
+# The port feeds the trunk on the south edge, half a pitch from the middle of the row.
 proc node_x {taps} {
   set count [llength $taps]
   if {$count == 1} {
@@ -77,7 +77,8 @@ proc node_x {taps} {
 foreach pin [$port_net getITerms] {
   $pin disconnect
 }
-set port_x [expr {[[$block getCoreArea] xMin] + [$trunk_master getWidth]}]
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set trunk [trunk_cell clk_trunk_0 $port_x $port_net]
 set root_x [node_x $taps]
 set trunk [run_wire $trunk $port_x $root_x clk_trunk]

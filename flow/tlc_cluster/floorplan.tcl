@@ -142,12 +142,25 @@ for {set i 0} {$i < $count} {incr i} {
     -location [list [expr {$arm_east - 0.5 - $pin_length / 2}] [expr {double($y) / $dbu}]]
 }
 
-# Clock, reset, test modes and the scan ports of partitions 1 to 7 and of the top's own
-# chains enter at the corridor, which carries their wires east. The 6 um margin west of
-# partition 0 has too few tracks for them. They are spread over the M4 and M6 tracks
-# together, so that each wire can run straight into the corridor. Partition 0's own
-# scan ports stand beside it, and APB on the arm.
-set corridor_names {clk rst_n test_mode mbist_mode scan_en}
+# The clock enters on the south edge under the channel between partitions 3 and 4, next to
+# the root of its tree, where no channel port stands, or with the west entry at the corridor.
+set corridor_names {rst_n test_mode mbist_mode scan_en}
+if {$clock_entry eq "south"} {
+  set clock_x [expr {$partition_x0 + ($partition_count / 2) * $pitch - $partition_gap / 2}]
+  lassign [pin_size $pin_layer_vertical] pin_width pin_length
+  place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
+    -location [list $clock_x [expr {$pin_length / 2}]]
+} elseif {$clock_entry eq "west"} {
+  set corridor_names [linsert $corridor_names 0 clk]
+} else {
+  error "clock_entry is $clock_entry, not south or west"
+}
+
+# Reset, test modes and the scan ports of partitions 1 to 7 and of the top's own chains
+# enter at the corridor, which carries their wires east. The 6 um margin west of partition
+# 0 has too few tracks for them. They are spread over the M4 and M6 tracks together, so
+# that each wire can run straight into the corridor. Partition 0's own scan ports stand
+# beside it, and APB on the arm.
 set near_names {}
 foreach direction {in out} {
   set bits {}

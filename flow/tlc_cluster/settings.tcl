@@ -19,6 +19,10 @@ set arm_clearance     2.0
 set edge_clearance    0.54
 
 # PINS
+# clk enters on the south edge under the channel between partitions 3 and 4 (south), or at
+# the west end of the corridor (west), which was the first plan. The south entry needs the
+# schedulers of channels 3 and 4 to leave the gap under that channel to the chip's clock route.
+set clock_entry south
 # Chains of each partition, whose scan ports stand beside partition 0 for partition 0 alone
 set partition_chains  32
 set pin_layer_vertical   M5
@@ -37,12 +41,10 @@ set place_density 0.55
 set port_buffer   BUFx2_ASAP7_75t_R
 set output_buffer BUFx2_ASAP7_75t_R
 set case_inputs   {mbist_mode}
-# Setup is repaired to 30 ps. The partitions' Liberty views read paths from the cluster's
-# ports into a partition about 40 ps better than flat timing with each partition's own
-# wires does (ch3_rd_ready: +34.7 ps against -4.45 ps), since the views carry the
-# partition's clock tree without the derates. At a margin of 0, flat timing missed by up to
-# 9 ps (fab0_wr_valid into partition 0); at 30 it met with 15 ps to spare.
-set setup_margin  30
+# The partitions' views carry the derates in their setup and hold arcs and read the paths
+# across their edges within 2 ps of flat timing (make view-check), so setup keeps only a
+# small margin.
+set setup_margin  5
 # scan_en and test_mode stay free in the flow, so that their buffer trees are built and the
 # shift paths get hold repair. Their own paths are not timed, because in every sign-off mode
 # they are held by case analysis, and their paths to the far partitions could not meet the
@@ -63,9 +65,10 @@ set sync_first_stage {u_sync_\w+\.stage_q\\?\[0\\?\]}
 set scan_bands       vertical
 
 # CLOCK TREE
-# The clk trunk runs along the corridor at trunk_height, with a repeater every trunk_step at
-# most, to the middle of the row. A balanced binary tree then feeds the eight taps, and
-# each tap rises in the channel west of its partition to the partition's clock pin.
+# clk enters on the south edge under the channel between partitions 3 and 4. A short trunk
+# at trunk_height leads to the root at the middle of the row, with a repeater every
+# trunk_step at most. A balanced binary tree then feeds the eight taps, and each tap rises in
+# the channel west of its partition to the partition's clock pin.
 set trunk_buffer     BUFx16f_ASAP7_75t_L
 set trunk_height     12.5
 set trunk_step       105.0
@@ -99,10 +102,7 @@ set grt_repair       0
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# One round of repair on the extracted wires after fill, for what routing cost. Sign-off read
-# hold on the partitions' channel inputs up to 14 ps worse than the flow does on the same
-# layout (-1.4 ps against +12.5 ps, fast corner), with its clock trunk about a fifth slower,
-# so hold is repaired up to 20 ps here.
-# Setup keeps the 30 ps margin of the earlier stages, for the same reason.
-set eco_setup_margin 30
-set eco_hold_margin  20
+# One round of repair on the extracted wires after fill, for what routing cost. The wires
+# are extracted as sign-off extracts them, so the margins are those of the earlier stages.
+set eco_setup_margin 5
+set eco_hold_margin  5
