@@ -16,3 +16,13 @@ equivalence_run = $(STEP_TIMER) tools/equiv.sh
 # Final netlists with the kit's cell models, in four states from X. Specify blocks stay off,
 # so every cell is zero delay, and the run is held to four threads.
 gate_simulation_run = $(STEP_TIMER) $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 4 --build-threads 4 $(3)
+
+# UNIT SIZES
+# Synthesis with every module kept, for each unit's own cells, flops and area.
+SIZES_DIR ?= build/sizes/$(LEVEL)
+.PHONY: sizes
+sizes:
+	mkdir -p $(SIZES_DIR)
+	OUT_DIR=$(SIZES_DIR) $(STEP_TIMER) $(SYNTHESIS) tools/unit_sizes.tcl > $(SIZES_DIR)/unit_sizes.log 2>&1 \
+	  || (tail -20 $(SIZES_DIR)/unit_sizes.log; exit 1)
+	cat $(SIZES_DIR)/unit_sizes.rpt
