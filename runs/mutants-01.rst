@@ -1,0 +1,182 @@
+mutants-01: surviving mutants
+=============================
+
+The sign-off mutants check of commit 6654ea2 (partition) and 2b7aec8 (cluster) left three
+survivors in the partition draw and four in the cluster draw, and the README listed one more
+from an earlier cluster draw. The RTL of 486341d is unchanged. Each survivor was taken from
+the check's own mutant list (``mutants/mutants.csv`` of those runs), which gives the line, the
+operator and the net that the mutant changes.
+
+How the survivors are made
+--------------------------
+
+==========  =========================  ================================================================
+Draw, no.   Place                      Change
+==========  =========================  ================================================================
+chan 10     ``tlc_chan.sv:358``        ``park_bank == 1'(b)`` stuck at 0 for bank 0, so bank 0 never
+                                       sees the parked read
+chan 93     ``tlc_fab_in.sv:192``      ``beat1_entry[li_bank] == li_entry`` stuck at 1 in
+                                       ``data_written``
+chan 98     ``tlc_rmw.sv:214``         ``phase[s] == COPY`` stuck at 1 in the enable of ``read_done``
+                                       alone (``tag_read`` keeps the COPY term)
+cluster 12  ``tlc_reducer.sv:86``      register ``code_valid`` of ``u_chan7`` stuck at 1 at its output
+cluster 22  ``tlc_reset_sync.sv:24``   input A of ``u_rst_apb.u_mode_n`` stuck at 0
+cluster 28  ``tlc_read_path.sv:330``   ``res_bank`` of ``u_chan4`` stuck at 1 in ``hit_first &&
+                                       res_bank``, bit 1 of ``hit_tag_req`` alone
+cluster 95  ``tlc_decoder.sv:178``     ``fix_valid`` of ``u_chan2`` stuck at 1 as the load enable of
+                                       ``out_data`` alone
+earlier     ``tlc_mbist.sv:117``       ``element_q == 3'd0`` stuck at 0 in ``cmd_write``, so element 0
+                                       sends clears instead of writes
+==========  =========================  ================================================================
+
+Proofs
+------
+
+``scripts/mutant_proofs.sh tests/mutant_proofs.tsv DIR`` runs every row of the list through
+``tools/mutant_equiv.sh``. A row names the module that bounds the proof, the lines to edit and
+the expected verdict. The mutated copy is written under DIR, never into ``rtl/``, and the edit
+must match its line exactly once. Each equivalent row has a partner row whose mutation does
+change an output, and the driver passes only when that partner ends DIFFERENT, so every engine
+is seen to fail on a bad input in the same run. A proof that ends without an answer fails the row.
+
+The equivalence checker proves a mutant one way with each design as the golden, registers free
+and no reset. Where it reports no relation between the registers, the two references are
+joined in a miter and proved by property-directed reachability (``pdr`` rows). That proof
+starts from zeros, as the sign-off's own proofs do, and leaves every input free, the reset and
+the handshakes among them, so it needs no interface rule.
+
+- Reset bypass (cluster 22). With ``test_mode`` low the mutant is the design. With it high the
+  mutant ORs ``rst_in_n`` with ``stage_q[1]``, and the synchronizer's flops clear as soon as
+  ``rst_in_n`` falls, so the output still follows the port. The checker proved
+  ``tlc_reset_sync`` equivalent both ways, and the partner row (input stuck at 1) ends
+  DIFFERENT.
+- Reducer ``code_valid`` (cluster 12). ``li_valid`` and ``code_valid`` are set by the same
+  beat, and ``li_has_code`` takes over a cycle later, so ``li_req`` never waits on the pulse.
+  ``li_code`` follows ``code`` in both designs whenever ``li_has_code`` is set. The checker
+  found no relation between the registers (exit 2), and the property proof of ``tlc_fab_in``
+  with both readers of ``code_valid`` tied high passed in 242 s. The partner row (readers tied
+  low in ``li_req``) ends DIFFERENT.
+- RMW ``read_done`` (chan 98). ``read_done`` is read only in COPY, and a slot enters COPY only
+  through a reservation, which clears it, so its steps in WAIT and WRITE are never seen. The
+  property proof of ``tlc_rmw`` passed in 545 s, near the 600 s budget of that run, so the
+  script's default budget is now 900 s. The partner row leaves COPY after one word.
+
+Tests
+-----
+
+The March mutant of the earlier draw is caught by the present cluster bench. A copy of the RTL
+with ``(element_q == 3'd0)`` replaced by ``1'b0`` in ``cmd_write`` was simulated by a direct
+build of ``tb/tlc_cluster_tb.sv``. ``test=bist_pass`` fails (STATUS 4, BIST failed on fault-free
+SRAMs), and so do ``test=bist_fault`` and ``test=bist_cells``, whose BIST_RESULT then reads
+``80001000``. The two-cell fault of ``test=bist_cells`` is not needed for it, since element 1
+reads a background that element 0 never wrote.
+
+Summary
+-------
+
+==========  ================================  =====================================  ==========
+Mutant      Verdict                           Test or proof                          Run
+==========  ================================  =====================================  ==========
+chan 10     timing only, open                 none (drain pick one cycle early)      direct
+chan 93     open                              none                                   see below
+chan 98     equivalent (``tlc_rmw``)          ``rmw_read_done_any_phase``, pdr       list run
+cluster 12  equivalent (``tlc_fab_in``)       ``reducer_code_valid_high``, pdr       list run
+cluster 22  equivalent (``tlc_reset_sync``)   ``reset_sync_mode_n_low``, checker     list run
+cluster 28  timing only, open                 none (bank 1 tag port one cycle late)  direct
+cluster 95  equivalent (decoder, valid data)  ``decoder_out_data_any_cycle``, pdr,   list run
+            and a written step for readers    and the readers' enables
+earlier     caught                            ``test=bist_pass``, ``bist_fault``,    direct
+                                              ``bist_cells``                         simulation
+==========  ================================  =====================================  ==========
+
+The list run is ``scripts/mutant_proofs.sh tests/mutant_proofs.tsv build/hM_work/proofs`` on
+the RTL of 486341d. The proofs do not enter the sign-off's draw, whose figures stay as they
+were. On the partition, ``signoff run signoff/tlc_chan.toml --only mutants`` caught 29 of 30
+and 18 of 20 with survivors 10, 93 and 98 (``build/hM_chan_mut``), and ``--only
+bench,coverage,mutants`` passed all three checks, with 12 of 12 runs, 99.358% of lines and
+99.034% of branches, and the same mutant figures (``build/hM_chan_all``). No bench file was
+changed, so the cluster's figures of 2b7aec8 (27 of 30 and 19 of 20) stand. Its sign-off runs
+were started but stopped unfinished for lack of time, and were not repeated.
+
+Second pass on the open four
+----------------------------
+
+We made our own copy of each mutant in ``build/hN_work``. The partition mutants are edits of
+``tlc_chan.sv`` and ``tlc_fab_in.sv``. The cluster mutants sit in one partition only, so the
+partition bench was run on a copy of the partition with the edit, which is that partition's
+RTL, and the channel write and response ports were logged against the unmutated RTL. A whole
+cluster mutants run was not made, because it takes far longer than the time we had at three
+threads. No bench file was changed in the end, so the sign-off figures above stand.
+
+Chan 10. Keeping a parked read's entry out of drain selection matters only while the entry is
+COMPLETE and the replay is held off, and the replay cannot be held off. From a read's
+acceptance in cycle T until its replay no read is accepted: its own lookup hit lowers
+``schedule_ok`` at T+1, ``park_new`` holds ``read_path_ok`` low at T+2 and ``park_valid``
+from T+3, and no tag update is taken while a read is parked. So ``res_read`` stays low. A
+late channel line needs a hit placed in the cycle before, and that hit, or a line arriving
+against it, lowers ``schedule_ok`` in the cycle before the read could be accepted. With the
+two beats of a line in consecutive cycles, channel lines alone are never late, so
+``inject_ok`` is high when the refill completes and ``inject`` fires in the first cycle the
+entry reads COMPLETE. The only change is that bank 0's drain may pick the entry in that same
+cycle, one cycle earlier than the design. The mutant is therefore not equivalent, and the
+Interface document fixes no drain timing that a port check could hold it to.
+
+- ``test=ordering`` passes on the mutated copy. Its channel write log first differs at line
+  ``000040010``, whose beats are taken at cycles 161 and 162 on the RTL and 158 and 161 on
+  the mutant (the bench's write ready is random, so later beats move further).
+- A sweep was tried in ``test=ordering``: a hit three cycles before a read parked on a bank 0
+  RMW entry, then a run of five channel lines and the refill. It passed on both designs, and a
+  trace showed ``inject`` in the first COMPLETE cycle each time, with the mutant's pick in the
+  same cycle. It was removed, since it catches nothing.
+
+Chan 93. Before the line's own beat 1 is written, no other beat 1 can be written in
+``li_bank``, because each bank writes the beats in order and a waiting beat holds the
+readies low. The mutant is equivalent only under the fabric write rule of the Interface
+document (beat 1 follows its beat 0 and carries its address). With beat 1 sent to the other
+bank, the line's bank sees a younger line's beat 1 and the mutant completes the wrong line
+info, so a proof from free inputs must end DIFFERENT. A proof over ``tlc_fab_in`` and both
+banks with that rule as a constraint was not run.
+
+Cluster 28. A bank 0 hit also takes bank 1's tag port for one cycle, so line info, a tag
+update, a refill's tag write or the drain's pick in bank 1 waits one cycle. Every reader of
+``t_rd[1]`` waits for its own grant, and the read-hit bound is untouched, because the hit
+pipeline keeps its own bank's port first. All 12 partition runs pass on the mutated read
+path. The channel write log of ``test=stalls +seed=1`` first differs at cycle 226 (line
+``000070013``, bank 1), and ``test=ordering``, ``latency`` and ``workload`` show no
+difference. The Interface document bounds neither line info nor the drain, so no port check
+can catch it, and it is not equivalent.
+
+Cluster 95. A reset that meets a beat in the syndrome stage loads the correction stage without
+``fix_valid``, and the mutant then reloads ``out_data`` from it while ``out_valid`` is low.
+The proof row ``decoder_out_data_any_cycle`` edits the decoder to load ``out_data`` every
+cycle and every other output under ``fix_valid`` as before. Its top,
+``tests/mutant_tops/tlc_dec_valid_data.sv``, shows ``out_data`` only while ``out_valid`` is
+high, as its readers take it, and the property proof passed in 118 s. The partner row, which
+loads the output stage from the syndrome stage, ends DIFFERENT. The readers then need no more
+than that:
+
+- the refill slots take ``dec_data`` only under ``rx_hit``, which includes ``dec_valid``
+- the read path's delay registers are clocked through a gate enabled by ``dec_valid``
+- the response register takes ``dec_data`` only in an ``SRC_DEC`` slot, which a line's beat 0
+  at ``ch_rx`` places four and five cycles on, when both beats leave the decoder, because the
+  schedulers return the two beats in consecutive cycles (Interface assumptions), and a reset
+  in between clears the slots
+
+This last step is a written argument under that assumption, not a proof. A property proof of
+the decoder, read path and refill slots together was stopped unfinished after 7 minutes, and
+it ran on a wider edit (every output of the stage loaded each cycle), so it counts for
+nothing. All 12 partition runs pass with the edit, and the response, error and channel write
+logs of ``test=reset``, ``formats``, ``stalls +seed=1``, ``workload`` and ``ordering`` match
+the RTL line for line.
+
+The list run of the two new rows is ``scripts/mutant_proofs.sh`` on a list of those rows
+(``build/hN_work/proofs``), 2 passed and 0 failed. The driver now also reads a top named in
+``tests/mutant_tops`` with the RTL. The four older rows were not run again.
+
+Still open
+----------
+
+- Chan 10 and cluster 28 change only the timing of the drain (and of line info in bank 1), for
+  which the Interface document gives no bound. A port-level kill needs such a rule, or a check
+  of the drain order against a cycle model, which the bench does not have.
+- Chan 93 needs the constrained proof over ``tlc_fab_in`` and both banks.
