@@ -187,25 +187,36 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(GDS_FILES) $(call stamp,flo
 	tail -1 $(BUILD_DIR)/6_final.gds.log
 
 # VIEWS
-# One session for each corner.
+# One session for each corner, and one for each mode's constraints. The abstract is cut to
+# the level's outline, where its DEF blocks part of the die (the cluster's notch).
+SDC_MODES := func mbist shift
+MODE_SDCS := $(foreach mode,$(SDC_MODES),$(BUILD_DIR)/$(LEVEL).$(mode).sdc)
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(call stamp,flow/6_views.tcl scripts/merge_views.py constraints/$(LEVEL).views.sdc)
 	CORNER=$* LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
 	  $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
 	python3 scripts/merge_views.py --delays $(BUILD_DIR)/$(LEVEL)_$*.delays.lib --checks $(BUILD_DIR)/$(LEVEL)_$*.checks.lib --out $@
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
+$(BUILD_DIR)/$(LEVEL).abstract.lef: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL).abstract.lef $(BUILD_DIR)/6_final.def $(call stamp,scripts/shape_abstract.py)
+	python3 scripts/shape_abstract.py --abstract $< --def $(BUILD_DIR)/6_final.def --tech $(firstword $(CELL_LEFS)) --out $@
+
+$(MODE_SDCS): $(BUILD_DIR)/$(LEVEL).%.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+  $(call stamp,flow/6_views.tcl constraints/$(LEVEL).%.sdc constraints/$(LEVEL).ports.sdc)
+	VIEW_MODE=$* $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_views_$*.log
 
 # HAND-OFF
-# GDS, netlist, parasitics and constraints of the routed level, and for the partition its
-# abstract and timing views, which the cluster reads.
-HANDOFF_VIEWS := $(if $(filter tlc_chan,$(LEVEL)),$(BUILD_DIR)/$(LEVEL).lef views)
+# GDS, netlist, parasitics and constraints of the routed level, with its abstract and timing
+# views. The cluster also hands off each mode's constraints, which the chip reads.
+HANDOFF_VIEWS := $(BUILD_DIR)/$(LEVEL).lef views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
 handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
   $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc image
 
 # SIGN-OFF
 # Both levels from a clean build, then the sign-off runs and the project's own checks: scan
-# shift and reset simulations on both final netlists, flat timing, the views against flat
-# timing and the targets. The cluster's run reads the partition's, so they go one after the
-# other, and the own checks run beside the cluster's. SIGNOFF_FLAGS takes --record or --release.
+# shift and reset simulations on both final netlists, the BIST session on them, flat timing,
+# the views against flat timing and the targets. The cluster's run reads the partition's, so
+# they go one after the other, and the own checks run beside the cluster's. SIGNOFF_FLAGS
+# takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 signoff:
@@ -217,7 +228,7 @@ signoff:
 	signoff run signoff/tlc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_cluster.log 2>&1 & \
 	status=0; \
 	$(MAKE) LEVEL=tlc_chan gate-sim || status=1; \
-	$(MAKE) LEVEL=tlc_cluster gate-sim || status=1; \
+	$(MAKE) LEVEL=tlc_cluster gate-sim gate-bist || status=1; \
 	$(MAKE) flat-timing targets view-check || status=1; \
 	wait $$! || status=1; \
 	tail -3 build/signoff_cluster.log; exit $$status

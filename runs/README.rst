@@ -23,6 +23,9 @@ The records below explain the runs that changed the flow.
 - ``chan-08.rst``: the partition's whole sign-off runs, to SIGNOFF PASS.
 - ``top-05.rst``: the cluster's whole sign-off runs.
 - ``top-06.rst``: the cluster's grid over the partitions and its setup margin; its whole sign-off runs.
+- ``top-07.rst``: partition views with derated checks, extraction as sign-off's, the clock pin on
+  the south edge, and the margins set again.
+- ``mutants-01.rst``: the surviving mutants, with tests and proofs.
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared

@@ -144,9 +144,18 @@ for {set i 0} {$i < $count} {incr i} {
 
 # The clock enters on the south edge under the channel between partitions 3 and 4, next to
 # the root of its tree, where no channel port stands, or with the west entry at the corridor.
+# The pin sits on the M5 track nearest the channel's middle, since one off the track left the
+# router a violation there.
 set corridor_names {rst_n test_mode mbist_mode scan_en}
 if {$clock_entry eq "south"} {
   set clock_x [expr {$partition_x0 + ($partition_count / 2) * $pitch - $partition_gap / 2}]
+  set best ""
+  foreach x [[$block findTrackGrid [$tech findLayer $pin_layer_vertical]] getGridX] {
+    if {$best eq "" || abs($x - [to_dbu $clock_x]) < abs($best - [to_dbu $clock_x])} {
+      set best $x
+    }
+  }
+  set clock_x [expr {double($best) / $dbu}]
   lassign [pin_size $pin_layer_vertical] pin_width pin_length
   place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list $pin_width $pin_length] \
     -location [list $clock_x [expr {$pin_length / 2}]]

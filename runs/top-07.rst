@@ -1,0 +1,133 @@
+top-07: views, extraction and clock entry
+=========================================
+
+top-06 closed with three margins that stood in for causes: a 30 ps setup margin at the top
+because the partitions' views read port paths about 40 ps better than flat timing, a 20 ps
+ECO hold margin because sign-off read the top's clock trunk about a fifth slower than the
+flow, and partition port margins of 200 and 120 ps against the derates on a clock of about
+880 ps. top-07 removes the causes. The RTL is that of 486341d; the flow is that of 078c4a5,
+with the clock pin put on its M5 track afterwards (the first build left the router one
+RightWayOnGridOnly violation at the pin).
+
+Views
+-----
+
+The views were written in one session a corner, without derates, so their setup and hold
+arcs held the partition's clock tree and data paths at nominal delay, while flat timing
+derates both. Each view is now written twice, without and with the 5% derates, and its
+setup and hold arcs come from the derated model (``scripts/merge_views.py``). The delay arcs
+stay nominal, because the cluster derates them as cells of its own.
+
+``make view-check`` times the paths across the partitions' edges at the cluster twice, through
+the views and flat with each partition's netlist and parasitics, and compares the worst slack
+of each port group over the eight partitions. Paths from the cluster's ports are compared net
+of their start, since the port budgets count from a register at the mean arrival and that
+register differs between the two sessions, and outputs by their arrival just past the edge.
+On the layout of top-06 (views of 486341d) the old views read the input groups 8 to 25 ps
+better than flat timing and the check failed (16 groups); the new views read every group
+within 2.2 ps better. On the final layout:
+
+.. code-block:: text
+
+   group        corner check      views      flat      diff  where
+   fabric_in    slow   setup      12.48      7.00     -1.29  u_chan5
+   fabric_in    fast   hold       18.07     24.07     +1.20  u_chan1
+   channel_in   slow   setup     118.19    112.45     -0.51  u_chan2
+   channel_in   fast   hold       20.76     27.94     -0.58  u_chan4
+   ready_in     slow   setup      10.38      4.18     -8.04  u_chan2
+   ready_in     fast   hold       14.12     21.29     +0.02  u_chan5
+   channel_out  slow   setup     180.77    170.33     -0.48  u_chan2
+   fabric_out   fast   hold       24.26     30.37     -0.11  u_chan0
+   test_bist    slow   hold       74.50     70.14     +4.85  u_chan2
+   PASS: the views read no port group over 5.0 ps better than flat timing
+
+The largest difference is on the ready inputs, which the views read 8.0 ps worse than flat
+timing (14.8 ps on an earlier build of the same flow). The ready paths pass a deep cone of
+OAI and MAJ gates, and the view's setup table, indexed by the pin's slew, is not exact for
+them. It errs on the safe side, so the check notes it and fails only on optimism.
+
+Extraction
+----------
+
+On the layout of top-06 the flow's timer, given sign-off's SPEF, gave sign-off's delays on
+the trunk (``clk_trunk_1`` 30.48 ps early and 34.56 ps late at FF, against 30.5 and 34.6 ps
+in sign-off's report), so the timers agree and the extraction differs. The place-and-route
+tool's extraction gave 14.54 fF on ``clk_trunk_1_out`` where sign-off's OpenROAD extraction
+gave 15.73 fF, and 25.38 ps against 30.48 ps on the stage. Its options (resistance limits,
+coupling threshold, LEF resistance) changed nothing. Over all nets its capacitance was 8%
+higher in the median and lower on the long trunk nets. The ECO and final stages now extract
+the stage's DEF with OpenROAD as sign-off does, with the kit's via resistances
+(``flow/extract.tcl``), and the SPEF equals sign-off's net for net (median and spread of the
+capacitance ratio 1.000). The ECO's hold margin is 5 ps.
+
+Clock entry
+-----------
+
+``clk`` entered at the west end of the corridor, 3.5 pitches from the root of the tree, so
+seven repeaters stood ahead of the root. It now enters on the south edge under the channel
+between partitions 3 and 4, one repeater from the root (doc/plan.rst, Clock structure). The
+change was reviewed on the changed plan alone (doc/design_review.rst, cases 20 to 25): the
+pin needs the schedulers of channels 3 and 4 to leave the gap under that channel to the
+chip's clock route, and the flow keeps the west entry as a setting (``clock_entry``).
+
+To judge the move, the cluster was built twice on the same partition (chan-10) and flow,
+with ``clock_entry`` south and west (top-07 and top-07w in runs.csv). Insertion delays are the
+mean early and late arrival in flat timing of the functional mode. The first column is top-06,
+whose top parasitics came from the place-and-route tool's extraction, so its figures are
+about 10% short against the other two.
+
+=============================================  ==============  ============  =============
+Figure                                         top-06 (west)   top-07w       top-07
+                                                               (west)        (south)
+=============================================  ==============  ============  =============
+clk to partitions' clock pins, SS / TT / FF    626 / 497 /     689 / 558 /   414 / 332 /
+(mean of eight), ps                            423             480           284
+clk to partitions' port registers, SS / TT /   835 / 653 /     917 / 729 /   642 / 503 /
+FF, ps                                         549             618           421
+clk to the top's own registers, SS / TT / FF,  835 / 650 /     919 / 727 /   639 / 497 /
+ps                                             543             613           414
+derate cost, worst input port path, SS setup   104             112           87
+derate cost, worst input port path, FF hold    62              69            48
+flat timing setup / hold, ps                   +15.1 / +11.1   -30.7 / -2.7  +4.2 / +11.3
+hold buffers at the top                        27,542          31,087        18,370
+hold buffers in a partition                    3,868           4,171         4,171
+placed top cells                               52,766          56,445        43,762
+power at the TT workload, cluster              495.3 mW        not run       see below
+=============================================  ==============  ============  =============
+
+The derate cost is the worst slack of the group with the 5% derates set to 1.0 less the slack
+with them, in flat timing. top-06's partition is chan-09 (port margins 200 and 120 ps); top-07
+and top-07w use chan-10. The south entry removes about 275 ps of insertion at the slow
+corner and 25 ps of derate from every input path across an edge, and with the same margins
+the west entry missed setup by 30.7 ps and hold by 2.7 ps in flat timing where the south
+entry met. The top's ECO added 9,050 hold buffers on the final build, where hold stood at
++3.1 ps on the extracted wires against the 5 ps margin. An earlier build of the same flow,
+with the clock pin 12 nm off its track, met +7.5 ps without the ECO and placed 34,712 top
+cells with 9,320 hold buffers, so about half of the top's hold buffers follow from that
+margin rather than from the clock.
+
+Margins
+-------
+
+- Top setup margin 5 ps at every stage and in the ECO (was 30): the views now agree with
+  flat timing within 2.2 ps on the side that matters.
+- Top ECO hold margin 5 ps (was 20): the flow extracts as sign-off does.
+- Partition ready-input margin 100 ps (was 200) and output margin 90 ps (was 120): the
+  cluster's derates now cost 83 to 87 ps on input paths and 70 to 77 ps on output paths at
+  the slow corner. Flat timing's worst setup is on the ready inputs (+4.2 ps, ch7_rd_ready
+  into partition 7).
+
+Partition outline
+-----------------
+
+The partition's core is 188.46 x 94.23 um (3,490 sites by 349 rows), from the placed cell
+area at ``PEND_DEPTH`` 16 (6,322 um2) and the SRAMs at 54%. The floorplan check reads 53.85%
+and holds it to 54% within 0.3 points. The die is 190.62 x 96.39 um, and the cluster's L
+shrank with it (row 1,620.9 um).
+
+Not run or open
+---------------
+
+- Power of the west build was not run.
+- The insertion figures of top-06 rest on the flow's own extraction of its top, which read
+  the trunk faster than sign-off does.
