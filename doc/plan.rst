@@ -508,15 +508,16 @@ hold buffering and the clock tree. The core then needs (4,500 + 3,248) / 0.54 =
 84.7 um high, which gave the first estimate of 170 by 85 um.
 
 The first placement of the full design (``PEND_DEPTH`` 24) filled that core
-to 71%, with 7,040 um\ :sup:`2` of cells. The same rule gives (7,040 + 3,248)
-/ 0.54 = 19,050 um\ :sup:`2`, and in whole sites (0.054 um) and rows (0.27
-um) the core is 194.94 by 97.47 um, 3,610 sites by 361 rows, at about 54%.
-At this size a row pair (0.54 um) moves the utilization by 0.30 points and a
-site column by 0.015 points, so the floorplan check holds the placed
-partition to 54% within 0.3 points, one step of a 2:1 outline on the grid. A
-1.08 um margin around it makes the partition W = 197.10 by H = 99.63 um. The
-placed cell areas are recorded in runs/, and the outline is set again if the
-depth changes.
+to 71%, with 7,040 um\ :sup:`2` of cells, and the outline was set from it at
+194.94 by 97.47 um. At depth 16 the placed cells take 6,322 um\ :sup:`2`, which
+left that core 50.4% full. The same rule gives (6,322 + 3,248) / 0.54 =
+17,722 um\ :sup:`2`, and in whole sites (0.054 um) and rows (0.27 um) the core
+is 188.46 by 94.23 um, 3,490 sites by 349 rows, at 53.9%. At this size a row
+pair (0.54 um) moves the utilization by 0.30 points and a site column by
+0.015 points, so the floorplan check holds the placed partition to 54% within
+0.3 points, one step of a 2:1 outline on the grid. A 1.08 um margin around it
+makes the partition W = 190.62 by H = 96.39 um. The placed cell areas are
+recorded in runs/, and the outline is set again if the depth changes.
 
 Both macro types have every signal pin on the LEF's left edge, on M4, and
 block M1 to M4.
@@ -525,7 +526,7 @@ block M1 to M4.
   corners, on the channel side, each flush with the core edges.
 * Bank 0's macros are at the west end in MY and bank 1's at the east end in
   R0, so every pin edge faces the centre.
-* Logic fills the centre, 194.94 - 2 x 33.25 = 128.4 um wide between the data
+* Logic fills the centre, 188.46 - 2 x 33.25 = 122.0 um wide between the data
   macros. The fabric input and response register lie at the north, the
   encoder and decoder at the south, and each bank's CAM beside its macros.
 * Every macro has a 2 um halo, which keeps room on its pin edge for the hold
@@ -584,19 +585,19 @@ The row is 6.048 + 8W + 7 x 11.988 + 6 = 8W + 95.964 long, and the die is
 ==========================  ==================  ====================
 Figure                      First estimate      As placed
 ==========================  ==================  ====================
-partition, W by H           170 by 85 um        197.10 by 99.63 um
-row length, 8W + 96         1,456 um            1,672.764 um
-die height, H + 95          180 um              194.63 um
-arm, to mid-channel         182 um              209.142 um
-L area                      0.179 mm2           0.230 mm2
+partition, W by H           170 by 85 um        190.62 by 96.39 um
+row length, 8W + 96         1,456 um            1,620.924 um
+die height, H + 95          180 um              191.39 um
+arm, to mid-channel         182 um              202.662 um
+L area                      0.179 mm2           0.218 mm2
 ==========================  ==================  ====================
 
 With the placed partition the L covers
 
 .. math::
 
-   1672.764 \times (25 + 99.63 + 5) + 209.142 \times 65
-   = 216{,}840 + 13{,}594 = 230{,}435\ \mu m^2 ,
+   1620.924 \times (25 + 96.39 + 5) + 202.662 \times 65
+   = 204{,}869 + 13{,}173 = 218{,}042\ \mu m^2 ,
 
 where the first term is the row with its strip and the second the arm above
 the notch edge. The first estimate gives 1,456 x 115 + 182 x 65 = 179,270
@@ -615,9 +616,11 @@ bumps on M9.
 
 Drops in the two levels add, so the specification's 3% per rail is shared
 out as 0.6% in a partition and 2.4% in the top. A partition fed over all its
-M6 pins drops 0.42% at the sign-off workload's 59.7 mW. The top, at about 2.8 W/mm\ :sup:`2` and fed from
+M6 pins drops 0.42% at the sign-off workload's 59.5 mW (chan-10). The top, at about 2.8 W/mm\ :sup:`2` and fed from
 bumps 50 um apart, drops about 2.1% to 2.4%, so it takes the larger share.
-The top's drop check uses the real bump positions. Macro power is taken as
+Sign-off's drop check feeds the top's grid at every one of its M9 supply pins
+(150 of each net), not at bump positions, which the chip has not given, so the
+top's figure leaves out the drop between the bumps and those pins. Macro power is taken as
 9 mW per 64x256 and 2 mW per 32x46, so both drop figures are estimates.
 
 Clock structure
@@ -711,12 +714,13 @@ padded nor cut to reach a size. Cell counts leave out macros, taps and fill.
 ===========================  =================  =============  ======================
 Level                        Synthesized cells  Placed cells   Macros
 ===========================  =================  =============  ======================
-``tlc_chan``                 35,808             about 45,000   2 x 64x256, 2 x 32x46
-``tlc_cluster`` top alone    6,249              about 52,800   8 x ``tlc_chan``
+``tlc_chan``                 35,808             44,745         2 x 64x256, 2 x 32x46
+``tlc_cluster`` top alone    6,262              43,762         8 x ``tlc_chan``
 ===========================  =================  =============  ======================
 
-The synthesized counts are those of the flat netlists of chan-09 and top-06
-(35,812 and 6,257 instances with the macros).
+The counts are those of the final layouts, chan-10 and top-07 (RTL of
+486341d, layouts of commit f1eb73c). The synthesized counts are of their
+flat netlists (35,812 and 6,270 instances with the macros).
 
 Cells by unit
 -------------
@@ -770,35 +774,37 @@ Placed cells by kind
 
 ``scripts/cell_census.py`` sorts the instances of a routed DEF by the names
 and masters that each step of the flow gives them. The figures below are
-from the layouts of chan-09 (486341d) and top-06 (RTL of 486341d, flow of
-4568cb9), and they change with every layout.
+from the final layouts of chan-10 and top-07 (``6_final.def`` against
+``1_synth.v`` of each level), and they change with every layout.
 
 =============================================  ============  ===============
 Kind                                           ``tlc_chan``  ``tlc_cluster``
                                                              top alone
 =============================================  ============  ===============
-logic from synthesis                           26,434        4,338
+logic from synthesis                           26,612        4,284
 scan flops                                     8,435         1,873
 flops off the chains (reset synchronizers)     0             4
-clock tree and trunk                           479           329
-hold buffers                                   3,868         27,542
-port buffers                                   1,417         10,604
-repair buffers                                 3,437         8,037
-gates rebuilt by repair                        933           30
+clock tree and trunk                           496           323
+hold buffers                                   4,171         18,370
+port buffers                                   1,416         10,658
+repair buffers                                 3,045         8,121
+gates rebuilt by repair                        566           120
 tie cell copies                                4             9
-cells                                          45,007        52,766
-taps and end caps                              1,727         11,714
-fill                                           301,042       2,028,498
+cells                                          44,745        43,762
+taps and end caps                              1,636         11,354
+fill                                           259,087       1,985,682
 =============================================  ============  ===============
 
-The partition keeps 34,869 of its 35,808 synthesized cells, and repair
-resized 6,342 of them. The rest of its 45,007 cells are hold buffers (8.6%),
-repair buffers and rebuilt gates (9.7%), port buffers and the clock tree.
+The partition keeps 35,047 of its 35,808 synthesized cells, and repair
+resized 4,777 of them. The rest of its 44,745 cells are hold buffers (9.3%),
+repair buffers and rebuilt gates (8.1%), port buffers and the clock tree.
 
-The top keeps 6,215 of its 6,249 synthesized cells, which are only 12% of
-the placed top. Hold buffers make up more than half of it, because hold at
-the partitions' input pins takes a buffer or two on most of them, and port
-buffers are the next largest share.
+The top keeps 6,161 of its 6,262 synthesized cells, which are only 14% of
+the placed top. Hold buffers make up 42% of it, because hold at the
+partitions' input pins takes a buffer or two on most of them, and port
+buffers (24%) and repair buffers (19%) follow. The ECO stage alone added
+9,047 of the hold buffers against its 5 ps margin (``6_5_eco.log`` of
+top-07).
 
 Buffer depth
 ------------
@@ -807,7 +813,7 @@ Buffer depth
 16, 24 and 32 (RTL of chan-04) gave 37,737, 41,009 and 44,745 cells with
 8,663, 9,351 and 10,039 flops, and every depth met the clock by the estimate.
 All were far above 27,000, so we took 16, the nearest. The partition at 16
-has since been routed and signed off (chan-09), which shows that the
+has since been routed and signed off (chan-09, chan-10), which shows that the
 one-cycle CAM match closes at that depth. ``PEND_DEPTH`` changes no port,
 and the top instantiates ``tlc_chan`` without a parameter override.
 
@@ -829,7 +835,9 @@ Risks
   must cross the arm, where 70 um of edge gives them a pitch of about
   0.11 um over M4 and M6.
 * BIST and test nets run up to about 1.6 mm, so they are relayed and use
-  only the corridor and the channels. The placed top meets setup by only
-  4.2 ps, on the path from partition 7 to its upward relay.
+  only the corridor and the channels.
+* The ready inputs have the least setup slack across a partition's edge: flat
+  timing of the final layouts meets them by 4.2 ps (``ch7_rd_ready`` into
+  partition 7, top-07).
 * Figures that rest on the abstract SRAM models (macro timing, power and IR
   drop) are estimates.

@@ -1,0 +1,378 @@
+=================
+Integration notes
+=================
+
+``tlc_cluster`` is an L-shaped block in ASAP7 that holds eight channel
+partitions (``tlc_chan``, each with four SRAMs) in one row along its south
+edge, with the top's BIST controller, APB register file and error counters in
+an arm above partition 0. The home agent fills the notch over partitions 1
+to 7, and each DRAM scheduler abuts the south edge below its partition. The
+core clock ``clk`` runs at 941 ps and the APB clock ``pclk`` at 10 ns,
+asynchronous to it.
+
+The ports, registers and handshakes are specified in the Interface document
+and the test modes in the BIST and scan note. Figures below name the run or
+report they come from. Both layouts were built with the flow of commit
+f1eb73c on the RTL of 486341d, the partition's as run chan-10 and the
+cluster's as run top-07.
+
+
+Outline
+=======
+
+The block's database is the L's bounding box, 1,620.924 by 191.39 um, with
+the notch blocked for placement and on every routing and cut layer. All
+coordinates below are in um from the box's south-west corner and are read
+from ``build/tlc_cluster/6_final.def``.
+
+==============  ============================================  =========================
+Region          Extent                                        Holds
+==============  ============================================  =========================
+corridor        y = 0 to 25.008, full width                   channel port buffers,
+                                                              clock trunk and tree,
+                                                              relays, east-west top
+                                                              nets
+partition row   y = 25.008 to 121.398, partition ``k`` at     ``u_chan0`` to
+                x = 6.048 + 202.608k                          ``u_chan7``, all in R0
+strip           y = 121.398 to 126.39, over partitions 1 to   fabric port buffers
+                7
+arm             x = 0 to 202.662, y = 121.398 to 191.39       BIST controller, register
+                                                              file, counters
+notch           x = 202.662 to 1,620.924,                     the home agent (outside
+                y = 126.39 to 191.39                          the block)
+==============  ============================================  =========================
+
+A band at the foot of the arm, y = 122.39 to 127.39, is kept free of cells
+for the wires from the arm's east edge down to partition 0's fabric pins.
+
+A partition is 190.62 by 96.39 um (``build/tlc_chan/tlc_chan.lef``), with a
+core of 188.46 by 94.23 um, and neighbouring partitions are 11.988 um apart,
+a pitch of 202.608 um. The L covers
+
+.. math::
+
+   1620.924 \times 126.39 + 202.662 \times 65
+   = 204{,}869 + 13{,}173 = 218{,}042\ \mu m^2 ,
+
+the row with its corridor and strip plus the arm above the notch edge. The
+bounding box is 310,229 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
+``signoff/tlc_cluster.limits.toml`` allows.
+
+
+Pins
+====
+
+Every signal pin is at the outline of the L. The fabric and channel ports of
+partition ``k`` stand straight over and under that partition's own pins, so
+each neighbour's wires run straight to them. The pins on the notch edge and
+on the arm's east edge stand 0.5 um inside the L, clear of the notch's
+blockage.
+
+===========================  ===============================  =====  =================================
+Edge                         Ports                            Layer  Order
+===========================  ===============================  =====  =================================
+south, y = 0                 ``ch<k>_*`` (670 per partition,  M5     under partition ``k``, west to
+                             x = 7.260 to 1,613.724)                 east: read data, read command,
+                                                                     write
+south, x = 810.492           ``clk``                          M5     alone in the gap under the
+                                                                     channel between partitions 3
+                                                                     and 4
+notch edge, y = 125.794      ``fab<k>_*`` for ``k`` = 1 to 7  M5     over partition ``k``, west to
+                             (649 each)                              east: write, tag update, read,
+                                                                     response
+arm's east edge,             ``fab0_*`` (649,                 M6     top to bottom in the partition's
+x = 202.034                  y = 127.504 to 190.352)                 west-to-east order
+west, y = 1.020 to 23.964    ``rst_n``, ``test_mode``,        M4,    south to north in that order,
+                             ``mbist_mode``, ``scan_en``,     M6     then ``scan_in`` and
+                             ``scan_in`` and ``scan_out``            ``scan_out`` in ascending order
+                             32 to 263
+west, y = 61.164 to 67.212   ``scan_in`` and ``scan_out``     M4     inputs then outputs, ascending
+                             0 to 31
+west, y = 122.412 to         ``pclk``, ``presetn``,           M4     south to north: ``pclk``,
+130.380                      ``apb_*``                               ``presetn``, select, enable,
+                                                                     write, address, write data, read
+                                                                     data, ready, error, interrupt
+===========================  ===============================  =====  =================================
+
+The cluster has 11,169 signal pins. Each is listed with its side, layer,
+centre and order in ``doc/pins/tlc_cluster.csv``, generated from the final
+DEF of commit f1eb73c by ``make pin-order``. The partition's 1,422 pins are
+in ``doc/pins/tlc_chan.csv``.
+
+Layers
+======
+
+* The partitions route on M1 to M6, and their abstract blocks M1 to M6 over
+  the whole partition.
+* The top routes signals on M2 to M7, with its clock trunk on M6 and M7. M7 is
+  vertical in ASAP7, so the top crosses a partition only from north to south.
+  Every east-west net of the top runs in the corridor.
+* M8 and M9 carry the top's supply mesh and no signals.
+
+No layer over the L is free for the chip's signals. Each pin is reached from
+outside the outline on the pin's own layer.
+
+
+Clocks
+======
+
+Clock entry
+-----------
+
+``clk`` enters on the south edge on M5, at x = 810.492 um, the M5 track
+nearest the middle of the channel between partitions 3 and 4 (x = 804.492 to
+816.48). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
+end at x = 803.292 and those of partition 4 begin at x = 817.692, so the
+clock pin stands alone in a 14.4 um gap of the south edge.
+
+The schedulers of channels 3 and 4 abut the south edge under their
+partitions. They must leave the gap between them free, because the chip's
+clock route reaches the pin there from the south, on M5.
+
+Inside the block the pin drives one trunk repeater beside it. The trunk runs
+half a pitch west at y = 12.5 um to the root of a balanced binary tree at
+x = 709.2 um, the middle of the eight taps. Each tap rises in the channel
+west of its partition to the partition's clock pin, and partition 0's in
+the middle of the 6.048 um margin. The top's own registers hang on a second
+branch beside each tap, behind delay buffers that bring their mean arrival
+to that of the partitions' registers at the slow corner. ``pclk`` enters on
+the arm's west edge at y = 122.412 um and clocks only the APB domain, which
+lies in the arm.
+
+Should the chip not give the gap, the flow can put ``clk`` back at the west
+end of the corridor (``clock_entry`` west). That build (run top-07w) added
+about 275 ps of insertion at the slow corner, and with the present margins
+it missed setup by 30.7 ps and hold by 2.7 ps in flat timing
+(runs/top-07.rst, Clock entry).
+
+Insertion delay
+---------------
+
+The figures below are flat timing of the final layout in the functional mode
+(``build/flat_timing/func.insertion`` and ``func.arrival``, layout of
+f1eb73c, top-07), from the ``clk`` pin to each clock pin, as the mean of its
+early and late arrival. The range over the sinks is in parentheses.
+
+==================================  ======  ========================  ========================  ========================
+Sinks                               Count   SS, ps                    TT, ps                    FF, ps
+==================================  ======  ========================  ========================  ========================
+partitions' clock pins              8       414.0 (400.7 to 422.6)    332.3 (320.9 to 339.6)    284.0 (273.7 to 290.5)
+partitions' port registers          19,568  642.2 (623.5 to 666.5)    502.7 (486.3 to 521.4)    421.4 (406.3 to 436.4)
+top's own registers on ``clk``      1,411   639.0 (626.2 to 657.6)    497.4 (484.7 to 511.5)    414.3 (401.4 to 425.7)
+==================================  ======  ========================  ========================  ========================
+
+The mean arrival at the top's own registers is the reference of the port
+budgets. The final stage of the layout reports the same figures
+(``build/tlc_cluster/6_final.latency``, 639.0 ps slow and 414.3 ps fast).
+Its wires are extracted as sign-off extracts them (runs/top-07.rst,
+Extraction). The port registers of the eight partitions lie within 24.4 ps
+of their mean at every corner, inside the 30 ps that the plan allows.
+
+Inside a partition the clock takes a further 232.9, 173.4 and 139.5 ps (SS,
+TT, FF) from its pin to the mean register, and the partition's port
+registers lie within 14.0 ps of that mean at SS. These are the partition's
+sign-off figures at f1eb73c (``clock_arrival_clk_func_*_ns`` and
+``port_skew_ns`` in ``build/signoff/tlc_chan/report.json``).
+
+The cluster's sign-off run on the layout of f1eb73c had not finished when
+these notes were written. Its figures go in the table below.
+
+===================================  ======  ======================
+Figure                               Corner  Cluster sign-off
+===================================  ======  ======================
+``clk``, mean arrival at registers   SS      (final sign-off run)
+``clk``, mean arrival at registers   TT      (final sign-off run)
+``clk``, mean arrival at registers   FF      (final sign-off run)
+``pclk``, mean arrival at registers  SS      (final sign-off run)
+``pclk``, mean arrival at registers  TT      (final sign-off run)
+``pclk``, mean arrival at registers  FF      (final sign-off run)
+``clk`` skew                         SS      (final sign-off run)
+===================================  ======  ======================
+
+Flat timing does not report ``pclk``, so its insertion delay comes from
+sign-off alone.
+
+
+Port budgets
+============
+
+The neighbours must meet the budgets below at the cluster's pins. Every delay
+counts from the clock edge at the mean arrival of the top's registers in the
+built tree, at each corner, which the constraints take by
+``at_mean_arrival``. The register whose latency is nearest the mean at every
+corner serves as reference pin. On ``clk`` this arrival is 639.0, 497.4 and
+414.3 ps (SS, TT, FF) in flat timing of the final layout. The chip's tree
+must clock the home agent's and the schedulers' port registers at that
+arrival, or the difference comes out of the budget.
+
+======================================  ===========  ==========================  ==========
+Ports                                   Modes        Input and output delay,     Clock
+                                                     max and min
+======================================  ===========  ==========================  ==========
+``fab<k>_*`` (home agent)               func, mbist  330 ps and 0                ``clk``
+``ch<k>_*`` (scheduler ``k``)           func, mbist  375 ps and 0                ``clk``
+``apb_*``                               every mode   5 ns and 0                  ``pclk``
+``scan_in``, ``scan_out``, ``scan_en``  shift        5.5 ns and 0                ``clk``,
+                                                                                 ``pclk``
+                                                                                 for bits
+                                                                                 262, 263
+every other port                        shift        5.5 ns and 0                ``clk``
+``test_mode``, ``mbist_mode``           func, mbist  470.5 ps and 0 (static,     ``clk``
+                                                     held by case analysis)
+======================================  ===========  ==========================  ==========
+
+* ``rst_n`` and ``presetn`` are bounded from the pin to their synchronizers
+  (941 ps and 10 ns) with no hold check, since they assert asynchronously.
+* Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
+  with 5 fF.
+* Setup uncertainty is 28 ps, hold uncertainty 8 ps and on-chip variation 5%.
+* In func and mbist the scan ports carry no data, because ``scan_en`` is 0.
+
+The budgets are set in ``constraints/tlc_cluster.ports.sdc``. The
+partitions' own budgets (370 ps fabric, 415 ps channel) add 40 ps for the
+top's port buffer and wire, as the Specification, section Budgets, derives.
+
+Flat timing of the final layout across both levels meets the top's budgets
+in every mode (``build/flat_timing/*.results``, layout of f1eb73c).
+
+=====  ===========  ==========  ===============================================
+Mode   Setup, SS    Hold, FF    Worst setup path
+=====  ===========  ==========  ===============================================
+func   +4.32 ps     +11.28 ps   ``ch7_rd_ready`` into partition 7
+mbist  +4.18 ps     +11.28 ps   ``ch7_rd_ready`` into partition 7
+shift  +141.98 ps   +11.28 ps   ``rst_n`` into relay 1
+=====  ===========  ==========  ===============================================
+
+In the functional mode the five worst setup paths start at ``ch7_rd_ready``,
+``ch6_wr_ready`` and ``fab2_wr_last``, with 4.3 to 7.2 ps of slack, so the
+cluster has almost no room over the channel ready budgets.
+
+
+Resets and mode pins
+====================
+
+Every flop has a synchronous reset or none, apart from the two reset
+synchronizers, so both clocks must run while a reset is asserted.
+
+* ``rst_n`` resets the core domain and the partitions. It asserts
+  asynchronously at its synchronizer and reaches every partition at the
+  second ``clk`` edge after the pin falls, and leaves reset at the fourth edge
+  after the pin rises, the same cycle for all eight. We hold it low for at
+  least 20 cycles in every simulation.
+* ``presetn`` resets the APB domain alone, and traffic goes on. The two
+  resets can be released in either order. Commands are accepted once
+  ``STATUS.cmd_busy`` and ``STATUS.core_reset`` read 0.
+* The schedulers must be reset with ``rst_n``, so that no channel read is
+  outstanding across a core reset.
+* The partitions hold their readies low and raise no valid while in reset
+  and in the cycle after it.
+
+The mode pins are static. The functional setting is ``test_mode``,
+``scan_en`` and ``mbist_mode`` all at 0.
+
+* ``mbist_mode`` changes only while ``rst_n`` is asserted.
+* ``test_mode`` and ``scan_en`` change only with the clocks stopped. Their
+  paths are not timed in any mode.
+* After scan, both resets are asserted before the block is used again,
+  because every register then holds shifted data.
+
+The Interface document, section Resets, gives what each reset alone does at
+the ports.
+
+
+Supplies
+========
+
+The supply pins are the M9 straps of the top's mesh, 150 of ``VDD`` and 150
+of ``VSS``, each 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are
+centred at x = 4.0 + 10.8i um and ``VDD`` straps at x = 7.2 + 10.8i um
+(i = 0 to 149). Over the row they run from the south edge to y = 125.39 um,
+and over the arm (x up to 198.4 um) to y = 191.17 um. The pin lists in
+``build/tlc_cluster/6_final.def`` also hold the ends of the M1, M2 and M8
+straps at the west die edge, which take no bump.
+
+The mesh runs down through M8 and M7 straps (M7 at 2.7 um over each
+partition) to the partitions' M6 supply pins and the top's rails. A
+partition's supply pins are 36 horizontal M6 shapes of each supply, 0.288 um
+wide and 2.7 um apart, from x = 1.08 to 189.54 um. Sign-off models no bumps.
+
+The specification allows 3% of static drop per rail. Drops at the two levels
+add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
+
+===========  =====  ======================  ======================  ======================================
+Level        Share  ``VDD``                 ``VSS``                 Run
+===========  =====  ======================  ======================  ======================================
+top          2.4%   (final sign-off run)    (final sign-off run)    cluster sign-off, layout of f1eb73c
+partition    0.6%   0.40% (2.79 mV)         0.42% (2.96 mV)         partition sign-off, layout of f1eb73c
+===========  =====  ======================  ======================  ======================================
+
+The percentages are of 0.7 V at the typical corner, with the sign-off
+workload's power.
+
+===========  =====================  ======================================
+Level        Power, TT workload     Run
+===========  =====================  ======================================
+cluster      (final sign-off run)   cluster sign-off, layout of f1eb73c
+partition    59.45 mW               partition sign-off, layout of f1eb73c
+===========  =====================  ======================================
+
+The partition's figures are those of ``build/signoff/tlc_chan/report.json``.
+Both analyses are static with ideal supplies at the pins, the M9 pins at the
+top and the M6 pins of the partition. Drop in the bumps, the chip's grid
+above M9 and the package is in neither figure, and the two shares already
+take the specification's whole 3%.
+
+
+Abstracts and hand-off
+======================
+
+``make handoff`` writes the views of a level into its build folder.
+
+================================  ===========================================================
+File                              Content
+================================  ===========================================================
+``tlc_chan.lef``                  partition abstract, 190.62 by 96.39 um, class BLOCK, 1,422
+                                  signal pins (M5 north and south, M4 west), ``VDD`` and
+                                  ``VSS`` on M6 (36 horizontal shapes each, 2.7 um apart)
+``tlc_chan_slow.lib``,            partition timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+``_typical.lib``, ``_fast.lib``   and FF (0.77 V, 0 C)
+``6_final.gds``                   layout of the level, the cluster's with the partition's
+``6_final.v``, ``6_final.spef``   routed netlist and its parasitics
+``6_final.sdc``                   the functional constraints as the flow read them, with the
+                                  clocks propagated
+================================  ===========================================================
+
+The abstracts leave out the following.
+
+* The LEF blocks M1 to M6 over the whole partition, with no routing tracks
+  left through it, and carries no antenna data, since the kit has no antenna
+  rules.
+* The Liberty views hold the port arcs, the setup and hold of the inputs and
+  the clock tree's path from the ``clk`` pin, but no power data.
+* The setup and hold arcs of each view come from the partition timed with
+  the 5% derates, and its delay arcs from the partition at nominal delay,
+  since the reader derates those as its own cells (``scripts/merge_views.py``).
+  On the final layout ``make view-check`` found no port group that the views
+  read more than 5.0 ps better than flat timing, and they read the ready
+  inputs 8.0 ps worse (runs/top-07.rst, Views).
+* No LEF or Liberty view of the whole cluster has been made. The cluster is
+  handed off as GDS, netlist, SPEF and its constraints by mode in
+  ``constraints/``.
+* The kit has no layout for its SRAMs, so their cells stand empty in both
+  GDS files. The SRAMs are present as LEF abstracts and Liberty views only.
+
+
+Estimates
+=========
+
+The SRAM models are abstract and typical-only, with one Liberty view that
+serves every corner. Every figure that rests on them is an estimate:
+
+* the timing of every path to or from an SRAM pin (at least 82.0 ps of setup
+  slack in the functional mode on the final partition layout, ``make
+  targets``), for which the partition's constraints derate the SRAMs by 10%
+  instead of 5%
+* the partition's and the cluster's power
+* both IR drop figures
+* the BIST session's behaviour on real macros, since the simulations use
+  behavioural SRAM models
