@@ -111,7 +111,7 @@ FORCE:
 STAGE_INPUTS := $(call stamp,flow/common.tcl flow/extract.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
   $(wildcard constraints/$(LEVEL).flow.sdc))
 
-$(BUILD_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) $(wildcard constraints/$(LEVEL).*.sdc) tools/synth.tcl) \
+$(BUILD_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) $(filter-out %.views.sdc,$(wildcard constraints/$(LEVEL).*.sdc)) tools/synth.tcl) \
   $(call macro_libs,slow)
 	mkdir -p $(BUILD_DIR)
 	$(synthesis_run) > $(BUILD_DIR)/1_synth.log 2>&1 || (tail -20 $(BUILD_DIR)/1_synth.log; exit 1)
@@ -195,14 +195,42 @@ $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef 
 	CORNER=$* LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
 	  $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
 	python3 scripts/merge_views.py --delays $(BUILD_DIR)/$(LEVEL)_$*.delays.lib --checks $(BUILD_DIR)/$(LEVEL)_$*.checks.lib --out $@
-$(BUILD_DIR)/$(LEVEL).abstract.lef: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL).abstract.lef $(BUILD_DIR)/6_final.def $(call stamp,scripts/shape_abstract.py)
+$(BUILD_DIR)/$(LEVEL).lef.raw: $(BUILD_DIR)/$(LEVEL)_slow.lib ;
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(LEVEL).lef.raw $(BUILD_DIR)/6_final.def $(call stamp,scripts/shape_abstract.py)
 	python3 scripts/shape_abstract.py --abstract $< --def $(BUILD_DIR)/6_final.def --tech $(firstword $(CELL_LEFS)) --out $@
 
 $(MODE_SDCS): $(BUILD_DIR)/$(LEVEL).%.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
   $(call stamp,flow/6_views.tcl constraints/$(LEVEL).%.sdc constraints/$(LEVEL).ports.sdc)
 	VIEW_MODE=$* $(call layout_run,flow/6_views.tcl) > $(BUILD_DIR)/6_views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/6_views_$*.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_views_$*.log
+
+# VIEW CHECK
+# The cluster's Liberty views against its flat timing, and its abstract against its routed
+# DEF. Nothing is built here. The sessions run with the partition's library lists, in which
+# tlc_chan links to its netlist, and CHECK_VIEW_DIR and CHECK_LEF may name spoiled copies.
+CHECK_DIR      ?= build/check_views
+CHECK_VIEW_DIR ?= build/tlc_cluster
+CHECK_LEF      ?= $(CHECK_VIEW_DIR)/tlc_cluster.lef
+check_views_session = VIEW_SOURCE=$(1) CLUSTER_DIR=build/tlc_cluster CHECK_DIR=$(CHECK_DIR) CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) \
+  timeout 1800 $(call layout_run,flow/check_views.tcl) > $(CHECK_DIR)/$(1).log 2>&1
+.PHONY: check-views check-views-sessions
+ifeq ($(LEVEL),tlc_cluster)
+check-views:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/*.results
+	-$(MAKE) --no-print-directory LEVEL=tlc_chan CHECK_DIR=$(CHECK_DIR) CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) check-views-sessions
+	python3 scripts/check_views.py --dir $(CHECK_DIR) --lef $(CHECK_LEF) --def build/tlc_cluster/6_final.def
+else
+check-views:
+	@echo "check-views checks the cluster's views: run it with LEVEL=tlc_cluster"; exit 1
+endif
+check-views-sessions: override THREADS := 3
+check-views-sessions:
+	@for source in views flat; do \
+	  $(call check_views_session,$$source) || { echo "$$source session did not finish:"; \
+	    grep -v '^\[INFO' $(CHECK_DIR)/$$source.log | tail -4; exit 1; }; \
+	  grep -h '^step time' $(CHECK_DIR)/$$source.log; \
+	done
 
 # HAND-OFF
 # GDS, netlist, parasitics and constraints of the routed level, with its abstract and timing

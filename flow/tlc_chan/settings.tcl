@@ -1,8 +1,8 @@
 # FLOORPLAN
-# Placed cells with scan (6,322 um2 at PEND_DEPTH 16) plus 3,248 um2 of SRAMs at 54%, as a
-# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,490 sites by 349 rows.
-set core_width   188.46
-set core_height  94.23
+# Placed cells with scan (6,267 um2 at PEND_DEPTH 16) plus 3,248 um2 of SRAMs at 54%, as a
+# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,480 sites by 348 rows.
+set core_width   187.92
+set core_height  93.96
 set core_margin  1.08
 set site         asap7sc7p5t
 set macro_halo   2.0
