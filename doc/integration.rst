@@ -13,14 +13,14 @@ asynchronous to it.
 The ports, registers and handshakes are specified in the Interface document
 and the test modes in the BIST and scan note. Figures below name the run or
 report they come from. Both layouts were built with the flow of commit
-f1eb73c on the RTL of 486341d, the partition's as run chan-10 and the
+ba87291 on the RTL of 486341d, the partition's as run chan-11 and the
 cluster's as run top-07.
 
 
 Outline
 =======
 
-The block's database is the L's bounding box, 1,620.924 by 191.39 um, with
+The block's database is the L's bounding box, 1,616.604 by 191.12 um, with
 the notch blocked for placement and on every routing and cut layer. All
 coordinates below are in um from the box's south-west corner and are read
 from ``build/tlc_cluster/6_final.def``.
@@ -32,30 +32,30 @@ corridor        y = 0 to 25.008, full width                   channel port buffe
                                                               clock trunk and tree,
                                                               relays, east-west top
                                                               nets
-partition row   y = 25.008 to 121.398, partition ``k`` at     ``u_chan0`` to
-                x = 6.048 + 202.608k                          ``u_chan7``, all in R0
-strip           y = 121.398 to 126.39, over partitions 1 to   fabric port buffers
+partition row   y = 25.008 to 121.128, partition ``k`` at     ``u_chan0`` to
+                x = 6.048 + 202.068k                          ``u_chan7``, all in R0
+strip           y = 121.128 to 126.12, over partitions 1 to   fabric port buffers
                 7
-arm             x = 0 to 202.662, y = 121.398 to 191.39       BIST controller, register
+arm             x = 0 to 202.122, y = 121.128 to 191.12       BIST controller, register
                                                               file, counters
-notch           x = 202.662 to 1,620.924,                     the home agent (outside
-                y = 126.39 to 191.39                          the block)
+notch           x = 202.122 to 1,616.604,                     the home agent (outside
+                y = 126.12 to 191.12                          the block)
 ==============  ============================================  =========================
 
-A band at the foot of the arm, y = 122.39 to 127.39, is kept free of cells
+A band at the foot of the arm, y = 122.12 to 127.12, is kept free of cells
 for the wires from the arm's east edge down to partition 0's fabric pins.
 
-A partition is 190.62 by 96.39 um (``build/tlc_chan/tlc_chan.lef``), with a
-core of 188.46 by 94.23 um, and neighbouring partitions are 11.988 um apart,
-a pitch of 202.608 um. The L covers
+A partition is 190.08 by 96.12 um (``build/tlc_chan/tlc_chan.lef``), with a
+core of 187.92 by 93.96 um, and neighbouring partitions are 11.988 um apart,
+a pitch of 202.068 um. The L covers
 
 .. math::
 
-   1620.924 \times 126.39 + 202.662 \times 65
-   = 204{,}869 + 13{,}173 = 218{,}042\ \mu m^2 ,
+   1616.604 \times 126.12 + 202.122 \times 65
+   = 203{,}886 + 13{,}138 = 217{,}024\ \mu m^2 ,
 
 the row with its corridor and strip plus the arm above the notch edge. The
-bounding box is 310,229 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
+bounding box is 308,965 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
 ``signoff/tlc_cluster.limits.toml`` allows.
 
 
@@ -72,31 +72,31 @@ blockage.
 Edge                         Ports                            Layer  Order
 ===========================  ===============================  =====  =================================
 south, y = 0                 ``ch<k>_*`` (670 per partition,  M5     under partition ``k``, west to
-                             x = 7.260 to 1,613.724)                 east: read data, read command,
+                             x = 7.260 to 1,609.452)                 east: read data, read command,
                                                                      write
-south, x = 810.492           ``clk``                          M5     alone in the gap under the
+south, x = 808.332           ``clk``                          M5     alone in the gap under the
                                                                      channel between partitions 3
                                                                      and 4
-notch edge, y = 125.794      ``fab<k>_*`` for ``k`` = 1 to 7  M5     over partition ``k``, west to
+notch edge, y = 125.524      ``fab<k>_*`` for ``k`` = 1 to 7  M5     over partition ``k``, west to
                              (649 each)                              east: write, tag update, read,
                                                                      response
 arm's east edge,             ``fab0_*`` (649,                 M6     top to bottom in the partition's
-x = 202.034                  y = 127.504 to 190.352)                 west-to-east order
+x = 201.494                  y = 127.248 to 190.096)                 west-to-east order
 west, y = 1.020 to 23.964    ``rst_n``, ``test_mode``,        M4,    south to north in that order,
                              ``mbist_mode``, ``scan_en``,     M6     then ``scan_in`` and
                              ``scan_in`` and ``scan_out``            ``scan_out`` in ascending order
                              32 to 263
-west, y = 61.164 to 67.212   ``scan_in`` and ``scan_out``     M4     inputs then outputs, ascending
+west, y = 60.972 to 67.020   ``scan_in`` and ``scan_out``     M4     inputs then outputs, ascending
                              0 to 31
-west, y = 122.412 to         ``pclk``, ``presetn``,           M4     south to north: ``pclk``,
-130.380                      ``apb_*``                               ``presetn``, select, enable,
+west, y = 122.124 to         ``pclk``, ``presetn``,           M4     south to north: ``pclk``,
+130.092                      ``apb_*``                               ``presetn``, select, enable,
                                                                      write, address, write data, read
                                                                      data, ready, error, interrupt
 ===========================  ===============================  =====  =================================
 
 The cluster has 11,169 signal pins. Each is listed with its side, layer,
 centre and order in ``doc/pins/tlc_cluster.csv``, generated from the final
-DEF of commit f1eb73c by ``make pin-order``. The partition's 1,422 pins are
+DEF of commit ba87291 by ``make pin-order``. The partition's 1,422 pins are
 in ``doc/pins/tlc_chan.csv``.
 
 Layers
@@ -119,10 +119,10 @@ Clocks
 Clock entry
 -----------
 
-``clk`` enters on the south edge on M5, at x = 810.492 um, the M5 track
-nearest the middle of the channel between partitions 3 and 4 (x = 804.492 to
-816.48). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
-end at x = 803.292 and those of partition 4 begin at x = 817.692, so the
+``clk`` enters on the south edge on M5, at x = 808.332 um, the M5 track
+nearest the middle of the channel between partitions 3 and 4 (x = 802.332 to
+814.32). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
+end at x = 801.18 and those of partition 4 begin at x = 815.532, so the
 clock pin stands alone in a 14.4 um gap of the south edge.
 
 The schedulers of channels 3 and 4 abut the south edge under their
@@ -131,12 +131,12 @@ clock route reaches the pin there from the south, on M5.
 
 Inside the block the pin drives one trunk repeater beside it. The trunk runs
 half a pitch west at y = 12.5 um to the root of a balanced binary tree at
-x = 709.2 um, the middle of the eight taps. Each tap rises in the channel
+x = 709.7 um, the middle of the eight taps. Each tap rises in the channel
 west of its partition to the partition's clock pin, and partition 0's in
 the middle of the 6.048 um margin. The top's own registers hang on a second
 branch beside each tap, behind delay buffers that bring their mean arrival
 to that of the partitions' registers at the slow corner. ``pclk`` enters on
-the arm's west edge at y = 122.412 um and clocks only the APB domain, which
+the arm's west edge at y = 122.124 um and clocks only the APB domain, which
 lies in the arm.
 
 Should the chip not give the gap, the flow can put ``clk`` back at the west
@@ -148,34 +148,36 @@ it missed setup by 30.7 ps and hold by 2.7 ps in flat timing
 Insertion delay
 ---------------
 
-The figures below are flat timing of the final layout in the functional mode
-(``build/flat_timing/func.insertion`` and ``func.arrival``, layout of
-f1eb73c, top-07), from the ``clk`` pin to each clock pin, as the mean of its
-early and late arrival. The range over the sinks is in parentheses.
+The figures below are flat timing of the final layouts in the functional
+mode (``build/flat_timing/func.insertion`` and ``func.arrival``, layouts of
+ba87291, chan-11 and top-07), from the ``clk`` pin to each clock pin, as the
+mean of its early and late arrival. The range over the sinks is in
+parentheses.
 
 ==================================  ======  ========================  ========================  ========================
 Sinks                               Count   SS, ps                    TT, ps                    FF, ps
 ==================================  ======  ========================  ========================  ========================
-partitions' clock pins              8       414.0 (400.7 to 422.6)    332.3 (320.9 to 339.6)    284.0 (273.7 to 290.5)
-partitions' port registers          19,568  642.2 (623.5 to 666.5)    502.7 (486.3 to 521.4)    421.4 (406.3 to 436.4)
-top's own registers on ``clk``      1,411   639.0 (626.2 to 657.6)    497.4 (484.7 to 511.5)    414.3 (401.4 to 425.7)
+partitions' clock pins              8       409.3 (394.7 to 420.9)    327.5 (314.9 to 337.6)    279.4 (267.9 to 288.5)
+partitions' port registers          19,568  644.0 (624.5 to 660.2)    504.5 (486.7 to 519.1)    423.2 (405.9 to 436.9)
+top's own registers on ``clk``      1,411   642.9 (622.3 to 656.9)    497.8 (480.3 to 511.9)    412.9 (396.7 to 427.1)
 ==================================  ======  ========================  ========================  ========================
 
 The mean arrival at the top's own registers is the reference of the port
 budgets. The final stage of the layout reports the same figures
-(``build/tlc_cluster/6_final.latency``, 639.0 ps slow and 414.3 ps fast).
+(``build/tlc_cluster/6_final.latency``, 642.9 ps slow and 412.9 ps fast).
 Its wires are extracted as sign-off extracts them (runs/top-07.rst,
-Extraction). The port registers of the eight partitions lie within 24.4 ps
+Extraction). The port registers of the eight partitions lie within 19.5 ps
 of their mean at every corner, inside the 30 ps that the plan allows.
 
-Inside a partition the clock takes a further 232.9, 173.4 and 139.5 ps (SS,
+Inside a partition the clock takes a further 240.3, 179.9 and 145.3 ps (SS,
 TT, FF) from its pin to the mean register, and the partition's port
-registers lie within 14.0 ps of that mean at SS. These are the partition's
-sign-off figures at f1eb73c (``clock_arrival_clk_func_*_ns`` and
-``port_skew_ns`` in ``build/signoff/tlc_chan/report.json``).
+registers lie within 5.5 ps of that mean at every corner. These are the
+figures of the partition's sign-off run of chan-11 at ba87291
+(``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
+``build/signoff/tlc_chan/report.json``, verdict PASS).
 
-The cluster's sign-off run on the layout of f1eb73c had not finished when
-these notes were written. Its figures go in the table below.
+The cluster's sign-off run on the final layout (top-07) had not finished
+when these notes were written. Its figures go in the table below.
 
 ===================================  ======  ======================
 Figure                               Corner  Cluster sign-off
@@ -200,8 +202,8 @@ The neighbours must meet the budgets below at the cluster's pins. Every delay
 counts from the clock edge at the mean arrival of the top's registers in the
 built tree, at each corner, which the constraints take by
 ``at_mean_arrival``. The register whose latency is nearest the mean at every
-corner serves as reference pin. On ``clk`` this arrival is 639.0, 497.4 and
-414.3 ps (SS, TT, FF) in flat timing of the final layout. The chip's tree
+corner serves as reference pin. On ``clk`` this arrival is 642.9, 497.8 and
+412.9 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
 must clock the home agent's and the schedulers' port registers at that
 arrival, or the difference comes out of the budget.
 
@@ -232,20 +234,24 @@ The budgets are set in ``constraints/tlc_cluster.ports.sdc``. The
 partitions' own budgets (370 ps fabric, 415 ps channel) add 40 ps for the
 top's port buffer and wire, as the Specification, section Budgets, derives.
 
-Flat timing of the final layout across both levels meets the top's budgets
-in every mode (``build/flat_timing/*.results``, layout of f1eb73c).
+Flat timing of the final layouts across both levels meets the top's budgets
+in every mode (``build/flat_timing/*.results``, layouts of ba87291, chan-11
+and top-07).
 
 =====  ===========  ==========  ===============================================
 Mode   Setup, SS    Hold, FF    Worst setup path
 =====  ===========  ==========  ===============================================
-func   +4.32 ps     +11.28 ps   ``ch7_rd_ready`` into partition 7
-mbist  +4.18 ps     +11.28 ps   ``ch7_rd_ready`` into partition 7
-shift  +141.98 ps   +11.28 ps   ``rst_n`` into relay 1
+func   +11.59 ps    +6.51 ps    inside partition 1, in its decoder
+mbist  +11.59 ps    +6.51 ps    inside partition 1, in its decoder
+shift  +164.20 ps   +6.51 ps    ``rst_n`` into relay 1
 =====  ===========  ==========  ===============================================
 
-In the functional mode the five worst setup paths start at ``ch7_rd_ready``,
-``ch6_wr_ready`` and ``fab2_wr_last``, with 4.3 to 7.2 ps of slack, so the
-cluster has almost no room over the channel ready budgets.
+The worst hold path in every mode is a scan path between two of the top's
+counter flops. In the functional mode the worst setup path across a
+partition's edge starts at ``ch6_wr_ready`` and ends in partition 6's
+encoder with 11.90 ps of slack, and the five worst crossings all start at
+that pin (11.90 to 13.55 ps). The cluster therefore keeps about 12 ps over
+the channel ready budgets.
 
 
 Resets and mode pins
@@ -283,18 +289,19 @@ the ports.
 Supplies
 ========
 
-The supply pins are the M9 straps of the top's mesh, 150 of ``VDD`` and 150
+The supply pins are the M9 straps of the top's mesh, 149 of ``VDD`` and 150
 of ``VSS``, each 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are
-centred at x = 4.0 + 10.8i um and ``VDD`` straps at x = 7.2 + 10.8i um
-(i = 0 to 149). Over the row they run from the south edge to y = 125.39 um,
-and over the arm (x up to 198.4 um) to y = 191.17 um. The pin lists in
-``build/tlc_cluster/6_final.def`` also hold the ends of the M1, M2 and M8
-straps at the west die edge, which take no bump.
+centred at x = 4.0 + 10.8i um (i = 0 to 149) and ``VDD`` straps at
+x = 7.2 + 10.8i um (i = 0 to 148). Over the row they run from the south edge
+to y = 125.12 um, and over the arm (x up to 198.4 um) to y = 190.90 um. The
+pin lists in ``build/tlc_cluster/6_final.def`` also hold the ends of the M1,
+M2 and M8 straps at the west die edge, which take no bump. The abstract
+keeps the M9 straps alone.
 
 The mesh runs down through M8 and M7 straps (M7 at 2.7 um over each
 partition) to the partitions' M6 supply pins and the top's rails. A
-partition's supply pins are 36 horizontal M6 shapes of each supply, 0.288 um
-wide and 2.7 um apart, from x = 1.08 to 189.54 um. Sign-off models no bumps.
+partition's supply pins are 35 horizontal M6 shapes of each supply, 0.288 um
+wide and 2.7 um apart, from x = 1.08 to 189.0 um. Sign-off models no bumps.
 
 The specification allows 3% of static drop per rail. Drops at the two levels
 add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
@@ -302,8 +309,8 @@ add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
 ===========  =====  ======================  ======================  ======================================
 Level        Share  ``VDD``                 ``VSS``                 Run
 ===========  =====  ======================  ======================  ======================================
-top          2.4%   (final sign-off run)    (final sign-off run)    cluster sign-off, layout of f1eb73c
-partition    0.6%   0.40% (2.79 mV)         0.42% (2.96 mV)         partition sign-off, layout of f1eb73c
+top          2.4%   (final sign-off run)    (final sign-off run)    cluster sign-off, layout of ba87291
+partition    0.6%   0.49% (3.46 mV)         0.42% (2.96 mV)         partition sign-off, layout of ba87291
 ===========  =====  ======================  ======================  ======================================
 
 The percentages are of 0.7 V at the typical corner, with the sign-off
@@ -312,11 +319,13 @@ workload's power.
 ===========  =====================  ======================================
 Level        Power, TT workload     Run
 ===========  =====================  ======================================
-cluster      (final sign-off run)   cluster sign-off, layout of f1eb73c
-partition    59.45 mW               partition sign-off, layout of f1eb73c
+cluster      (final sign-off run)   cluster sign-off, layout of ba87291
+partition    59.33 mW               partition sign-off, layout of ba87291
 ===========  =====================  ======================================
 
-The partition's figures are those of ``build/signoff/tlc_chan/report.json``.
+The partition's figures are those of ``build/signoff/tlc_chan/report.json``
+(chan-11). Its worst ``VDD`` drop lies at a port buffer near the west edge
+(``input688``) and its worst ``VSS`` drop at the bank 1 tag macro.
 Both analyses are static with ideal supplies at the pins, the M9 pins at the
 top and the M6 pins of the partition. Drop in the bumps, the chip's grid
 above M9 and the package is in neither figure, and the two shares already
@@ -331,33 +340,92 @@ Abstracts and hand-off
 ================================  ===========================================================
 File                              Content
 ================================  ===========================================================
-``tlc_chan.lef``                  partition abstract, 190.62 by 96.39 um, class BLOCK, 1,422
+``tlc_chan.lef``                  partition abstract, 190.08 by 96.12 um, class BLOCK, 1,422
                                   signal pins (M5 north and south, M4 west), ``VDD`` and
-                                  ``VSS`` on M6 (36 horizontal shapes each, 2.7 um apart)
+                                  ``VSS`` on M6 (35 horizontal shapes each, 2.7 um apart)
 ``tlc_chan_slow.lib``,            partition timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 ``_typical.lib``, ``_fast.lib``   and FF (0.77 V, 0 C)
+``tlc_cluster.lef``               cluster abstract, class BLOCK, sized to the bounding box
+                                  (1,616.604 by 191.12 um), with the L as two ``OVERLAP``
+                                  rectangles, 11,169 signal pins, and ``VDD`` and ``VSS`` on
+                                  the M9 straps alone
+``tlc_cluster_slow.lib``,         cluster timing at the same three corners
+``_typical.lib``, ``_fast.lib``
+``tlc_cluster.func.sdc``,         the cluster's constraints of each mode, resolved against
+``.mbist.sdc``, ``.shift.sdc``    the layout, with the clocks propagated
 ``6_final.gds``                   layout of the level, the cluster's with the partition's
 ``6_final.v``, ``6_final.spef``   routed netlist and its parasitics
 ``6_final.sdc``                   the functional constraints as the flow read them, with the
                                   clocks propagated
 ================================  ===========================================================
 
-The abstracts leave out the following.
+The chip reads the cluster's abstract for its floorplan and routing, the
+cluster's Liberty views to time it as one cell, and the GDS at the merge. For
+flat timing across the cluster's edge it reads the netlists, the SPEF files
+and the mode constraints.
+
+Cluster abstract
+----------------
+
+The abstract is cut to the L (``scripts/shape_abstract.py``). Its
+obstructions cover the L alone, on M1 to M9, the pad layer and the
+threshold-voltage layers, so the notch is left free on every layer. The
+pins on the notch edge and the arm's east edge stand inside the L (see Pins),
+and each one's layer is left open from the pin to the outline. The
+``OVERLAP`` rectangles come last in the macro, because a reader whose
+technology LEF has no ``OVERLAP`` layer (OpenROAD with the kit's LEF) warns
+and drops the rest of the block after them.
+
+OpenROAD places by the bounding box, so in a chip built with it no cell is
+placed in the notch and only the routers use it.
+
+Cluster timing views
+--------------------
+
+The cluster's Liberty views hold the port arcs, the setup and hold of the
+inputs and the clock tree's path from the ``clk`` and ``pclk`` pins, but no
+power data. As for the partition, the setup and hold arcs come from the
+cluster timed with the 5% derates and the delay arcs from the cluster at
+nominal delay. The sessions that write them set no driving cell and hold no
+mode pin (``constraints/tlc_cluster.views.sdc``), so every arc is kept.
+
+``make check-views LEVEL=tlc_cluster`` times every port of the cluster twice,
+through the views in a wrapper and flat with both levels' netlists and
+parasitics, and checks the abstract against the routed DEF (size, outline,
+pins, and that every routed wire lies under an obstruction of its layer). On
+the final layouts it passed with the views between 10.0 ps worse and 4.4 ps
+better than flat timing on every judged port, against limits of 20 ps worse
+and 5 ps better (``build/check_views``). The mode pins and the resets are
+reported but not judged. The mode pins are untimed in every mode, and the
+reset bounds ignore clock latency, which a Liberty check arc holds inside.
+
+Mode constraints
+----------------
+
+Each mode's SDC is the cluster's own constraints with every port budget
+resolved to a ``-reference_pin`` option. On ``clk`` that pin is
+``u_mbist.cmd_inv$_DFF_P_/CLK``, on ``pclk`` it is
+``u_regs.snap_q[170]$_SDFFE_PP0P_/CLK``, both inside the cluster. The mode
+SDCs therefore serve with the cluster's netlist and parasitics, and not
+against the Liberty cell alone, where those pins do not exist. At the chip,
+with the cluster as a Liberty cell, the chip's own constraints time the paths
+to its pins.
+
+Partition views
+---------------
 
 * The LEF blocks M1 to M6 over the whole partition, with no routing tracks
-  left through it, and carries no antenna data, since the kit has no antenna
-  rules.
+  left through it. Neither level's abstract carries antenna data, since the
+  kit has no antenna rules.
 * The Liberty views hold the port arcs, the setup and hold of the inputs and
   the clock tree's path from the ``clk`` pin, but no power data.
 * The setup and hold arcs of each view come from the partition timed with
   the 5% derates, and its delay arcs from the partition at nominal delay,
   since the reader derates those as its own cells (``scripts/merge_views.py``).
-  On the final layout ``make view-check`` found no port group that the views
-  read more than 5.0 ps better than flat timing, and they read the ready
-  inputs 8.0 ps worse (runs/top-07.rst, Views).
-* No LEF or Liberty view of the whole cluster has been made. The cluster is
-  handed off as GDS, netlist, SPEF and its constraints by mode in
-  ``constraints/``.
+  On the final layouts ``make view-check`` found every port group within
+  4 ps of flat timing, apart from partition 0's scan inputs, which the views
+  read 9.2 ps worse, and no group that they read more than 5.0 ps better
+  (runs/top-07.rst, Views).
 * The kit has no layout for its SRAMs, so their cells stand empty in both
   GDS files. The SRAMs are present as LEF abstracts and Liberty views only.
 
@@ -368,8 +436,8 @@ Estimates
 The SRAM models are abstract and typical-only, with one Liberty view that
 serves every corner. Every figure that rests on them is an estimate:
 
-* the timing of every path to or from an SRAM pin (at least 82.0 ps of setup
-  slack in the functional mode on the final partition layout, ``make
+* the timing of every path to or from an SRAM pin (at least 81.4 ps of setup
+  slack in the functional mode on the final partition layout, chan-11, ``make
   targets``), for which the partition's constraints derate the SRAMs by 10%
   instead of 5%
 * the partition's and the cluster's power

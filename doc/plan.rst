@@ -509,14 +509,15 @@ hold buffering and the clock tree. The core then needs (4,500 + 3,248) / 0.54 =
 
 The first placement of the full design (``PEND_DEPTH`` 24) filled that core
 to 71%, with 7,040 um\ :sup:`2` of cells, and the outline was set from it at
-194.94 by 97.47 um. At depth 16 the placed cells take 6,322 um\ :sup:`2`, which
-left that core 50.4% full. The same rule gives (6,322 + 3,248) / 0.54 =
-17,722 um\ :sup:`2`, and in whole sites (0.054 um) and rows (0.27 um) the core
-is 188.46 by 94.23 um, 3,490 sites by 349 rows, at 53.9%. At this size a row
+194.94 by 97.47 um. At depth 16, with the final port margins, the placed
+cells take 6,267 um\ :sup:`2`, which left that core 50.1% full. The same rule
+gives (6,267 + 3,248) / 0.54 = 17,620 um\ :sup:`2`, and in whole sites (0.054
+um) and rows (0.27 um) the core is 187.92 by 93.96 um, 3,480 sites by 348
+rows, at 53.9%. At this size a row
 pair (0.54 um) moves the utilization by 0.30 points and a site column by
 0.015 points, so the floorplan check holds the placed partition to 54% within
 0.3 points, one step of a 2:1 outline on the grid. A 1.08 um margin around it
-makes the partition W = 190.62 by H = 96.39 um. The placed cell areas are
+makes the partition W = 190.08 by H = 96.12 um. The placed cell areas are
 recorded in runs/, and the outline is set again if the depth changes.
 
 Both macro types have every signal pin on the LEF's left edge, on M4, and
@@ -526,7 +527,7 @@ block M1 to M4.
   corners, on the channel side, each flush with the core edges.
 * Bank 0's macros are at the west end in MY and bank 1's at the east end in
   R0, so every pin edge faces the centre.
-* Logic fills the centre, 188.46 - 2 x 33.25 = 122.0 um wide between the data
+* Logic fills the centre, 187.92 - 2 x 33.25 = 121.4 um wide between the data
   macros. The fabric input and response register lie at the north, the
   encoder and decoder at the south, and each bank's CAM beside its macros.
 * Every macro has a 2 um halo, which keeps room on its pin edge for the hold
@@ -585,19 +586,19 @@ The row is 6.048 + 8W + 7 x 11.988 + 6 = 8W + 95.964 long, and the die is
 ==========================  ==================  ====================
 Figure                      First estimate      As placed
 ==========================  ==================  ====================
-partition, W by H           170 by 85 um        190.62 by 96.39 um
-row length, 8W + 96         1,456 um            1,620.924 um
-die height, H + 95          180 um              191.39 um
-arm, to mid-channel         182 um              202.662 um
-L area                      0.179 mm2           0.218 mm2
+partition, W by H           170 by 85 um        190.08 by 96.12 um
+row length, 8W + 96         1,456 um            1,616.604 um
+die height, H + 95          180 um              191.12 um
+arm, to mid-channel         182 um              202.122 um
+L area                      0.179 mm2           0.217 mm2
 ==========================  ==================  ====================
 
 With the placed partition the L covers
 
 .. math::
 
-   1620.924 \times (25 + 96.39 + 5) + 202.662 \times 65
-   = 204{,}869 + 13{,}173 = 218{,}042\ \mu m^2 ,
+   1616.604 \times (25 + 96.12 + 5) + 202.122 \times 65
+   = 203{,}886 + 13{,}138 = 217{,}024\ \mu m^2 ,
 
 where the first term is the row with its strip and the second the arm above
 the notch edge. The first estimate gives 1,456 x 115 + 182 x 65 = 179,270
@@ -616,7 +617,8 @@ bumps on M9.
 
 Drops in the two levels add, so the specification's 3% per rail is shared
 out as 0.6% in a partition and 2.4% in the top. A partition fed over all its
-M6 pins drops 0.42% at the sign-off workload's 59.5 mW (chan-10). The top, at about 2.8 W/mm\ :sup:`2` and fed from
+M6 pins drops 0.49% on VDD and 0.42% on VSS at the sign-off workload's
+59.3 mW (chan-11, partition sign-off run at the layout of ba87291). The top, at about 2.8 W/mm\ :sup:`2` and fed from
 bumps 50 um apart, drops about 2.1% to 2.4%, so it takes the larger share.
 Sign-off's drop check feeds the top's grid at every one of its M9 supply pins
 (150 of each net), not at bump positions, which the chip has not given, so the
@@ -714,13 +716,13 @@ padded nor cut to reach a size. Cell counts leave out macros, taps and fill.
 ===========================  =================  =============  ======================
 Level                        Synthesized cells  Placed cells   Macros
 ===========================  =================  =============  ======================
-``tlc_chan``                 35,808             44,745         2 x 64x256, 2 x 32x46
-``tlc_cluster`` top alone    6,262              43,762         8 x ``tlc_chan``
+``tlc_chan``                 35,808             44,402         2 x 64x256, 2 x 32x46
+``tlc_cluster`` top alone    6,258              36,019         8 x ``tlc_chan``
 ===========================  =================  =============  ======================
 
-The counts are those of the final layouts, chan-10 and top-07 (RTL of
-486341d, layouts of commit f1eb73c). The synthesized counts are of their
-flat netlists (35,812 and 6,270 instances with the macros).
+The counts are those of the final layouts, chan-11 and top-07 (RTL of
+486341d, layouts of commit ba87291). The synthesized counts are of their
+flat netlists (35,812 and 6,266 instances with the macros).
 
 Cells by unit
 -------------
@@ -774,36 +776,37 @@ Placed cells by kind
 
 ``scripts/cell_census.py`` sorts the instances of a routed DEF by the names
 and masters that each step of the flow gives them. The figures below are
-from the final layouts of chan-10 and top-07 (``6_final.def`` against
+from the final layouts of chan-11 and top-07 (``6_final.def`` against
 ``1_synth.v`` of each level), and they change with every layout.
 
 =============================================  ============  ===============
 Kind                                           ``tlc_chan``  ``tlc_cluster``
                                                              top alone
 =============================================  ============  ===============
-logic from synthesis                           26,612        4,284
+logic from synthesis                           26,743        4,341
 scan flops                                     8,435         1,873
 flops off the chains (reset synchronizers)     0             4
-clock tree and trunk                           496           323
-hold buffers                                   4,171         18,370
-port buffers                                   1,416         10,658
-repair buffers                                 3,045         8,121
-gates rebuilt by repair                        566           120
+clock tree and trunk                           490           282
+hold buffers                                   3,937         10,724
+port buffers                                   1,416         10,676
+repair buffers                                 2,952         8,079
+gates rebuilt by repair                        425           31
 tie cell copies                                4             9
-cells                                          44,745        43,762
-taps and end caps                              1,636         11,354
-fill                                           259,087       1,985,682
+cells                                          44,402        36,019
+taps and end caps                              1,630         11,336
+fill and decap                                 256,861       2,000,758
 =============================================  ============  ===============
 
-The partition keeps 35,047 of its 35,808 synthesized cells, and repair
-resized 4,777 of them. The rest of its 44,745 cells are hold buffers (9.3%),
-repair buffers and rebuilt gates (8.1%), port buffers and the clock tree.
+The partition keeps 35,178 of its 35,808 synthesized cells, and repair
+resized 4,875 of them. The rest of its 44,402 cells are hold buffers (8.9%),
+repair buffers and rebuilt gates (7.6%), port buffers and the clock tree.
 
-The top keeps 6,161 of its 6,262 synthesized cells, which are only 14% of
-the placed top. Hold buffers make up 42% of it, because hold at the
-partitions' input pins takes a buffer or two on most of them, and port
-buffers (24%) and repair buffers (19%) follow. The ECO stage alone added
-9,047 of the hold buffers against its 5 ps margin (``6_5_eco.log`` of
+The top keeps 6,218 of its 6,258 synthesized cells, which are only 17% of
+the placed top. Hold buffers (30%) and port buffers (30%) make up most of
+it, because hold at the partitions' input pins takes a buffer or two on most
+of them, and repair buffers (22%) follow. Every hold buffer of top-07 came
+from the repairs before the ECO. The ECO found hold at +6.5 ps on the
+extracted wires, over its 5 ps margin, and added none (``6_5_eco.log`` of
 top-07).
 
 Buffer depth
@@ -813,7 +816,7 @@ Buffer depth
 16, 24 and 32 (RTL of chan-04) gave 37,737, 41,009 and 44,745 cells with
 8,663, 9,351 and 10,039 flops, and every depth met the clock by the estimate.
 All were far above 27,000, so we took 16, the nearest. The partition at 16
-has since been routed and signed off (chan-09, chan-10), which shows that the
+has since been routed and signed off (chan-09 to chan-11), which shows that the
 one-cycle CAM match closes at that depth. ``PEND_DEPTH`` changes no port,
 and the top instantiates ``tlc_chan`` without a parameter override.
 
@@ -837,7 +840,7 @@ Risks
 * BIST and test nets run up to about 1.6 mm, so they are relayed and use
   only the corridor and the channels.
 * The ready inputs have the least setup slack across a partition's edge: flat
-  timing of the final layouts meets them by 4.2 ps (``ch7_rd_ready`` into
-  partition 7, top-07).
+  timing of the final layouts meets them by 11.9 ps (``ch6_wr_ready`` into
+  partition 6, top-07).
 * Figures that rest on the abstract SRAM models (macro timing, power and IR
   drop) are estimates.

@@ -234,8 +234,8 @@ Every flop apart from the four of the two reset synchronizers is a scan flop
 stitches the chains by location after the first global placement. The chain
 list of a level is ``5_2_stitch.chains`` in its build folder, and the
 cluster's list holds the partitions' chains as well as its own. The figures
-below are read from the lists of the final layouts (commit f1eb73c, runs
-chan-10 and top-07).
+below are read from the lists of the final layouts (commit ba87291, runs
+chan-11 and top-07).
 
 =======================  =====  ==========================  ======================  ========
 Chains                   Count  Ports                       Flops a chain           Clock
@@ -275,7 +275,7 @@ Port           Width  Function
 =============  =====  ===============================================================
 
 All scan ports are on the cluster's west edge. The positions below are from
-``doc/pins/tlc_cluster.csv``, generated from the final DEF of commit f1eb73c.
+``doc/pins/tlc_cluster.csv``, generated from the final DEF of commit ba87291.
 
 ==========================================  ======  ==================
 Ports                                       Layer   y, um
@@ -283,25 +283,25 @@ Ports                                       Layer   y, um
 ``scan_en``                                 M6      1.168
 ``scan_in[263:32]``, ascending              M4, M6  1.232 to 12.560
 ``scan_out[263:32]``, ascending             M4, M6  12.624 to 23.964
-``scan_in[31:0]``, ascending                M4      61.164 to 64.140
-``scan_out[31:0]``, ascending               M4      64.236 to 67.212
+``scan_in[31:0]``, ascending                M4      60.972 to 63.948
+``scan_out[31:0]``, ascending               M4      64.044 to 67.020
 ==========================================  ======  ==================
 
 The ports of chains 32 to 263 enter at the corridor, above ``rst_n``,
 ``test_mode`` and ``mbist_mode``, and those of partition 0 beside it. In a
 partition the scan ports are on the west edge on M4, ``scan_en`` at
-y = 31.692 um, ``scan_in`` from 31.932 to 39.036 um and ``scan_out`` from
-39.276 to 46.380 um (``doc/pins/tlc_chan.csv``).
+y = 31.548 um, ``scan_in`` from 31.788 to 38.844 um and ``scan_out`` from
+39.084 to 46.140 um (``doc/pins/tlc_chan.csv``).
 
 Test mode
 ---------
 
 * Clock gates. Each of the 14 clock gates of a partition is the kit's
-  integrated gate (``ICGx1`` from synthesis, resized to ``ICGx8DC`` in the
-  final netlist of chan-10), with its test enable taken from ``test_mode``
-  through buffers or pairs of inverters. The layout flow checks this at the
-  stitch. With ``test_mode`` at 1 every gated clock runs, so faults on a
-  gate's enable are not observed through the gate.
+  integrated gate (``ICGx1`` from synthesis, resized to ``ICGx8DC`` or
+  ``ICGx6p67DC`` in the final netlist of chan-11), with its test enable taken
+  from ``test_mode`` through buffers or pairs of inverters. The layout flow
+  checks this at the stitch. With ``test_mode`` at 1 every gated clock runs,
+  so faults on a gate's enable are not observed through the gate.
 * Resets. With ``test_mode`` at 1 each reset synchronizer passes its port
   straight through one ``AO22`` gate, so the tester drives ``rst_n`` and
   ``presetn`` directly. No scan flop has an asynchronous reset, so a reset
@@ -352,8 +352,8 @@ Results on the final netlists
 The checks are described in ``tb/gl/README.rst``. They simulate the routed
 netlists in four states from an all-X start, without timing, and each level's
 last results are those below. Both netlists are those of the final layouts
-of commit f1eb73c on the RTL of 486341d, the partition's of run chan-10 and
-the cluster's of run top-07, with chan-10's netlist in every ``u_chan<k>``.
+of commit ba87291 on the RTL of 486341d, the partition's of run chan-11 and
+the cluster's of run top-07, with chan-11's netlist in every ``u_chan<k>``.
 
 ===========  ======================  ======  ==============================================
 Level        Check                   Result  Detail
@@ -381,12 +381,13 @@ BIST run (``make gate-bist``)                  Result  ``BIST_RESULT`` as the be
 
 The logs are ``build/LEVEL/gate_sim/CHECK/sim.log`` and
 ``build/tlc_cluster/gate_sim/gate-bist/summary.txt``, with one log per BIST
-run beside it. The partition's sign-off on the same layout ran all 12 runs of
-the partition's bench on the synthesized and the final netlist, three of
-them BIST sessions (two with a planted fault), and passed 24 of 24 from four
-start states (``build/signoff/tlc_chan/report.json``, check gatesim). The
-cluster's sign-off on this layout had not finished, so its bench runs on the
-gate-level netlists are not reported here.
+run beside it. The partition's sign-off run of chan-11 on the same layout
+ran all 12 runs of the partition's bench on the synthesized and the final
+netlist, three of them BIST sessions (two with a planted fault), and passed
+24 of 24 from four start states (``build/signoff/tlc_chan/report.json``,
+check gatesim, verdict PASS). The cluster's sign-off on the final layout had
+not finished, so its bench runs on the gate-level netlists are not reported
+here.
 
 Not run
 -------

@@ -16,4 +16,6 @@ chan-09,tlc_chan,final,tag update lock fix (486341d),0.00,0.00,11.12,0,10017,53,
 top-06,tlc_cluster,final,"RTL of 486341d, flow of 4568cb9",0.00,0.00,22.41,0,162307,50,52766,6257,"M7 at 2.7 um over the partitions, M8 and M9 at 10.8 um; setup repaired to 30 ps; flat timing met in every mode (+15.1 ps); sign-off ir alone 1.02% VDD",0
 chan-10,tlc_chan,final,"RTL of 486341d, flow of 078c4a5",0.00,0.00,11.28,0,9995,56,44745,35812,core 188.46 x 94.23 um at 54%; views with derated checks; OpenROAD extraction in the ECO; ready and output margins 100 and 90 ps,0
 top-07w,tlc_cluster,final,"RTL of 486341d, flow of 078c4a5",-24.88,-446.25,-14.13,0,152503,49,56445,6270,"clk on the west edge (clock_entry west), as the comparison for top-07; flat timing -30.7 ps setup, -2.7 ps hold",0
-top-07,tlc_cluster,final,"RTL of 486341d, flow of 078c4a5 with the clock pin on its track",0.00,0.00,12.24,0,151423,49,43762,6270,"clk on the south edge beside the root; setup and ECO margins 5 ps; flat timing +4.2 ps setup, +11.3 ps hold",0
+top-07a,tlc_cluster,final,"RTL of 486341d, flow of 078c4a5 with the clock pin on its track",0.00,0.00,12.24,0,151423,49,43762,6270,"clk on the south edge beside the root; setup and ECO margins 5 ps; flat timing +4.2 ps setup, +11.3 ps hold",0
+chan-11,tlc_chan,final,"RTL of 486341d, flow of ba87291",0.00,0.00,11.09,0,9960,56,44402,35812,"core 187.92 x 93.96 um, 53.91% at placement; ready and output margins 100 and 90 ps",0
+top-07,tlc_cluster,final,"RTL of 486341d, flow of ba87291",0.00,0.00,6.51,0,149976,49,36019,6266,"final: partition chan-11, clk on the south edge; flat timing +11.6 ps setup, +6.5 ps hold; views within 4 ps of flat",0

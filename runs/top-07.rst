@@ -25,26 +25,30 @@ of their start, since the port budgets count from a register at the mean arrival
 register differs between the two sessions, and outputs by their arrival just past the edge.
 On the layout of top-06 (views of 486341d) the old views read the input groups 8 to 25 ps
 better than flat timing and the check failed (16 groups); the new views read every group
-within 2.2 ps better. On the final layout:
+within 2.2 ps better. On the final layouts (chan-11, top-07):
 
 .. code-block:: text
 
    group        corner check      views      flat      diff  where
-   fabric_in    slow   setup      12.48      7.00     -1.29  u_chan5
-   fabric_in    fast   hold       18.07     24.07     +1.20  u_chan1
-   channel_in   slow   setup     118.19    112.45     -0.51  u_chan2
-   channel_in   fast   hold       20.76     27.94     -0.58  u_chan4
-   ready_in     slow   setup      10.38      4.18     -8.04  u_chan2
-   ready_in     fast   hold       14.12     21.29     +0.02  u_chan5
-   channel_out  slow   setup     180.77    170.33     -0.48  u_chan2
-   fabric_out   fast   hold       24.26     30.37     -0.11  u_chan0
-   test_bist    slow   hold       74.50     70.14     +4.85  u_chan2
+   fabric_in    slow   setup      50.61     49.80     -0.63  u_chan7
+   fabric_in    fast   hold       13.15     21.62     +1.44  u_chan1
+   fabric_out   slow   setup     129.24    132.35     -0.44  u_chan2
+   fabric_out   fast   hold       34.33     24.19     +0.06  u_chan0
+   channel_in   slow   setup     177.68    176.65     -0.11  u_chan5
+   channel_in   fast   hold        9.49     18.68     +0.19  u_chan7
+   ready_in     slow   setup      12.90     11.90     -0.07  u_chan4
+   ready_in     fast   hold        9.71     18.92     +0.03  u_chan6
+   channel_out  slow   setup     139.91    142.87     -0.19  u_chan1
+   channel_out  fast   hold       36.59     26.47     -0.06  u_chan5
+   test_bist    slow   hold       85.00     84.89     +3.35  u_chan5
+   test_bist    fast   hold       13.40     22.59     -9.19  u_chan0
    PASS: the views read no port group over 5.0 ps better than flat timing
 
-The largest difference is on the ready inputs, which the views read 8.0 ps worse than flat
-timing (14.8 ps on an earlier build of the same flow). The ready paths pass a deep cone of
-OAI and MAJ gates, and the view's setup table, indexed by the pin's slew, is not exact for
-them. It errs on the safe side, so the check notes it and fails only on optimism.
+Every group agrees within 4 ps, apart from the scan inputs of partition 0, which the views
+read 9.2 ps worse. On intermediate builds the ready inputs read up to 14.8 ps worse through
+the views than flat: their paths pass a deep cone of OAI and MAJ gates, and the view's setup
+table, indexed by the pin's slew, is not exact for them. The error is on the safe side, so
+the check notes it and fails only where the views read a path more than 5 ps better.
 
 Extraction
 ----------
@@ -71,40 +75,43 @@ pin needs the schedulers of channels 3 and 4 to leave the gap under that channel
 chip's clock route, and the flow keeps the west entry as a setting (``clock_entry``).
 
 To judge the move, the cluster was built twice on the same partition (chan-10) and flow,
-with ``clock_entry`` south and west (top-07 and top-07w in runs.csv). Insertion delays are the
+with ``clock_entry`` south and west (top-07a and top-07w in runs.csv). top-07 is the final
+build, on the partition of one grid step smaller (chan-11, below). Insertion delays are the
 mean early and late arrival in flat timing of the functional mode. The first column is top-06,
 whose top parasitics came from the place-and-route tool's extraction, so its figures are
-about 10% short against the other two.
+about 10% short against the others.
 
-=============================================  ==============  ============  =============
-Figure                                         top-06 (west)   top-07w       top-07
-                                                               (west)        (south)
-=============================================  ==============  ============  =============
-clk to partitions' clock pins, SS / TT / FF    626 / 497 /     689 / 558 /   414 / 332 /
-(mean of eight), ps                            423             480           284
-clk to partitions' port registers, SS / TT /   835 / 653 /     917 / 729 /   642 / 503 /
-FF, ps                                         549             618           421
-clk to the top's own registers, SS / TT / FF,  835 / 650 /     919 / 727 /   639 / 497 /
-ps                                             543             613           414
-derate cost, worst input port path, SS setup   104             112           87
-derate cost, worst input port path, FF hold    62              69            48
-flat timing setup / hold, ps                   +15.1 / +11.1   -30.7 / -2.7  +4.2 / +11.3
-hold buffers at the top                        27,542          31,087        18,370
-hold buffers in a partition                    3,868           4,171         4,171
-placed top cells                               52,766          56,445        43,762
-power at the TT workload, cluster              495.3 mW        not run       see below
-=============================================  ==============  ============  =============
+=========================================  ===========  ===========  ===========  ===========
+Figure                                     top-06       top-07w      top-07a      top-07
+                                           west         west         south        south
+=========================================  ===========  ===========  ===========  ===========
+clk to partitions' clock pins (mean of     626 / 497 /  689 / 558 /  414 / 332 /  409 / 328 /
+eight), SS / TT / FF, ps                   423          480          284          279
+clk to partitions' port registers, SS /    835 / 653 /  917 / 729 /  642 / 503 /  644 / 505 /
+TT / FF, ps                                549          618          421          423
+clk to the top's own registers, SS / TT /  835 / 650 /  919 / 727 /  639 / 497 /  643 / 498 /
+FF, ps                                     543          613          414          413
+derate cost, worst input port path, SS     104          112          87           86
+setup, ps
+derate cost, worst input port path, FF     62           69           48           48
+hold, ps
+flat timing setup / hold, ps               +15.1 /      -30.7 /      +4.2 /       +11.6 /
+                                           +11.1        -2.7         +11.3        +6.5
+hold buffers at the top                    27,542       31,087       18,370       10,724
+hold buffers in a partition                3,868        4,171        4,171        3,937
+placed top cells                           52,766       56,445       43,762       36,019
+power at the TT workload, cluster          495.3 mW     not run      not run      see below
+=========================================  ===========  ===========  ===========  ===========
 
 The derate cost is the worst slack of the group with the 5% derates set to 1.0 less the slack
-with them, in flat timing. top-06's partition is chan-09 (port margins 200 and 120 ps); top-07
-and top-07w use chan-10. The south entry removes about 275 ps of insertion at the slow
-corner and 25 ps of derate from every input path across an edge, and with the same margins
-the west entry missed setup by 30.7 ps and hold by 2.7 ps in flat timing where the south
-entry met. The top's ECO added 9,050 hold buffers on the final build, where hold stood at
-+3.1 ps on the extracted wires against the 5 ps margin. An earlier build of the same flow,
-with the clock pin 12 nm off its track, met +7.5 ps without the ECO and placed 34,712 top
-cells with 9,320 hold buffers, so about half of the top's hold buffers follow from that
-margin rather than from the clock.
+with them, in flat timing. top-06's partition is chan-09 (port margins 200 and 120 ps), the
+others use the margins of 100 and 90 ps. On the same partition and flow the south entry
+removes about 275 ps of insertion at the slow corner and 25 ps of derate from every input
+path across an edge, and the west entry missed setup by 30.7 ps and hold by 2.7 ps in flat
+timing where the south entry met. On top-07a the top's ECO added 9,050 hold buffers, because
+hold stood at +3.1 ps on the extracted wires against the 5 ps margin. On top-07 hold stood at
++6.5 ps and the ECO changed nothing, so how many hold buffers the top takes depends on
+where the last repair leaves hold against that margin, not on the clock alone.
 
 Margins
 -------
@@ -113,17 +120,19 @@ Margins
   flat timing within 2.2 ps on the side that matters.
 - Top ECO hold margin 5 ps (was 20): the flow extracts as sign-off does.
 - Partition ready-input margin 100 ps (was 200) and output margin 90 ps (was 120): the
-  cluster's derates now cost 83 to 87 ps on input paths and 70 to 77 ps on output paths at
-  the slow corner. Flat timing's worst setup is on the ready inputs (+4.2 ps, ch7_rd_ready
-  into partition 7).
+  cluster's derates now cost 82 to 87 ps on input paths and 71 to 77 ps on output paths at
+  the slow corner. On top-07 flat timing's worst setup is inside partition 1
+  (+11.6 ps) and on a ready input across an edge (+11.9 ps, ch6_wr_ready).
 
 Partition outline
 -----------------
 
-The partition's core is 188.46 x 94.23 um (3,490 sites by 349 rows), from the placed cell
-area at ``PEND_DEPTH`` 16 (6,322 um2) and the SRAMs at 54%. The floorplan check reads 53.85%
-and holds it to 54% within 0.3 points. The die is 190.62 x 96.39 um, and the cluster's L
-shrank with it (row 1,620.9 um).
+The partition's core was first set to 188.46 x 94.23 um from the placed cell area at
+``PEND_DEPTH`` 16 (6,322 um2 on the old outline) and the SRAMs at 54%, which read 53.85%. With
+the port margins at 100 and 90 ps the placed cells took 6,267 um2 and the same core read
+53.58%, outside the floorplan check's band of 0.3 points, so the core is now one grid step
+smaller, 187.92 x 93.96 um (3,480 sites by 348 rows), at 53.91% (chan-11). The die is
+190.08 x 96.12 um, and the cluster's L shrank with it (bounding box 1,616.604 x 191.12 um).
 
 Not run or open
 ---------------
