@@ -277,6 +277,11 @@ The mode pins are static. The functional setting is ``test_mode``,
 ``scan_en`` and ``mbist_mode`` all at 0.
 
 * ``mbist_mode`` changes only while ``rst_n`` is asserted.
+* The ``rst_n`` that ends BIST mode can set ``IRQ.bist_done`` a second time
+  (erratum in the BIST and scan description, Restrictions). Software clears
+  the bit again once ``STATUS.core_reset`` reads 0. In the directed runs no
+  second interrupt was seen where that reset lasted 5 ``pclk`` cycles or
+  more, which was sampled at three clock ratios and is not a proven bound.
 * ``test_mode`` and ``scan_en`` change only with the clocks stopped. Their
   paths are not timed in any mode.
 * After scan, both resets are asserted before the block is used again,

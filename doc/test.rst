@@ -202,14 +202,20 @@ Restrictions
 * The ``rst_n`` that enters and leaves BIST mode clears the error counters
   and empties the pending buffers. Take a snapshot before it if the counts
   are wanted.
-* In the RTL run above, the core reset that returned the cluster to
-  functional mode set ``IRQ.bist_done`` a second time (``apb_irq`` rose
-  again at 3,438 ns) and reloaded ``BIST_RESULT`` with the same word. The
-  result crossing's toggle is cleared by the core reset, and its edge reached
-  the APB side in the cycle in which the reset block ended. This depends on
-  the timing of the two clocks and was not checked at other ratios. Software
-  must clear ``IRQ.bist_done`` after that reset, as step 7 says. The bench
-  does not check the interrupt at this point.
+* The core reset that returns the cluster to functional mode sets
+  ``IRQ.bist_done`` again, and reloads ``BIST_RESULT`` with the same word,
+  when that reset is shorter than the handshake of the result crossing. The
+  reset clears the result toggle about one ``clk`` cycle before it releases
+  the core side of the handshake, and both changes usually reach the APB side
+  at the same ``pclk`` edge, so the clear is taken for a result. This is an
+  erratum against the Interface document (Register map, ``IRQ``), which sets
+  the bit only when a session finishes. The directed testbench
+  (``make bist-irq-reset``) shows a second ``apb_irq`` at 941 ps and 10 ns
+  with resets of 4 and 40 ``clk`` cycles (at 2,948 ns, 27 ns after the
+  release of the 40-cycle reset) and at 2 ns and 13.3 ns with 4 cycles.
+  Resets of 52 cycles and more showed none at 941 ps and 10 ns. The RTL is
+  frozen, so the testbench stays in as a listed miss and software must clear
+  ``IRQ.bist_done`` after that reset, as step 7 says.
 
 Functional traffic
 ------------------

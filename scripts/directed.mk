@@ -1,0 +1,42 @@
+# DIRECTED BENCHES
+# RTL benches for single behaviours of the cluster. They take the SRAM and clock gate models
+# of tb/models and the kit's models of the two cells that the reset synchronizer instantiates.
+DIRECTED_DIR    ?= build/directed
+DIRECTED_MODELS := tb/models/tlc_sram_model.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_32x46.sv \
+                   tb/models/ICGx1_ASAP7_75t_R.sv
+DIRECTED_CELLS  := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   asap7sc7p5t_AO_RVT_TT_201020.v)
+DIRECTED_TIMEOUT ?= 300
+
+# directed_files: bench file, list to write
+define directed_files
+	@mkdir -p $(dir $(2))
+	@{ printf '%s\n' $(RTL_FILES) $(DIRECTED_MODELS); printf -- '-v %s\n' $(DIRECTED_CELLS); echo $(1); } > $(2)
+endef
+
+# BIST INTERRUPT AFTER THE EXIT RESET
+# IRQ.bist_done is cleared after a passing session, and must stay clear through the core
+# reset that returns the cluster to functional mode. A run is a name and its plusargs, joined
+# by colons. The first run has the clocks and the 40-cycle reset of the cluster's bench, the
+# second the 4-cycle reset, and the third another clock ratio.
+BIST_IRQ_DIR  = $(DIRECTED_DIR)/bist-irq-reset
+BIST_IRQ_RUNS ?= reset40 reset4:+reset_cycles=4 ratio:+clk_ns=2.0:+pclk_ns=13.3:+reset_cycles=4
+
+.PHONY: bist-irq-reset
+bist-irq-reset:
+	$(call directed_files,tb/directed/bist_irq_reset_tb.sv,$(BIST_IRQ_DIR)/files.f)
+	@failed=0; \
+	for run in $(BIST_IRQ_RUNS); do \
+	  name=$${run%%:*}; plusargs=$$(echo $$run | cut -s -d: -f2- | tr : ' '); \
+	  status=0; timeout $(DIRECTED_TIMEOUT) \
+	    $(call gate_simulation_run,$(BIST_IRQ_DIR)/files.f,bist_irq_reset_tb,$$plusargs) \
+	    > $(BIST_IRQ_DIR)/$$name.log 2>&1 || status=$$?; \
+	  result=$$(grep -h -m1 '^bist_irq_reset: \(PASS\|FAIL\)' $(BIST_IRQ_DIR)/$$name.log); \
+	  case "$$status $$result" in \
+	    "0 bist_irq_reset: PASS"*) ;; \
+	    *) failed=$$((failed + 1)); result=$${result:-"no result, exit $$status"} ;; \
+	  esac; \
+	  echo "$$name: $$result"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "bist-irq-reset: PASS"; \
+	else echo "bist-irq-reset: FAIL, $$failed of $(words $(BIST_IRQ_RUNS)) runs"; exit 1; fi
