@@ -94,7 +94,7 @@ fill: $(BUILD_DIR)/6_4_fill.odb
 eco: $(BUILD_DIR)/6_5_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
-views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib $(BUILD_DIR)/$(LEVEL)_typical.lib
+views: $(BUILD_DIR)/$(LEVEL)_slow.lib $(BUILD_DIR)/$(LEVEL)_fast.lib $(BUILD_DIR)/$(LEVEL)_typical.lib $(BUILD_DIR)/$(LEVEL).lef
 
 # STAGES
 # A stage depends on stamps of the project files that it reads. A stamp is rewritten only
@@ -235,7 +235,7 @@ check-views-sessions:
 # HAND-OFF
 # GDS, netlist, parasitics and constraints of the routed level, with its abstract and timing
 # views. The cluster also hands off each mode's constraints, which the chip reads.
-HANDOFF_VIEWS := $(BUILD_DIR)/$(LEVEL).lef views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
+HANDOFF_VIEWS := views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
 handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
   $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc image
 
