@@ -61,8 +61,11 @@ setup slack of paths to and from SRAM pins   at least 47 ps     partition databa
                                                                 SDC, slow and fast corners
 ===========================================  =================  ============================================
 
-The band of 4 points is the one that the floorplan check uses. Fill cells are
-not counted, and taps are. The L is the outline less the notch, the rectangle
+The floorplan check holds the placed partition to 54% within 0.3 points,
+one step of the site and row grid. This check measures the routed DEF, in
+which the clock tree, the hold buffers and the repairs add 2 to 3 points
+(53.9% placed and 56.4% routed on chan-11), and keeps a band of 4 points
+around 54% for it. Fill cells are not counted, and taps are. The L is the outline less the notch, the rectangle
 blocked on every routing and cut layer, which gives the Specification's
 230,437 um\ :sup:`2`. Port registers are those behind a partition's inputs and
 in front of its outputs, apart from ``clk``, the static test pins and the scan
@@ -108,49 +111,48 @@ as changed while read. Both stopped the check as unable to run.
 Results
 =======
 
-The routed partition of commit 486341d and the cluster of commit 4568cb9 (runs
-chan-09 and top-06) gave the figures below (slacks in ps). The first runs of the
-two checks, on earlier layouts, missed in all three modes (a late BIST reset
-path in mbist, the APB chains' port delays counted from ``clk`` in shift) and on
-two channels of 12.036 um. Each was fixed in the layout or the constraints, as
-the runs' records say.
+The final layouts (chan-11 and top-07, RTL of 486341d, layouts of commit
+ba87291) gave the figures below (slacks in ps), in the own checks of ``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ba87291. The first
+runs of the two checks, on earlier layouts, missed in all three modes (a late
+BIST reset path in mbist, the APB chains' port delays counted from ``clk`` in
+shift) and on two channels of 12.036 um. Each was fixed in the layout or the
+constraints, as the runs' records say.
 
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 Mode    Corner  Setup      Setup      Setup  Hold    Hold   Across   Across  Run
                 worst      TNS        ends   worst   ends   setup    hold
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
-func    slow    15.08      0          0      28.89   0      15.08    69.62   48 s, 6.5 GB
-func    fast    247.97     0          0      11.12   0      247.97   15.91
-mbist   slow    15.08      0          0      28.89   0      15.08    69.62   35 s, 4.9 GB
-mbist   fast    247.97     0          0      11.12   0      247.97   15.91
-shift   slow    119.88     0          0      28.89   0      1683.24  69.62   32 s, 5.1 GB
-shift   fast    418.54     0          0      11.12   0      3091.01  15.91
+func    slow    11.59      0          0      28.86   0      11.90    74.42   108 s, 6.1 GB
+func    fast    245.82     0          0      6.51    0      245.82   18.68
+mbist   slow    11.59      0          0      28.86   0      11.90    74.42   65 s, 4.6 GB
+mbist   fast    245.82     0          0      6.51    0      245.82   18.68
+shift   slow    164.20     0          0      28.86   0      2118.52  74.42   60 s, 4.8 GB
+shift   fast    432.94     0          0      6.51    0      3327.20  18.68
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 
-The worst setup path runs from ``fab0_wr_valid`` to
-``u_chan0/u_fab_in.fab_rd_ready``. The partitions' Liberty views read the
-paths from the cluster's ports into a partition about 40 ps better than the
-flat netlist does, so the cluster's flow now repairs setup to a 30 ps margin.
-Before that (top-05, commit 486341d) flat timing missed by 4.45 ps on 21
-endpoints of ``ch3_wr_ready`` and ``ch3_rd_ready`` behind four hold buffers of
-the top's ECO stage, and by 9.0 ps on the new grid with a margin of 0.
+The worst setup path lies inside partition 1, and the worst across an edge
+runs from ``ch6_wr_ready`` into the encoder of ``u_chan6``. Before the views
+carried the derates (top-05, commit 486341d), flat timing missed by 4.45 ps
+on 21 endpoints of ``ch3_wr_ready`` and ``ch3_rd_ready``, which the views
+read 40 ps better (runs/top-07.rst, Views).
 
 The targets gave the table below.
 
 ===========================================  =====================  =======
 Target                                       Measured               Verdict
 ===========================================  =====================  =======
-partition utilization                        52.7%                  pass
+partition utilization, routed                56.4%                  pass
 partition core                               2.000 : 1              pass
-L utilization (reported, no limit)           70.4%                  figure
-channels between partitions                  11.988 um (all seven)  pass
-SLVT share (partition, top, cluster)         8.2%, 0.5%, 7.2%       pass
-port registers' arrival, slow                +20.9 / -18.0 ps       pass
-SRAM paths, worst at slow (to, from)         97.38 ps, 92.93 ps     pass
+L utilization (reported, no limit)           69.1%                  figure
+channels between partitions                  11.952 to 12.000 um    pass
+SLVT share (partition, top, cluster)         2.3%, 2.5%, 2.3%       pass
+port registers' arrival, slow                +16.3 / -19.5 ps       pass
+SRAM paths, worst at slow (to, from)         98.67 ps, 81.38 ps     pass
 ===========================================  =====================  =======
 
-The L holds 157,097 um\ :sup:`2` of partitions and 5,210 um\ :sup:`2` of the top's cells over
-230,435 um\ :sup:`2`, 70% by the rule that sizes the partition (about 50% of
+The L holds 146,164 um\ :sup:`2` of partitions and 3,812 um\ :sup:`2` of the top's cells over
+217,024 um\ :sup:`2`, 69% by the rule that sizes the partition (48.5% of
 the bounding box). The Specification gives the L no utilization of its own, so
 the figure is reported, not judged.
 

@@ -9,7 +9,8 @@ import sys
 PARTITION = "tlc_chan"
 PARTITION_COUNT = 8
 UTILIZATION = 54.0
-# The floorplan check's band around the planned utilization
+# The floorplan check holds the placed partition within 0.3 points of the plan. Here the
+# routed DEF is measured, with the tree, hold buffers and repairs, which add 2 to 3 points.
 UTILIZATION_BAND = 4.0
 ASPECT = 2.0
 ASPECT_BAND = 0.01
