@@ -97,7 +97,7 @@ read_verilog -sv $icg_model
 hierarchy -check
 proc
 flatten
-miter -equiv -flatten -make_assert -ignore_gold_x golden mutant miter
+miter -equiv -flatten -make_assert golden mutant miter
 hierarchy -top miter
 clk2fflogic
 techmap
