@@ -12,11 +12,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-# The M8 pair is 2.6 um tall, so that both nets cross the 5 um strip above the partitions
-# clear of the notch. With 1.6 um straps at 1.6 um spacing, VDD fell on the notch edge and was
+# The M8 pair is 2.52 um tall, so that both nets cross the 5 um strip above the partitions
+# clear of the notch. The straps stay under 1.0 um wide, where the spacing needed on long
+# runs rises from 0.5 to 1.0 um. With 1.6 um straps at 1.6 um spacing, VDD fell on the notch edge and was
 # cut to a sliver without a via to M9, the strip's VDD rails were fed along M1 and M2 from the
 # arm, and sign-off read a 30.7% drop there (make signoff at ba87291).
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 0.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 # Vias above M6 get wider cut pitches, because the stock arrays break the kit's via spacing rules.
