@@ -111,10 +111,10 @@ as changed while read. Both stopped the check as unable to run.
 Results
 =======
 
-The final layouts (chan-11 and top-07, RTL of 486341d, layouts of commit
-ba87291) gave the figures below (slacks in ps), in the own checks of ``make
-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ba87291. The first
-runs of the two checks, on earlier layouts, missed in all three modes (a late
+The final layouts, chan-11 (layout of commit ba87291, rebuilt unchanged) and
+top-08 (layout of commit d7a620f), both on the RTL of 486341d, gave the
+figures below (slacks in ps) on the routed build of d7a620f. The first runs
+of the two checks, on earlier layouts, missed in all three modes (a late
 BIST reset path in mbist, the APB chains' port delays counted from ``clk`` in
 shift) and on two channels of 12.036 um. Each was fixed in the layout or the
 constraints, as the runs' records say.
@@ -123,19 +123,21 @@ constraints, as the runs' records say.
 Mode    Corner  Setup      Setup      Setup  Hold    Hold   Across   Across  Run
                 worst      TNS        ends   worst   ends   setup    hold
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
-func    slow    11.59      0          0      28.86   0      11.90    74.42   108 s, 6.1 GB
-func    fast    245.82     0          0      6.51    0      245.82   18.68
-mbist   slow    11.59      0          0      28.86   0      11.90    74.42   65 s, 4.6 GB
-mbist   fast    245.82     0          0      6.51    0      245.82   18.68
-shift   slow    164.20     0          0      28.86   0      2118.52  74.42   60 s, 4.8 GB
-shift   fast    432.94     0          0      6.51    0      3327.20  18.68
+func    slow    1.52       0          0      28.86   0      1.52     73.30   132 s, 6.1 GB
+func    fast    241.39     0          0      11.09   0      241.39   18.46
+mbist   slow    1.52       0          0      28.86   0      1.52     73.30   87 s, 4.6 GB
+mbist   fast    241.39     0          0      11.09   0      241.39   18.46
+shift   slow    209.20     0          0      28.86   0      2116.12  73.30   81 s, 4.8 GB
+shift   fast    464.46     0          0      11.09   0      3304.53  18.46
 ======  ======  =========  =========  =====  ======  =====  =======  ======  ============
 
-The worst setup path lies inside partition 1, and the worst across an edge
-runs from ``ch6_wr_ready`` into the encoder of ``u_chan6``. Before the views
-carried the derates (top-05, commit 486341d), flat timing missed by 4.45 ps
-on 21 endpoints of ``ch3_wr_ready`` and ``ch3_rd_ready``, which the views
-read 40 ps better (runs/top-07.rst, Views).
+The worst setup path runs from ``ch6_wr_ready`` into the encoder of
+``u_chan6``, across the partition's edge. The worst hold path is a scan path
+inside a partition's fabric input, with the slack that it has in the
+partition alone. Before the views carried the derates (top-05, commit
+486341d), flat timing missed by 4.45 ps on 21 endpoints of ``ch3_wr_ready``
+and ``ch3_rd_ready``, which the views read 40 ps better (runs/top-07.rst,
+Views).
 
 The targets gave the table below.
 
@@ -144,18 +146,18 @@ Target                                       Measured               Verdict
 ===========================================  =====================  =======
 partition utilization, routed                56.4%                  pass
 partition core                               2.000 : 1              pass
-L utilization (reported, no limit)           69.1%                  figure
+L utilization (reported, no limit)           69.4%                  figure
 channels between partitions                  11.952 to 12.000 um    pass
-SLVT share (partition, top, cluster)         2.3%, 2.5%, 2.3%       pass
-port registers' arrival, slow                +16.3 / -19.5 ps       pass
+SLVT share (partition, top, cluster)         2.3%, 0.9%, 2.1%       pass
+port registers' arrival, slow                +17.3 / -19.9 ps       pass
 SRAM paths, worst at slow (to, from)         98.67 ps, 81.38 ps     pass
 ===========================================  =====================  =======
 
-The L holds 146,164 um\ :sup:`2` of partitions and 3,812 um\ :sup:`2` of the top's cells over
-217,024 um\ :sup:`2`, 69% by the rule that sizes the partition (48.5% of
+The L holds 146,164 um\ :sup:`2` of partitions and 4,483 um\ :sup:`2` of the top's cells over
+217,024 um\ :sup:`2`, 69% by the rule that sizes the partition (48.8% of
 the bounding box). The Specification gives the L no utilization of its own, so
 the figure is reported, not judged.
 
-``make flat-timing`` takes about four minutes and ``make targets`` 12 s with
+``make flat-timing`` takes about five minutes and ``make targets`` 12 s with
 the arrival file at hand. ``make targets-cases`` took 53 s and ``make
 flat-timing-cases`` 92 s.

@@ -12,9 +12,9 @@ asynchronous to it.
 
 The ports, registers and handshakes are specified in the Interface document
 and the test modes in the BIST and scan note. Figures below name the run or
-report they come from. Both layouts were built with the flow of commit
-ba87291 on the RTL of 486341d, the partition's as run chan-11 and the
-cluster's as run top-07.
+report they come from. Both layouts are built on the RTL of 486341d. The
+partition's is run chan-11, the layout of commit ba87291, which later commits
+rebuild unchanged. The cluster's is run top-08, the layout of commit d7a620f.
 
 
 Outline
@@ -96,7 +96,7 @@ west, y = 122.124 to         ``pclk``, ``presetn``,           M4     south to no
 
 The cluster has 11,169 signal pins. Each is listed with its side, layer,
 centre and order in ``doc/pins/tlc_cluster.csv``, generated from the final
-DEF of commit ba87291 by ``make pin-order``. The partition's 1,422 pins are
+DEF of commit d7a620f by ``make pin-order``. The partition's 1,422 pins are
 in ``doc/pins/tlc_chan.csv``.
 
 Layers
@@ -149,24 +149,24 @@ Insertion delay
 ---------------
 
 The figures below are flat timing of the final layouts in the functional
-mode (``build/flat_timing/func.insertion`` and ``func.arrival``, layouts of
-ba87291, chan-11 and top-07), from the ``clk`` pin to each clock pin, as the
+mode (``build/flat_timing/func.insertion`` and ``func.arrival``, chan-11 and
+top-08 at d7a620f), from the ``clk`` pin to each clock pin, as the
 mean of its early and late arrival. The range over the sinks is in
 parentheses.
 
 ==================================  ======  ========================  ========================  ========================
 Sinks                               Count   SS, ps                    TT, ps                    FF, ps
 ==================================  ======  ========================  ========================  ========================
-partitions' clock pins              8       409.3 (394.7 to 420.9)    327.5 (314.9 to 337.6)    279.4 (267.9 to 288.5)
-partitions' port registers          19,568  644.0 (624.5 to 660.2)    504.5 (486.7 to 519.1)    423.2 (405.9 to 436.9)
-top's own registers on ``clk``      1,411   642.9 (622.3 to 656.9)    497.8 (480.3 to 511.9)    412.9 (396.7 to 427.1)
+partitions' clock pins              8       408.3 (393.0 to 420.7)    327.3 (314.4 to 337.8)    279.5 (268.0 to 288.9)
+partitions' port registers          19,568  642.9 (623.1 to 660.3)    504.2 (486.6 to 519.6)    423.3 (406.3 to 437.5)
+top's own registers on ``clk``      1,411   640.5 (617.1 to 655.2)    496.1 (476.4 to 509.1)    411.3 (393.5 to 424.9)
 ==================================  ======  ========================  ========================  ========================
 
 The mean arrival at the top's own registers is the reference of the port
 budgets. The final stage of the layout reports the same figures
-(``build/tlc_cluster/6_final.latency``, 642.9 ps slow and 412.9 ps fast).
+(``build/tlc_cluster/6_final.latency``, 640.5 ps slow and 411.3 ps fast).
 Its wires are extracted as sign-off extracts them (runs/top-07.rst,
-Extraction). The port registers of the eight partitions lie within 19.5 ps
+Extraction). The port registers of the eight partitions lie within 19.9 ps
 of their mean at every corner, inside the 30 ps that the plan allows.
 
 Inside a partition the clock takes a further 240.3, 179.9 and 145.3 ps (SS,
@@ -176,7 +176,7 @@ figures of the partition's sign-off run of chan-11 at ba87291
 (``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
 ``build/signoff/tlc_chan/report.json``, verdict PASS).
 
-The cluster's sign-off run on the final layout (top-07) had not finished
+The cluster's sign-off run on the final layout (top-08) had not finished
 when these notes were written. Its figures go in the table below.
 
 ===================================  ======  ======================
@@ -202,8 +202,8 @@ The neighbours must meet the budgets below at the cluster's pins. Every delay
 counts from the clock edge at the mean arrival of the top's registers in the
 built tree, at each corner, which the constraints take by
 ``at_mean_arrival``. The register whose latency is nearest the mean at every
-corner serves as reference pin. On ``clk`` this arrival is 642.9, 497.8 and
-412.9 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
+corner serves as reference pin. On ``clk`` this arrival is 640.5, 496.1 and
+411.3 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
 must clock the home agent's and the schedulers' port registers at that
 arrival, or the difference comes out of the budget.
 
@@ -235,23 +235,23 @@ partitions' own budgets (370 ps fabric, 415 ps channel) add 40 ps for the
 top's port buffer and wire, as the Specification, section Budgets, derives.
 
 Flat timing of the final layouts across both levels meets the top's budgets
-in every mode (``build/flat_timing/*.results``, layouts of ba87291, chan-11
-and top-07).
+in every mode (``build/flat_timing/*.results``, chan-11 and top-08 at
+d7a620f).
 
 =====  ===========  ==========  ===============================================
 Mode   Setup, SS    Hold, FF    Worst setup path
 =====  ===========  ==========  ===============================================
-func   +11.59 ps    +6.51 ps    inside partition 1, in its decoder
-mbist  +11.59 ps    +6.51 ps    inside partition 1, in its decoder
-shift  +164.20 ps   +6.51 ps    ``rst_n`` into relay 1
+func   +1.52 ps     +11.09 ps   ``ch6_wr_ready`` into partition 6's encoder
+mbist  +1.52 ps     +11.09 ps   ``ch6_wr_ready`` into partition 6's encoder
+shift  +209.20 ps   +11.09 ps   ``rst_n`` into relay 0
 =====  ===========  ==========  ===============================================
 
-The worst hold path in every mode is a scan path between two of the top's
-counter flops. In the functional mode the worst setup path across a
-partition's edge starts at ``ch6_wr_ready`` and ends in partition 6's
-encoder with 11.90 ps of slack, and the five worst crossings all start at
-that pin (11.90 to 13.55 ps). The cluster therefore keeps about 12 ps over
-the channel ready budgets.
+In func and mbist the worst setup path crosses a partition's edge. The five
+worst start at ``ch6_wr_ready`` or ``ch7_wr_ready`` and end in that
+partition's encoder (1.52 to 2.92 ps), so the cluster keeps only about 1.5 ps over the channel
+ready budgets. The worst hold path in every mode is a scan path inside a
+partition's fabric input (``in_data[211]`` to ``in_data[210]``), with the
+slack that it has in the partition alone.
 
 
 Resets and mode pins
@@ -304,7 +304,10 @@ M2 and M8 straps at the west die edge, which take no bump. The abstract
 keeps the M9 straps alone.
 
 The mesh runs down through M8 and M7 straps (M7 at 2.7 um over each
-partition) to the partitions' M6 supply pins and the top's rails. A
+partition) to the partitions' M6 supply pins and the top's rails. The M8
+straps run east to west, 0.96 um wide, ``VSS`` at y = 4.0 + 10.8j um and
+``VDD`` 1.56 um above it, so that both supplies cross the 5 um strip above
+the partitions (runs/signoff-01.rst). A
 partition's supply pins are 35 horizontal M6 shapes of each supply, 0.288 um
 wide and 2.7 um apart, from x = 1.08 to 189.0 um. Sign-off models no bumps.
 
@@ -314,7 +317,7 @@ add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
 ===========  =====  ======================  ======================  ======================================
 Level        Share  ``VDD``                 ``VSS``                 Run
 ===========  =====  ======================  ======================  ======================================
-top          2.4%   (final sign-off run)    (final sign-off run)    cluster sign-off, layout of ba87291
+top          2.4%   (final sign-off run)    (final sign-off run)    cluster sign-off, layout of d7a620f
 partition    0.6%   0.49% (3.46 mV)         0.42% (2.96 mV)         partition sign-off, layout of ba87291
 ===========  =====  ======================  ======================  ======================================
 
@@ -324,7 +327,7 @@ workload's power.
 ===========  =====================  ======================================
 Level        Power, TT workload     Run
 ===========  =====================  ======================================
-cluster      (final sign-off run)   cluster sign-off, layout of ba87291
+cluster      (final sign-off run)   cluster sign-off, layout of d7a620f
 partition    59.33 mW               partition sign-off, layout of ba87291
 ===========  =====================  ======================================
 
@@ -400,7 +403,9 @@ parasitics, and checks the abstract against the routed DEF (size, outline,
 pins, and that every routed wire lies under an obstruction of its layer). On
 the final layouts it passed with the views between 10.0 ps worse and 4.4 ps
 better than flat timing on every judged port, against limits of 20 ps worse
-and 5 ps better (``build/check_views``). The mode pins and the resets are
+and 5 ps better (``build/check_views``). It failed on a spoiled copy of the
+views and abstract (one arc scaled by 0.8 and one pin moved), given by
+``CHECK_VIEW_DIR`` and ``CHECK_LEF``. The mode pins and the resets are
 reported but not judged. The mode pins are untimed in every mode, and the
 reset bounds ignore clock latency, which a Liberty check arc holds inside.
 
@@ -427,10 +432,11 @@ Partition views
 * The setup and hold arcs of each view come from the partition timed with
   the 5% derates, and its delay arcs from the partition at nominal delay,
   since the reader derates those as its own cells (``scripts/merge_views.py``).
-  On the final layouts ``make view-check`` found every port group within
-  4 ps of flat timing, apart from partition 0's scan inputs, which the views
-  read 9.2 ps worse, and no group that they read more than 5.0 ps better
-  (runs/top-07.rst, Views).
+  On the final layouts (chan-11 and top-08) ``make view-check`` found every
+  port group within 4 ps of flat timing, apart from partition 0's scan
+  inputs at FF hold and the ready inputs at SS setup, which the views read
+  8.2 and 7.2 ps worse. No group read more than 5.0 ps better
+  (``build/view_check``).
 * The kit has no layout for its SRAMs, so their cells stand empty in both
   GDS files. The SRAMs are present as LEF abstracts and Liberty views only.
 

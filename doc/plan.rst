@@ -717,12 +717,13 @@ padded nor cut to reach a size. Cell counts leave out macros, taps and fill.
 Level                        Synthesized cells  Placed cells   Macros
 ===========================  =================  =============  ======================
 ``tlc_chan``                 35,808             44,402         2 x 64x256, 2 x 32x46
-``tlc_cluster`` top alone    6,258              36,019         8 x ``tlc_chan``
+``tlc_cluster`` top alone    6,258              44,266         8 x ``tlc_chan``
 ===========================  =================  =============  ======================
 
-The counts are those of the final layouts, chan-11 and top-07 (RTL of
-486341d, layouts of commit ba87291). The synthesized counts are of their
-flat netlists (35,812 and 6,266 instances with the macros).
+The counts are those of the final layouts on the RTL of 486341d, chan-11
+(layout of commit ba87291) and top-08 (layout of commit d7a620f). The
+synthesized counts are of their flat netlists (35,812 and 6,266 instances
+with the macros).
 
 Cells by unit
 -------------
@@ -776,7 +777,7 @@ Placed cells by kind
 
 ``scripts/cell_census.py`` sorts the instances of a routed DEF by the names
 and masters that each step of the flow gives them. The figures below are
-from the final layouts of chan-11 and top-07 (``6_final.def`` against
+from the final layouts of chan-11 and top-08 (``6_final.def`` against
 ``1_synth.v`` of each level), and they change with every layout.
 
 =============================================  ============  ===============
@@ -786,28 +787,30 @@ Kind                                           ``tlc_chan``  ``tlc_cluster``
 logic from synthesis                           26,743        4,341
 scan flops                                     8,435         1,873
 flops off the chains (reset synchronizers)     0             4
-clock tree and trunk                           490           282
-hold buffers                                   3,937         10,724
-port buffers                                   1,416         10,676
-repair buffers                                 2,952         8,079
+clock tree and trunk                           490           295
+hold buffers                                   3,937         18,944
+port buffers                                   1,416         10,678
+repair buffers                                 2,952         8,091
 gates rebuilt by repair                        425           31
 tie cell copies                                4             9
-cells                                          44,402        36,019
+cells                                          44,402        44,266
 taps and end caps                              1,630         11,336
-fill and decap                                 256,861       2,000,758
+fill and decap                                 256,861       1,978,592
 =============================================  ============  ===============
 
 The partition keeps 35,178 of its 35,808 synthesized cells, and repair
 resized 4,875 of them. The rest of its 44,402 cells are hold buffers (8.9%),
 repair buffers and rebuilt gates (7.6%), port buffers and the clock tree.
 
-The top keeps 6,218 of its 6,258 synthesized cells, which are only 17% of
-the placed top. Hold buffers (30%) and port buffers (30%) make up most of
+The top keeps 6,218 of its 6,258 synthesized cells, which are only 14% of
+the placed top. Hold buffers (43%) and port buffers (24%) make up most of
 it, because hold at the partitions' input pins takes a buffer or two on most
-of them, and repair buffers (22%) follow. Every hold buffer of top-07 came
-from the repairs before the ECO. The ECO found hold at +6.5 ps on the
-extracted wires, over its 5 ps margin, and added none (``6_5_eco.log`` of
-top-07).
+of them, and repair buffers (18%) follow. The repairs after clock tree
+synthesis added 10,932 of the hold buffers. The ECO found hold at -0.0 ps
+on the extracted wires, under its 5 ps margin on 13 endpoints, and added the
+other 8,012 (``6_1_cts.log`` and ``6_5_eco.log`` of top-08). On top-07 hold
+stood at +6.5 ps there and the ECO added none, so the count swings with
+where the last repair leaves hold against that margin.
 
 Buffer depth
 ------------
@@ -840,7 +843,7 @@ Risks
 * BIST and test nets run up to about 1.6 mm, so they are relayed and use
   only the corridor and the channels.
 * The ready inputs have the least setup slack across a partition's edge: flat
-  timing of the final layouts meets them by 11.9 ps (``ch6_wr_ready`` into
-  partition 6, top-07).
+  timing of the final layouts meets them by 1.5 ps (``ch6_wr_ready`` into
+  partition 6, top-08).
 * Figures that rest on the abstract SRAM models (macro timing, power and IR
   drop) are estimates.

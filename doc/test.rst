@@ -240,8 +240,8 @@ Every flop apart from the four of the two reset synchronizers is a scan flop
 stitches the chains by location after the first global placement. The chain
 list of a level is ``5_2_stitch.chains`` in its build folder, and the
 cluster's list holds the partitions' chains as well as its own. The figures
-below are read from the lists of the final layouts (commit ba87291, runs
-chan-11 and top-07).
+below are read from the lists of the final layouts, chan-11 (commit
+ba87291) and top-08 (commit d7a620f).
 
 =======================  =====  ==========================  ======================  ========
 Chains                   Count  Ports                       Flops a chain           Clock
@@ -281,7 +281,7 @@ Port           Width  Function
 =============  =====  ===============================================================
 
 All scan ports are on the cluster's west edge. The positions below are from
-``doc/pins/tlc_cluster.csv``, generated from the final DEF of commit ba87291.
+``doc/pins/tlc_cluster.csv``, generated from the final DEF of commit d7a620f.
 
 ==========================================  ======  ==================
 Ports                                       Layer   y, um
@@ -357,9 +357,11 @@ Results on the final netlists
 
 The checks are described in ``tb/gl/README.rst``. They simulate the routed
 netlists in four states from an all-X start, without timing, and each level's
-last results are those below. Both netlists are those of the final layouts
-of commit ba87291 on the RTL of 486341d, the partition's of run chan-11 and
-the cluster's of run top-07, with chan-11's netlist in every ``u_chan<k>``.
+last results are those below, on the RTL of 486341d. The partition's are
+those of its final layout, run chan-11 (commit ba87291). The cluster's were
+taken on run top-07 (commit ba87291), with chan-11's netlist in every
+``u_chan<k>``. The final cluster layout, top-08 (commit d7a620f), differs
+from top-07 from placement on, and its netlist has not been simulated yet.
 
 ===========  ======================  ======  ==============================================
 Level        Check                   Result  Detail

@@ -26,6 +26,8 @@ The records below explain the runs that changed the flow.
 - ``top-07.rst``: partition views with derated checks, extraction as sign-off's, the clock pin on
   the south edge, and the margins set again.
 - ``mutants-01.rst``: the surviving mutants, with tests and proofs.
+- ``signoff-01.rst``: the clean sign-off runs, the IR drop miss in the strip above the partitions
+  and the grid change that followed (top-08, the final cluster).
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared

@@ -140,3 +140,12 @@ Not run or open
 - Power of the west build was not run.
 - The insertion figures of top-06 rest on the flow's own extraction of its top, which read
   the trunk faster than sign-off does.
+
+Replaced by top-08
+------------------
+
+top-07 is no longer the final layout. Its cluster sign-off failed the IR drop check in the strip
+above the partitions, and top-08 (layout of commit d7a620f), whose M8 straps are 0.96 um wide at
+0.6 um spacing, replaced it (runs/signoff-01.rst). The grid change moved the layout from
+placement on. The top of top-08 has 44,266 placed cells, 18,944 of them hold buffers, against
+36,019 and 10,724 in top-07.
