@@ -78,9 +78,10 @@ Summary
 Mutant      Verdict                           Test or proof                          Run
 ==========  ================================  =====================================  ==========
 chan 10     timing only, open                 none (drain pick one cycle early)      direct
-chan 93     open                              none                                   see below
-chan 98     equivalent (``tlc_rmw``)          ``rmw_read_done_any_phase``, pdr       list run
-cluster 12  equivalent (``tlc_fab_in``)       ``reducer_code_valid_high``, pdr       list run
+chan 93     equivalent under the fabric       ``fab_in_beat1_any_entry``, pdr        list run
+            write rule (fabric input, banks)
+chan 98     open, proof undecided             ``rmw_read_done_any_phase``, pdr       list run
+cluster 12  open, proof undecided             ``reducer_code_valid_high``, pdr       list run
 cluster 22  equivalent (``tlc_reset_sync``)   ``reset_sync_mode_n_low``, checker     list run
 cluster 28  timing only, open                 none (bank 1 tag port one cycle late)  direct
 cluster 95  equivalent (decoder, valid data)  ``decoder_out_data_any_cycle``, pdr,   list run
@@ -179,4 +180,34 @@ Still open
 - Chan 10 and cluster 28 change only the timing of the drain (and of line info in bank 1), for
   which the Interface document gives no bound. A port-level kill needs such a rule, or a check
   of the drain order against a cycle model, which the bench does not have.
-- Chan 93 needs the constrained proof over ``tlc_fab_in`` and both banks.
+- Chan 98 and cluster 12, whose proofs end undecided once the miter compares both ways (below).
+
+Both directions
+---------------
+
+The miter of the property proofs was built so that a golden bit that is unknown ignores the
+mutant's bit. Once undefined bits are tied to zero, as the proof needs, that test reads a
+golden 0 as unknown, so the property failed only where the golden output was 1 and the
+mutant's 0. A wrapper of the fabric input with the write rule taken out was then proved
+equal to its mutant, which a simulation shows to differ (``line_done`` golden 0, mutant 1).
+The miter now compares both ways (``tools/mutant_equiv.sh``, commit c31426a), and the whole
+list was run again on the RTL of 486341d:
+``scripts/mutant_proofs.sh tests/mutant_proofs.tsv DIR`` with ``RTL_FILES`` and ``LIB_FILES``
+from the Makefile, 9 passed and 2 failed, in 45 minutes.
+
+- The decoder row still proves (``Property proved``, 291 s), and every partner row ends
+  DIFFERENT.
+- The reducer's ``code_valid`` (cluster 12) and the RMW's ``read_done`` (chan 98) now end
+  undecided at the 900 s budget, at frame 7 and frame 13. Their earlier proofs checked one
+  direction only, so both mutants are open again, and both rows stay in the list as misses.
+- Chan 93 is proved with ``tests/mutant_tops/tlc_fab_in_write_rule.sv`` as its top. It wires
+  the fabric input to both banks as the partition does, drops a write beat of the wrong kind,
+  and gives beat 1 the address and poison of its beat 0, which is the fabric write rule of the
+  Interface document. A reset clears the filter's half-line flag, as it clears the fabric
+  input's. The property proof passed in 9 s. The partner row (the same term stuck at 0) ends
+  DIFFERENT, and the same edit on the fabric input alone ends DIFFERENT from reset in the
+  equivalence checker, so the rule is what makes it equivalent. The top compares the readies
+  and the line info (``li_req``, ``li_bank``, ``li_entry``, ``line_done``), the outputs through
+  which line completion shows, and leaves the banks' room flags free, since with the 16-entry
+  state tables in the loop the proof did not finish in 25 minutes.
+
