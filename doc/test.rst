@@ -356,12 +356,11 @@ Results on the final netlists
 =============================
 
 The checks are described in ``tb/gl/README.rst``. They simulate the routed
-netlists in four states from an all-X start, without timing, and each level's
-last results are those below, on the RTL of 486341d. The partition's are
-those of its final layout, run chan-11 (commit ba87291). The cluster's were
-taken on run top-07 (commit ba87291), with chan-11's netlist in every
-``u_chan<k>``. The final cluster layout, top-08 (commit d7a620f), differs
-from top-07 from placement on, and its netlist has not been simulated yet.
+netlists in four states from an all-X start, without timing. The results
+below are those of the own checks in ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit d7a620f, on the RTL of 486341d, the
+partition's final layout (run chan-11) and the cluster's (run top-08), with
+chan-11's netlist in every ``u_chan<k>``.
 
 ===========  ======================  ======  ==============================================
 Level        Check                   Result  Detail

@@ -100,7 +100,7 @@ flat timing setup / hold, ps               +15.1 /      -30.7 /      +4.2 /     
 hold buffers at the top                    27,542       31,087       18,370       10,724
 hold buffers in a partition                3,868        4,171        4,171        3,937
 placed top cells                           52,766       56,445       43,762       36,019
-power at the TT workload, cluster          495.3 mW     not run      not run      see below
+power at the TT workload, cluster          495.3 mW     not run      not run      not run
 =========================================  ===========  ===========  ===========  ===========
 
 The derate cost is the worst slack of the group with the 5% derates set to 1.0 less the slack
@@ -137,7 +137,9 @@ smaller, 187.92 x 93.96 um (3,480 sites by 348 rows), at 53.91% (chan-11). The d
 Not run or open
 ---------------
 
-- Power of the west build was not run.
+- Power was not measured on top-07w, top-07a or top-07. The sign-off run of top-07 stopped at
+  its IR drop check before its power figure was recorded (runs/signoff-01.rst), and top-08's
+  power is given there.
 - The insertion figures of top-06 rest on the flow's own extraction of its top, which read
   the trunk faster than sign-off does.
 
