@@ -8,55 +8,28 @@ bursts, and keeps writes in flight in a two-bank pending buffer with a
 one-cycle address CAM. The top holds the March C- memory BIST controller for
 all 32 SRAMs, the APB register file on its own clock and the error counters.
 
-![routed tlc_cluster](doc/images/tlc_cluster_routed.png)
+<img src="doc/images/tlc_cluster_routed.png" alt="routed tlc_cluster" width="800">
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the review table is `doc/design_review.rst` and the
-protocol models are described in `doc/protocol_models.rst`. The project's own
-checks are described in `doc/flat_timing_and_targets.rst` and
-`tb/gl/README.rst`. Runs are recorded in `runs/` (`runs/chan-08.rst`,
-`runs/top-05.rst` and `runs/top-06.rst` for the sign-off runs), with the
-summary lines of the sign-off reports in `runs/signoff/`. The picture above is
-the routed cluster of commit 4568cb9. The routed partition is in
+The routed cluster of commit d7a620f (run top-08): the eight partitions in
+one row, the arm with the top's logic at the west end, and the notch over
+partitions 1 to 7 for the home agent. The routed partition is in
 `doc/images/tlc_chan_routed.png`.
 
-## Status
+## Release 1.0
 
-The partition is signed off: `signoff run signoff/tlc_chan.toml --record`
-gave SIGNOFF PASS at commit 6654ea2 (28 checks passed; RTL and layout of
-486341d, unchanged since), as it had at 486341d (`runs/signoff/tlc_chan.txt`).
-
-The cluster is signed off: `signoff run signoff/tlc_cluster.toml --record`
-gave SIGNOFF PASS at commit 2b7aec8 (29 checks passed, in 111 minutes on 8
-cores), on the RTL of 486341d and the layout of 4568cb9, with the partition's
-sign-off report of 6654ea2 for the levels check (`runs/signoff/tlc_cluster.txt`,
-`runs/top-06.rst`). The run before it, on the same layout, failed only because
-a pending row for the earlier IR drop miss no longer covered a failure.
-`signoff/pending` is empty. The test command (`make ci`) passed on a clean
-clone at 1f4d0eb (10 of 10 steps, about 18 minutes); later commits change
-records and documents only.
-
-RTL freeze: the RTL of both levels is frozen at commit 486341d. Later
-commits change benches, own check scripts, the cluster's layout flow (its
-grid and repair margins at 4568cb9), the Makefile, the sign-off
-configuration and documents only.
-
-Final outlines, for the specification's limits: the partition is
-197.10 x 99.63 um (core 194.94 x 97.47 um, 19,001 um2), the cluster's die is
-the L in a 1,672.764 x 194.63 um box, with an area of
-1,672.764 x 129.63 + 209.142 x 65 = 230,435 um2 (see the plan, Top outline).
-The partition is 52.7% full (6,768 um2 of cells with taps and 3,248 um2 of
-SRAMs over its core, as `make targets` counts them; sign-off's cell area,
-without the taps, is 6,718 um2); the L is 70.4% full by the same rule
-(157,097 um2 of partitions and 5,210 um2 of the top's cells at 4568cb9),
-49.9% of the bounding box.
+Release 1.0 is not yet named. Commit d7a620f passed `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout: SIGNOFF PASS for `tlc_chan`
+(28 checks) and `tlc_cluster` (29 checks), with every own check passing
+(`runs/signoff/`, `runs/signoff-01.rst`). The partition's `signoff run
+--release` passed (29 checks). The cluster's release run has not been made,
+and the erratum and open mutants below stand against the release.
 
 ## Targets and results
 
-Figures from the sign-off runs and own checks named, on the RTL of commit
-486341d, the partition's layout of 486341d and the cluster's layout of
-4568cb9. Figures that rest on the abstract SRAM models (SRAM paths, power,
-IR drop) are estimates.
+Figures from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit d7a620f (RTL of 486341d, layouts chan-11 and top-08), the sign-off
+runs inside it and the project's own checks that it ran. Figures that rest on
+the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,54 +37,99 @@ IR drop) are estimates.
 | read throughput, lowest partition | 1.0 beat/cycle | 1.000 (partition and cluster) | same |
 | read-hit latency | beat 0 by T+6 | at most 6 cycles over every run (goal) | partition sign-off |
 | channel data latency | beat 0 by R+7 | at most 7 cycles over every run (goal) | same |
-| partition setup, SS, every mode | >= 0 | +46.1 ps | partition sign-off |
-| partition hold, FF, every mode | >= 0 | +10.7 ps | same |
-| cluster setup and hold, every mode | >= 0 | +33.2 ps setup, +14.3 ps hold in sign-off (63 of 63 items, partitions by their Liberty views); +40.2 ps and +22.4 ps in the flow | cluster sign-off |
-| flat timing, both levels, every mode | >= 0 | +15.1 ps setup, +11.1 ps hold (+15.9 ps across a partition's edge) | `make flat-timing` |
-| partition IR drop | <= 0.6% (share of 3%) | 0.42% | partition sign-off |
-| cluster IR drop | <= 2.4% (top's share) | 1.00% VDD, 0.98% VSS | cluster sign-off |
-| partition utilization | 54% | 52.7% | `make targets` |
-| channels between partitions | <= 12 um | 11.988 um | same |
-| SLVT share | <= 32% | 8.2% partition, 0.5% top, 7.2% cluster | same |
-| SRAM-pin setup slack, func | >= 47 ps | 97.4 ps to, 92.9 ps from the SRAMs | same |
-| port-register clock arrival | (own budget) | within +20.9/-18.0 ps of the mean across all eight partitions | same |
-| partition size | about 27,000 cells | 35,773 logic cells, 45,007 placed (PEND_DEPTH 16) | partition sign-off |
-| top logic | about 12,000 cells | 6,257 synthesized | cluster synthesis |
-| scan | chains <= 300 | 32 chains of up to 264 flops in the partition, 264 chains at the top, all shifted intact | `make scan-shift` |
+| partition setup, every mode and corner | >= 0 | +33.9 ps (func, SS) | partition sign-off |
+| partition hold, every mode and corner | >= 0 | +11.0 ps (FF) | same |
+| cluster setup and hold, every mode and corner | >= 0 | 63 of 63 items; worst +4.1 ps setup, +7.8 ps hold | cluster sign-off |
+| flat timing, both levels, every mode | >= 0 | +1.52 ps setup (`ch6_wr_ready` into partition 6, SS), +11.09 ps hold (FF), +18.46 ps hold across a partition's edge | `make flat-timing` |
+| partition views against flat timing | (own bound, 5 ps) | no port group read over 5 ps better than flat; at most 8.2 ps worse (scan inputs of `u_chan0`) | `make view-check` |
+| partition IR drop | <= 0.6% (share of 3%) | 0.49% VDD, 0.42% VSS | partition sign-off |
+| cluster IR drop | <= 2.4% (top's share) | 1.11% VDD, 1.08% VSS | cluster sign-off |
+| partition outline | die <= 19,640 um2 | 190.08 x 96.12 um, 18,270 um2 | partition sign-off (goal) |
+| cluster outline | bounding box <= 325,600 um2 | 1,616.604 x 191.12 um, 308,965 um2; the L 217,024 um2 | cluster sign-off (goal) |
+| partition utilization | 54% | 53.91% placed (floorplan check, 0.3-point band); 56.4% routed | `make check-floorplan`, `make targets` |
+| channels between partitions | <= 12 um | 11.952 to 12.000 um | `make targets` |
+| SLVT share | <= 32% | 2.3% partition, 0.9% top, 2.1% cluster | same |
+| SRAM-pin setup slack, func | >= 47 ps | 98.7 ps to, 81.4 ps from the SRAMs | same |
+| port-register clock arrival | within 30 ps of the mean | +17.3/-19.9 ps at SS over all eight partitions | same |
+| partition size | about 27,000 cells | 35,808 synthesized, 44,402 placed | partition sign-off |
+| top logic | about 12,000 cells | 6,258 synthesized, 44,266 placed (18,944 hold buffers) | cluster sign-off, `make cell-census` |
+| scan | chains <= 300 | 32 chains of up to 264 flops in the partition, 264 chains at the top, all shifted intact | `make scan-shift`, both levels |
 | reset | no unknown control output | none, both levels | `make reset-x` |
-| BIST on final netlists | session passes, faults reported | every BIST run of the bench passes | `make gate-bist` |
+| BIST on final netlists | session passes, faults reported | 4 of 4 runs (one passing session of 2,635 cycles, three injected faults located) | `make gate-bist` |
 | coverage | 90% lines and branches | 99.4%/99.0% partition, 99.7%/99.2% cluster | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18; cluster 27 and 19 | sign-off mutants |
-| power, TT workload | (none) | 59.7 mW a partition, 495.3 mW the cluster | sign-off power, both levels |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, cluster 27 and 19 | sign-off mutants |
+| power, TT workload | (none) | 59.3 mW a partition, 489.4 mW the cluster | sign-off power, both levels |
 
 ## Open items
 
+- Erratum: the core reset that returns the cluster from BIST mode to
+  functional mode can set `IRQ.bist_done` a second time, which the Interface
+  document does not allow (it sets the bit only when a session finishes).
+  `make bist-irq-reset` shows it at 941 ps and 10 ns with resets of 4 and 40
+  cycles, and it fails on the frozen RTL as a listed miss. Software clears
+  the bit again after that reset (BIST and scan description, Restrictions).
+  A fix in `tlc_xing_result` would be a functional ECO.
+- Mutants that survive the sign-off's draws and are neither caught by a test
+  nor proved equivalent (`runs/mutants-01.rst`):
+  - partition `tlc_chan.sv:358` and cluster `tlc_read_path.sv:330`, which
+    change only when the drain picks an entry (the Interface document bounds
+    neither);
+  - partition `tlc_rmw.sv:214` and the reducer's `code_valid` in the cluster,
+    whose property proofs end undecided at 900 s since the proof's miter
+    compares both directions (an earlier one-way miter had proved them).
+
+  Proved equivalent: `tlc_fab_in.sv:192` under the fabric write rule, the
+  reset bypass, and the decoder's `fix_valid` with one written step. The
+  March element-0 mutant of an earlier draw is caught by the cluster bench.
+- The partition's 54% is held at placement (53.91%). The clock tree, hold
+  buffers and repairs bring the routed partition to 56.4%.
 - The planned partition size of 27,000 cells is not reachable: every
-  PEND_DEPTH from 16 to 32 synthesizes above 35,000 cells, so the nearest
-  depth (16) is used and the planned size needs correcting. The top's own
-  logic is 6,257 cells against the planned 12,000.
-- Mutants that survive and are taken as equivalent (reasons in
-  `runs/top-05.rst` and the bench commits): the reset bypass inverter's input
-  stuck at 0, the reducer's `code_valid` stuck at 1, the decoder's
-  `fix_valid` stuck at 1 (all three survived the cluster's sign-off run at
-  2b7aec8). Still to be caught by a better test: element 0 of the March
-  sending clears instead of writes (an earlier draw; needs another fault model),
-  the read path's `res_bank` stuck at 1 in `hit_first && res_bank`
-  (`tlc_read_path.sv:330`, timing only), and in the partition
-  `tlc_chan.sv:358`, `tlc_fab_in.sv:192` and `tlc_rmw.sv:214`, which no
-  stimulus within the interface rules is known to reach.
-- Sign-off's fast corner reads the top's clock trunk about a fifth slower than
-  the flow does, so the top's ECO keeps a 20 ps hold margin, which pads many
-  endpoints with hold buffers (52,766 placed cells at the top).
-- The partitions' Liberty views read the paths from the cluster's ports into
-  a partition about 40 ps better than flat timing does, so the top's repair
-  keeps a 30 ps setup margin; the cluster's sign-off, which reads the views,
-  does not see that difference. Flat timing (`make flat-timing`) is the check
-  of those paths.
-- Sign-off's IR drop analysis takes each partition as one load at the middle
-  of its supply pins; the top's grid has M7 straps at the pins' 2.7 um pitch
-  over the partitions partly for that reason (`runs/top-06.rst`). The real
-  spread of a partition's current is not modelled at the top.
+  `PEND_DEPTH` from 16 to 32 synthesizes above 35,000 cells, so the nearest
+  depth (16) is used. The top's own logic is 6,258 cells against the planned
+  12,000. The plan's Sizes section gives cells and flops by unit.
+- `clk` enters on the south edge under the channel between partitions 3 and
+  4, so the schedulers of channels 3 and 4 must leave that gap to the chip's
+  clock route. The flow keeps the west entry as a setting, which missed flat
+  timing by 30.7 ps (`runs/top-07.rst`).
+- How many hold buffers the top takes depends on where the last repair
+  leaves hold against the 5 ps ECO margin (18,944 in top-08, 10,724 in
+  top-07 on the same flow before the grid change).
+- Sign-off's IR drop feeds the top at its M9 supply pins, as the chip has
+  given no bump map, and takes each partition as one load. Both drop figures
+  and the power are estimates (typical-only SRAM models).
+- Flat timing meets with little room on the channel ready inputs (+1.52 ps
+  on `ch6_wr_ready` into partition 6's encoder at SS), the closest margin of
+  the cluster. The sign-off, which reads the partitions by their views, gives
+  +4.1 ps setup and +7.8 ps hold over 63 items.
+- Nothing in the flow fails on the grid generator's warnings. The strip's
+  missing VDD vias were reported in the grid stage's log (124 warnings) and
+  found only by the sign-off's IR check (`runs/signoff-01.rst`).
+
+## Hand-off
+
+`make handoff LEVEL=tlc_chan` and `make handoff LEVEL=tlc_cluster` build, for
+each level, the GDS, the LEF abstract, Liberty at the slow, fast and typical
+corners, the netlist, SPEF and the SDC of each mode (`func`, `mbist`,
+`shift`). They are built, not committed. `make check-views
+LEVEL=tlc_cluster` checks the cluster's Liberty views against its own flat
+timing at both corners and its abstract against the routed layout.
+
+- `doc/integration.rst`: outline, abutment, pins, clocks and insertion
+  delays, port budgets, resets and mode pins, supplies and IR shares, how the
+  abstracts are read, and which figures are estimates.
+- `doc/pins/`: pin orders of both levels, generated from the routed layouts
+  by `scripts/pin_order.py`.
+- `doc/timing.rst`: timing results per level, mode and corner from the sign-off
+  runs, and flat timing of the cluster.
+- `doc/test.rst`: the BIST session over APB, the March elements, result
+  decoding, and the scan chains and how a shift is run.
+- `doc/interface.rst` (ports and registers), `doc/plan.rst` (the
+  specification and floorplan), `doc/design_review.rst` (the review table),
+  `doc/flat_timing_and_targets.rst` and `tb/gl/README.rst` (own checks),
+  `doc/protocol_models.rst`.
+
+Runs are recorded in `runs/` (`runs/README.rst` lists the records); the
+summary lines of the last sign-off runs are in `runs/signoff/`.
 
 ## Use
 
@@ -125,17 +143,20 @@ levels on their placed layouts.
 - `make place LEVEL=tlc_chan` (stages `synth` to `place`), then `cts`,
   `grt`, `route`, `fill`, `eco`, `final`, `gds`, `views`; the same with
   `LEVEL=tlc_cluster` after the partition's views. Stages redo when the
-  content of a file they read changes. The long stages (tree, global and
-  detailed routing, ECO) run on 8 threads at both levels and the rest on
-  `THREADS` (4 by default); the figures here come from those counts, and a
-  stage repeats exactly only at the same count.
-- `make handoff` writes the hand-off views of a level (GDS, LEF and Liberty
-  of the partition, netlist, SPEF, SDC, picture).
-- `make signoff` rebuilds both levels from a clean checkout, runs the
-  sign-off command on both and then the project's own checks.
+  content of a file they read changes. The long stages run on 8 threads and
+  the rest on `THREADS` (4 by default); a stage repeats exactly only at the
+  same count, and two clean builds at these counts gave the same layouts.
+- `make signoff` rebuilds both levels from a clean checkout (about 25
+  minutes), runs the sign-off command on both (about 20 minutes for the
+  partition and 110 for the cluster on 8 cores) and the project's own checks
+  beside the cluster's run. `SIGNOFF_FLAGS` takes `--record` or `--release`.
 - Own checks: `make scan-shift`, `make reset-x` (either level),
-  `make gate-bist`, `make flat-timing`, `make targets`, each with a
-  `-cases` target that shows it failing on a spoiled input.
+  `make gate-bist`, `make flat-timing` and `make targets`, each with a
+  `-cases` target that shows it failing on a spoiled input; `make
+  view-check` (partition views against flat timing, seen failing on the
+  views before they carried the derates) and `make check-views
+  LEVEL=tlc_cluster` (seen failing on a spoiled copy of the views); `make
+  bist-irq-reset` (the listed erratum).
 - `make model` runs the protocol models (outside CI; needs the Debian
   package rumur).
 
