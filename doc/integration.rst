@@ -176,19 +176,23 @@ figures of the partition's sign-off run of chan-11 at ba87291
 (``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
 ``build/signoff/tlc_chan/report.json``, verdict PASS).
 
-The cluster's sign-off run on the final layout (top-08) had not finished
-when these notes were written. Its figures go in the table below.
+The cluster's sign-off run of top-08 (``make signoff`` at d7a620f, verdict
+PASS) gives the mean arrival at the registers that each clock reaches, and
+the skew of ``clk`` (``clock_arrival_*`` and ``clock_skew_ns`` in
+``build/signoff/tlc_cluster/report.json``). Sign-off reads the partitions
+through their timing views, so its ``clk`` registers are the top's own and
+the partitions' clock pins carry the views' insertion.
 
 ===================================  ======  ======================
-Figure                               Corner  Cluster sign-off
+Figure                               Corner  Cluster sign-off, ps
 ===================================  ======  ======================
-``clk``, mean arrival at registers   SS      (final sign-off run)
-``clk``, mean arrival at registers   TT      (final sign-off run)
-``clk``, mean arrival at registers   FF      (final sign-off run)
-``pclk``, mean arrival at registers  SS      (final sign-off run)
-``pclk``, mean arrival at registers  TT      (final sign-off run)
-``pclk``, mean arrival at registers  FF      (final sign-off run)
-``clk`` skew                         SS      (final sign-off run)
+``clk``, mean arrival at registers   SS      640.3
+``clk``, mean arrival at registers   TT      496.0
+``clk``, mean arrival at registers   FF      411.3
+``pclk``, mean arrival at registers  SS      515.2
+``pclk``, mean arrival at registers  TT      413.1
+``pclk``, mean arrival at registers  FF      352.1
+``clk`` skew                         SS      44.6
 ===================================  ======  ======================
 
 Flat timing does not report ``pclk``, so its insertion delay comes from
@@ -317,7 +321,7 @@ add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
 ===========  =====  ======================  ======================  ======================================
 Level        Share  ``VDD``                 ``VSS``                 Run
 ===========  =====  ======================  ======================  ======================================
-top          2.4%   (final sign-off run)    (final sign-off run)    cluster sign-off, layout of d7a620f
+top          2.4%   1.11% (7.80 mV)         1.08% (7.56 mV)         cluster sign-off, layout of d7a620f
 partition    0.6%   0.49% (3.46 mV)         0.42% (2.96 mV)         partition sign-off, layout of ba87291
 ===========  =====  ======================  ======================  ======================================
 
@@ -327,13 +331,17 @@ workload's power.
 ===========  =====================  ======================================
 Level        Power, TT workload     Run
 ===========  =====================  ======================================
-cluster      (final sign-off run)   cluster sign-off, layout of d7a620f
+cluster      489.44 mW              cluster sign-off, layout of d7a620f
 partition    59.33 mW               partition sign-off, layout of ba87291
 ===========  =====================  ======================================
 
 The partition's figures are those of ``build/signoff/tlc_chan/report.json``
 (chan-11). Its worst ``VDD`` drop lies at a port buffer near the west edge
-(``input688``) and its worst ``VSS`` drop at the bank 1 tag macro.
+(``input688``) and its worst ``VSS`` drop at the bank 1 tag macro. The
+cluster's worst drops lie over partitions 4 (``VDD``, at 909.4, 72.9 um) and
+5 (``VSS``, at 1111.4, 72.5 um), in the strip's supply path between the M9
+straps and the partitions' M6 pins. Of the cluster's 489.44 mW, 474.67 mW is
+the eight partitions at the 59.33 mW of the partition's own run.
 Both analyses are static with ideal supplies at the pins, the M9 pins at the
 top and the M6 pins of the partition. Drop in the bumps, the chip's grid
 above M9 and the package is in neither figure, and the two shares already

@@ -392,9 +392,11 @@ run beside it. The partition's sign-off run of chan-11 on the same layout
 ran all 12 runs of the partition's bench on the synthesized and the final
 netlist, three of them BIST sessions (two with a planted fault), and passed
 24 of 24 from four start states (``build/signoff/tlc_chan/report.json``,
-check gatesim, verdict PASS). The cluster's sign-off on the final layout had
-not finished, so its bench runs on the gate-level netlists are not reported
-here.
+check gatesim, verdict PASS). The cluster's sign-off run of top-08
+(``make signoff`` at d7a620f) ran the 12 runs of the cluster bench, five of
+them BIST sessions (four with planted faults), on the synthesized and the
+final netlist, each from four start states, and passed 24 of 24
+(``build/signoff/tlc_cluster/report.json``, check gatesim, verdict PASS).
 
 Not run
 -------
