@@ -12,6 +12,12 @@ synthesis_run = $(STEP_TIMER) $(SYNTHESIS) tools/synth.tcl
 layout_run    = $(STEP_TIMER) $(LAYOUT) $(1)
 equivalence_run = $(STEP_TIMER) tools/equiv.sh
 
+# GRID WARNINGS
+# A strap that the grid generator leaves without vias to the layer above is only a warning in
+# its log, and the supply then reaches that strap through the rails alone. The grid stage fails
+# on any such line, and on a missing log.
+grid_log_check = ! grep -H -m 5 'PDN-0110' $(1)
+
 # GATE-LEVEL SIMULATION
 # Final netlists with the kit's cell models, in four states from X. Specify blocks stay off,
 # so every cell is zero delay, and the run is held to four threads.
