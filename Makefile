@@ -127,6 +127,7 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb $(call stamp,flow/3_scan.t
 
 $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb $(call stamp,flow/4_pdn.tcl flow/$(LEVEL)/pdn.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/4_pdn.tcl) > $(BUILD_DIR)/4_pdn.log 2>&1 || (tail -20 $(BUILD_DIR)/4_pdn.log; exit 1)
+	$(call grid_log_check,$(BUILD_DIR)/4_pdn.log) || { echo "grid stage: FAIL, straps without vias to the layer above"; exit 1; }
 	tail -1 $(BUILD_DIR)/4_pdn.log
 
 $(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_pdn.odb $(call stamp,flow/5_1_global.tcl) $(STAGE_INPUTS)
