@@ -84,8 +84,9 @@ of the cluster testbench ``tlc_cluster_tb test=...``.
      - At about 2.8 W/mm\ :sup:`2` the top drops about 2.1% to 2.4%, above
        its planned 2.0%, while a partition drops about 0.35% of its 1.0%.
      - serious
-     - The 3% is shared as 0.6% in a partition and 2.4% in the top, and the
-       top's check uses the real bump positions.
+     - The 3% is shared as 0.6% in a partition and 2.4% in the top. The
+       chip has given no bump map, so the top's check feeds its grid at the
+       M9 supply pins (1.11% and 1.08% on top-08).
      - the sign-off drop check
    * - 9
      - Raising ``mbist_mode`` with writes pending switched the macros to the
@@ -116,7 +117,7 @@ of the cluster testbench ``tlc_cluster_tb test=...``.
        about 1.5 mm, not 1.2.
      - minor
      - The first estimate became 170 by 85 um, and the outline is now set
-       from placement (a 194.94 by 97.47 um core). Cells are counted as
+       from placement (a 187.92 by 93.96 um core on chan-11). Cells are counted as
        placed with the top's port buffers apart, and the relays and trunk are
        planned for the whole row.
      - placement runs in runs/, the floorplan check in CI
@@ -201,10 +202,11 @@ of the cluster testbench ``tlc_cluster_tb test=...``.
        from the mean arrival, gain, by about 13 to 25 ps.
      - moderate
      - The gain was measured rather than estimated. With the same partition
-       and flow, the west entry missed setup by 24.9 ps and hold by 14.1 ps
-       at the top and placed 56,445 top cells, against +12.5 ps, +7.5 ps and
-       34,712 cells with the south entry. The derate cost on the worst input
-       port path fell from about 104 to 85 ps at the slow corner.
+       and flow, the west entry missed setup by 30.7 ps and hold by 2.7 ps
+       in flat timing and placed 56,445 top cells, against +4.2 ps, +11.3 ps
+       and 43,762 cells with the south entry (top-07w and top-07a). The
+       derate cost on the worst input port path fell from 112 to 87 ps at
+       the slow corner.
      - ``make flat-timing``, runs/top-07.rst
    * - 22
      - The plan did not say where the top's own registers branch off the tree

@@ -13,8 +13,8 @@ asynchronous to it.
 The ports, registers and handshakes are specified in the Interface document
 and the test modes in the BIST and scan note. Figures below name the run or
 report they come from. Both layouts are built on the RTL of 486341d. The
-partition's is run chan-11, the layout of commit ba87291, which later commits
-rebuild unchanged. The cluster's is run top-08, the layout of commit d7a620f.
+partition's is run chan-11, first built at commit ba87291 and rebuilt
+unchanged at d7a620f. The cluster's is run top-08, the layout of commit d7a620f.
 
 
 Outline
@@ -172,7 +172,7 @@ of their mean at every corner, inside the 30 ps that the plan allows.
 Inside a partition the clock takes a further 240.3, 179.9 and 145.3 ps (SS,
 TT, FF) from its pin to the mean register, and the partition's port
 registers lie within 5.5 ps of that mean at every corner. These are the
-figures of the partition's sign-off run of chan-11 at ba87291
+figures of the partition's sign-off run of chan-11 at d7a620f
 (``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
 ``build/signoff/tlc_chan/report.json``, verdict PASS).
 
@@ -322,7 +322,7 @@ add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
 Level        Share  ``VDD``                 ``VSS``                 Run
 ===========  =====  ======================  ======================  ======================================
 top          2.4%   1.11% (7.80 mV)         1.08% (7.56 mV)         cluster sign-off, layout of d7a620f
-partition    0.6%   0.49% (3.46 mV)         0.42% (2.96 mV)         partition sign-off, layout of ba87291
+partition    0.6%   0.49% (3.46 mV)         0.42% (2.96 mV)         partition sign-off, layout of d7a620f
 ===========  =====  ======================  ======================  ======================================
 
 The percentages are of 0.7 V at the typical corner, with the sign-off
@@ -332,7 +332,7 @@ workload's power.
 Level        Power, TT workload     Run
 ===========  =====================  ======================================
 cluster      489.44 mW              cluster sign-off, layout of d7a620f
-partition    59.33 mW               partition sign-off, layout of ba87291
+partition    59.33 mW               partition sign-off, layout of d7a620f
 ===========  =====================  ======================================
 
 The partition's figures are those of ``build/signoff/tlc_chan/report.json``

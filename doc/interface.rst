@@ -716,8 +716,11 @@ DRAM read. When that entry reaches the head of its bank, it holds the bank's
 drain until the refill arrives. With writes alternating banks at one beat
 per cycle, a bank takes a line every four cycles, so with ``PEND_DEPTH``
 entries and a DRAM read of L cycles the write stream stops for about
-L - 4(``PEND_DEPTH`` - 1) cycles. At 24 entries and a loaded read of about
-150 cycles, the bank fills after 92 cycles and writes stop for about 58.
+L - 4(``PEND_DEPTH`` - 1) cycles. At 16 entries and a loaded read of about
+150 cycles, the bank fills after 60 cycles and writes stop for about 90. The
+partition's sign-off bench, with its own DRAM model, measured 111 stalled
+cycles in its RMW run (``bench_rmw_stall_cycles``, ``make signoff`` at
+d7a620f).
 This is accepted, and the throughput figure is measured without tag-update
 misses in flight.
 

@@ -544,14 +544,15 @@ Edge         Pins                 Count  Order
 north        fabric               649    west to east: write, tag update, read,
                                          response
 south        channel              670    west to east: read data, read command, write
-west         test and             87     south to north: BIST commands, BIST
+west         test and             103    south to north: BIST commands, BIST
              configuration               records, error pulses, ``clk``, reset and
                                          mode pins, ``scan_in``, ``scan_out``
 ===========  ===================  =====  ==============================================
 
 Both macro types block M4 along the west edge, so the west pins lie only
 between the tag and data macros. With the halos this window runs from 13.2
-to 48.67 um above the core's south edge, and ``clk`` sits at its middle.
+to 48.67 um above the core's south edge, and ``clk`` sits in the middle of
+the pins (y = 30.25 um on the die).
 
 Top outline
 -----------
@@ -618,18 +619,19 @@ bumps on M9.
 Drops in the two levels add, so the specification's 3% per rail is shared
 out as 0.6% in a partition and 2.4% in the top. A partition fed over all its
 M6 pins drops 0.49% on VDD and 0.42% on VSS at the sign-off workload's
-59.3 mW (chan-11, partition sign-off run at the layout of ba87291). The top, at about 2.8 W/mm\ :sup:`2` and fed from
-bumps 50 um apart, drops about 2.1% to 2.4%, so it takes the larger share.
+59.3 mW (chan-11, ``make signoff`` at d7a620f). The top, at about 2.8 W/mm\ :sup:`2`,
+was estimated at 2.1% to 2.4% when fed from bumps 50 um apart, so it takes the
+larger share. Fed at its M9 pins, it drops 1.11% on VDD and 1.08% on VSS in
+sign-off (top-08).
 Sign-off's drop check feeds the top's grid at every one of its M9 supply pins
-(150 of each net), not at bump positions, which the chip has not given, so the
+(149 of VDD and 150 of VSS), not at bump positions, which the chip has not given, so the
 top's figure leaves out the drop between the bumps and those pins. Macro power is taken as
 9 mW per 64x256 and 2 mW per 32x46, so both drop figures are estimates.
 
 Clock structure
 ---------------
 
-The partition's clock pin is on the west edge, in the middle of the pin
-window, and its tree is built by the clock tree step, with the SRAM clock
+The partition's clock pin is on the west edge, in the middle of its pins, and its tree is built by the clock tree step, with the SRAM clock
 pins on the register tree.
 
 The top's ``clk`` enters on the south edge on M5, under the middle of the
@@ -700,8 +702,8 @@ registered at both ends and carry no budget of their own. The APB outputs
 are flops loaded at the end of the setup phase, because 5 ns in and 5 ns
 out of a 10 ns period leave nothing for a path from port to port.
 
-The paths through SRAM pins kept +58.9 ps at the partition's placement,
-above the 47 ps needed. That figure rests on the abstract SRAM models, so it
+The paths through SRAM pins keep 98.7 ps into and 81.4 ps out of the SRAMs
+on the final partition (``make targets`` at d7a620f), above the 47 ps needed. That figure rests on the abstract SRAM models, so it
 is an estimate.
 
 
@@ -721,7 +723,8 @@ Level                        Synthesized cells  Placed cells   Macros
 ===========================  =================  =============  ======================
 
 The counts are those of the final layouts on the RTL of 486341d, chan-11
-(layout of commit ba87291) and top-08 (layout of commit d7a620f). The
+(built at ba87291 and again, unchanged, at d7a620f) and top-08 (layout of
+commit d7a620f). The
 synthesized counts are of their flat netlists (35,812 and 6,266 instances
 with the macros).
 
@@ -827,7 +830,8 @@ and the top instantiates ``tlc_chan`` without a parameter override.
 Risks
 =====
 
-* The partition is about 70% larger than the specification's 27,000 cells.
+* The partition synthesizes to 35,808 cells, a third more than the
+  specification's 27,000, and places to 44,402.
   The codec units alone (reducer, encoder, decoder and collar) come to about
   16,000, and the fixed decoder latency and the encoder's spare half-line
   register account for most of their flops. The outline, the chain count and

@@ -240,8 +240,8 @@ Every flop apart from the four of the two reset synchronizers is a scan flop
 stitches the chains by location after the first global placement. The chain
 list of a level is ``5_2_stitch.chains`` in its build folder, and the
 cluster's list holds the partitions' chains as well as its own. The figures
-below are read from the lists of the final layouts, chan-11 (commit
-ba87291) and top-08 (commit d7a620f).
+below are read from the lists of the final layouts, chan-11 and top-08
+(``make signoff`` at d7a620f).
 
 =======================  =====  ==========================  ======================  ========
 Chains                   Count  Ports                       Flops a chain           Clock
