@@ -6,6 +6,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/$(LEVEL)
 SDC          ?= constraints/$(LEVEL).$(MODE).sdc
 
+# With ECO_START set, the build is the functional ECO named by ECO on that build's final
+# database (see ECO below).
+ECO       ?= e1
+ECO_START ?=
+
 # A sub-make for the other level inherits the values that its parent exported. Those that
 # follow the level are derived again unless the command line gives them.
 ifeq ($(origin BUILD_DIR),environment)
@@ -164,9 +169,17 @@ $(BUILD_DIR)/6_4_fill.odb: $(BUILD_DIR)/6_3_route.odb $(call stamp,flow/6_4_fill
 	$(call layout_run,flow/6_4_fill.tcl) > $(BUILD_DIR)/6_4_fill.log 2>&1 || (tail -20 $(BUILD_DIR)/6_4_fill.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_4_fill.log
 
+ifeq ($(ECO_START),)
 $(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_fill.odb $(call stamp,flow/6_5_eco.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_5_eco.tcl) > $(BUILD_DIR)/6_5_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/6_5_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_5_eco.log
+else
+# A functional ECO takes the place of the last repair, on the final database of ECO_START.
+$(BUILD_DIR)/6_5_eco.odb: $(ECO_START)/6_final.odb $(call stamp,eco/$(ECO).tcl) $(STAGE_INPUTS)
+	mkdir -p $(BUILD_DIR)
+	ECO_START=$(ECO_START) $(call layout_run,eco/$(ECO).tcl) > $(BUILD_DIR)/6_5_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/6_5_eco.log; exit 1)
+	tail -1 $(BUILD_DIR)/6_5_eco.log
+endif
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb $(call stamp,flow/6_final.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_final.tcl) > $(BUILD_DIR)/6_final.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
@@ -240,27 +253,67 @@ HANDOFF_VIEWS := views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
 handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
   $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc image
 
+# ECO
+# A functional fix on the signed-off cluster. Its RTL change is a patch in eco/, applied to a
+# copy of rtl/, and its layout change a script in eco/ that starts from the cluster's final
+# database, which make still builds from the frozen RTL and scripts. The fixed cluster gets
+# its own build folder, with the synthesis of the patched RTL that equivalence compares
+# against, and the usual final stages, GDS and views.
+ECO_TREE  := build/eco_$(ECO)
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
+ECO_BUILD := build/tlc_cluster_$(ECO)
+.PHONY: eco-rtl eco-cluster
+eco-rtl: $(ECO_TREE)/rtl/.patched
+$(ECO_TREE)/rtl/.patched: $(wildcard rtl/*.sv) eco/$(ECO).patch
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl $(ECO_TREE)/rtl
+	patch -p1 -d $(ECO_TREE) < eco/$(ECO).patch
+	touch $@
+
+eco-cluster: eco-rtl
+	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) ECO_START=build/tlc_cluster RTL_FILES="$(ECO_RTL_FILES)" \
+	  synth handoff
+
+# Own checks of the fixed cluster: the erratum's directed bench on the patched RTL (the final
+# netlist is proved equal to it by sign-off), the gate-level checks on its final netlist, whose
+# chains the ECO leaves as they were, and flat timing.
+.PHONY: eco-checks
+eco-checks: eco-rtl
+	$(MAKE) bist-irq-reset RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
+	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) GATE_CHAINS=build/tlc_cluster/5_2_stitch.chains gate-sim gate-bist
+	$(MAKE) flat-timing CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO)
+
 # SIGN-OFF
 # Both levels from a clean build, then the sign-off runs and the project's own checks: scan
 # shift and reset simulations on both final netlists, the BIST session on them, flat timing,
 # the views against flat timing and the targets. The cluster's run reads the partition's, so
 # they go one after the other, and the own checks run beside the cluster's. SIGNOFF_FLAGS
 # takes --record or --release.
+# The ECO's run reads the cluster's record, which only the cluster's own run writes.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
+ECO_SIGNOFF_FLAGS := $(filter-out --record,$(SIGNOFF_FLAGS))
 signoff:
-	rm -rf build/tlc_chan build/tlc_cluster
+	rm -rf build/tlc_chan build/tlc_cluster $(ECO_BUILD) $(ECO_TREE)
 	$(MAKE) LEVEL=tlc_chan handoff
 	$(MAKE) LEVEL=tlc_cluster handoff
+	$(MAKE) eco-cluster
 	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
 	signoff run signoff/tlc_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_cluster.log 2>&1 & \
+	cluster=$$!; \
+	signoff run signoff/tlc_cluster.toml -D variant=$(ECO) --out build/signoff/tlc_cluster_$(ECO) -j $(SIGNOFF_JOBS) \
+	  $(ECO_SIGNOFF_FLAGS) > build/signoff_cluster_$(ECO).log 2>&1 & \
+	eco=$$!; \
 	status=0; \
 	$(MAKE) LEVEL=tlc_chan gate-sim || status=1; \
 	$(MAKE) LEVEL=tlc_cluster gate-sim gate-bist || status=1; \
 	$(MAKE) flat-timing targets view-check || status=1; \
-	wait $$! || status=1; \
-	tail -3 build/signoff_cluster.log; exit $$status
+	$(MAKE) eco-checks || status=1; \
+	wait $$cluster || status=1; \
+	wait $$eco || status=1; \
+	tail -3 build/signoff_cluster.log build/signoff_cluster_$(ECO).log; exit $$status
 
 # CHECKS
 EQUIV_NETLIST ?= $(BUILD_DIR)/5_place.v

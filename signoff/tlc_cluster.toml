@@ -1,10 +1,9 @@
-include = "signoff/tlc_cluster.limits.toml"
-design = "designs/tlc_cluster.json"
+# The design, its files and what it leaves unchanged follow the variant: base is the
+# signed-off cluster, and e1 the functional ECO on it (-D variant=e1).
+include = ["signoff/tlc_cluster.limits.toml", "signoff/tlc_cluster.$variant.toml"]
 
-[files]
-synth = "build/tlc_cluster/1_synth.v"
-def = "build/tlc_cluster/6_final.def"
-gds = "build/tlc_cluster/6_final.gds"
+[vars]
+variant = "base"
 
 # MACROS
 [[macro]]

@@ -248,6 +248,7 @@ module bist_irq_reset_tb;
     if (apb_irq !== 1'b1) begin
       miss($sformatf("no apb_irq within %0d ns of bist_start", SESSION_LIMIT_NS));
       $display("bist_irq_reset: FAIL, session did not end (%s)", setting);
+      $display("BENCH FAIL");
       $finish;
     end
     $display("bist_irq_reset: session apb_irq at %s", ns($realtime));
@@ -295,6 +296,7 @@ module bist_irq_reset_tb;
                ns(first_rise), ns(first_rise - release_time), irq, setting);
     else
       $display("bist_irq_reset: FAIL, %0d misses, IRQ %h (%s)", misses, irq, setting);
+    $display(misses == 0 ? "BENCH PASS" : "BENCH FAIL");
     $finish;
   end
 
