@@ -296,7 +296,10 @@ module bist_irq_reset_tb;
                ns(first_rise), ns(first_rise - release_time), irq, setting);
     else
       $display("bist_irq_reset: FAIL, %0d misses, IRQ %h (%s)", misses, irq, setting);
-    $display(misses == 0 ? "BENCH PASS" : "BENCH FAIL");
+    if (misses == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
     $finish;
   end
 
