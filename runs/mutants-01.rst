@@ -80,8 +80,8 @@ Mutant      Verdict                           Test or proof                     
 chan 10     timing only, open                 none (drain pick one cycle early)      direct
 chan 93     equivalent under the fabric       ``fab_in_beat1_any_entry``, pdr        list run
             write rule (fabric input, banks)
-chan 98     open, proof undecided             ``rmw_read_done_any_phase``, pdr       list run
-cluster 12  open, proof undecided             ``reducer_code_valid_high``, pdr       list run
+chan 98     equivalent (two-way miter)        ``rmw_read_done_any_phase``, pdr       long run
+cluster 12  equivalent (two-way miter)        ``reducer_code_valid_high``, pdr       long run
 cluster 22  equivalent (``tlc_reset_sync``)   ``reset_sync_mode_n_low``, checker     list run
 cluster 28  timing only, open                 none (bank 1 tag port one cycle late)  direct
 cluster 95  equivalent (decoder, valid data)  ``decoder_out_data_any_cycle``, pdr,   list run
@@ -180,7 +180,6 @@ Still open
 - Chan 10 and cluster 28 change only the timing of the drain (and of line info in bank 1), for
   which the Interface document gives no bound. A port-level kill needs such a rule, or a check
   of the drain order against a cycle model, which the bench does not have.
-- Chan 98 and cluster 12, whose proofs end undecided once the miter compares both ways (below).
 
 Both directions
 ---------------
@@ -210,4 +209,21 @@ from the Makefile, 9 passed and 2 failed, in 45 minutes.
   and the line info (``li_req``, ``li_bank``, ``li_entry``, ``line_done``), the outputs through
   which line completion shows, and leaves the banks' room flags free, since with the 16-entry
   state tables in the loop the proof did not finish in 25 minutes.
+
+Longer budget
+-------------
+
+The two undecided rows were run again, each alone, with a budget of 7,200 s
+(``EQUIV_BUDGET=7200 scripts/mutant_proofs.sh LIST DIR`` with the row of each, on the RTL of
+486341d, with the two-way miter of c31426a). Both proved:
+
+====================================  =======================  ===========
+Row                                   Verdict                  Time
+====================================  =======================  ===========
+``reducer_code_valid_high``           EQUIVALENT, pdr          1,573 s
+``rmw_read_done_any_phase``           EQUIVALENT, pdr          2,202 s
+====================================  =======================  ===========
+
+Chan 98 and cluster 12 are therefore proved equivalent, and the script's default budget is now
+3,600 s. Chan 10 and cluster 28 remain open.
 

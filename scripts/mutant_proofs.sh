@@ -8,6 +8,9 @@ cd "$(dirname "$0")/.."
 
 list=$1
 work=$2
+
+# The two-way miters of the reducer and RMW rows prove in 26 and 37 minutes.
+export EQUIV_BUDGET=${EQUIV_BUDGET:-3600}
 mkdir -p "$work"
 passed=0
 failed=0
