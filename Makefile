@@ -280,7 +280,7 @@ eco-cluster: eco-rtl
 # chains the ECO leaves as they were, and flat timing.
 .PHONY: eco-checks
 eco-checks: eco-rtl
-	$(MAKE) bist-irq-reset RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
+	$(MAKE) bist-irq-reset bist-irq-sweep RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
 	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) GATE_CHAINS=build/tlc_cluster/5_2_stitch.chains gate-sim gate-bist
 	$(MAKE) flat-timing CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO)
 

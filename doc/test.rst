@@ -213,9 +213,16 @@ Restrictions
   (``make bist-irq-reset``) shows a second ``apb_irq`` at 941 ps and 10 ns
   with resets of 4 and 40 ``clk`` cycles (at 2,948 ns, 27 ns after the
   release of the 40-cycle reset) and at 2 ns and 13.3 ns with 4 cycles.
-  Resets of 52 cycles and more showed none at 941 ps and 10 ns. The RTL is
-  frozen, so the testbench stays in as a listed miss and software must clear
-  ``IRQ.bist_done`` after that reset, as step 7 says.
+  Resets of 52 cycles and more showed none at 941 ps and 10 ns. The cluster
+  of release 1.0 has this erratum, and on it software must clear
+  ``IRQ.bist_done`` after that reset, as step 7 says. ECO e1 removes it. The
+  APB side keeps its block for one more ``pclk`` cycle (``apb_block_q`` in
+  ``tlc_xing_result``), so that the cleared toggle is taken while the result
+  strobe is still held off. On the frozen RTL ``make bist-irq-reset`` fails 3
+  of 3 runs and ``make bist-irq-sweep`` (seven ``pclk`` phases, resets of 4 to
+  52 cycles, two delays) fails 56 of 70, every run with a reset under 52
+  cycles. On the RTL of ECO e1 both pass, 3 of 3 and 70 of 70
+  (``make eco-checks``).
 
 Functional traffic
 ------------------

@@ -40,3 +40,13 @@ bist-irq-reset:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "bist-irq-reset: PASS"; \
 	else echo "bist-irq-reset: FAIL, $$failed of $(words $(BIST_IRQ_RUNS)) runs"; exit 1; fi
+
+# The sweep takes seven phases of pclk against clk, five reset lengths and two delays from the
+# IRQ clear, 70 runs.
+BIST_IRQ_SWEEP := $(foreach phase,0.3 1.7 3.217 4.9 6.1 7.77 9.4,$(foreach cycles,4 9 17 40 52,$(foreach delay,0 3,\
+  p$(phase)-r$(cycles)-d$(delay):+phase_ns=$(phase):+reset_cycles=$(cycles):+reset_delay=$(delay))))
+
+.PHONY: bist-irq-sweep
+bist-irq-sweep:
+	$(MAKE) --no-print-directory bist-irq-reset BIST_IRQ_RUNS="$(BIST_IRQ_SWEEP)" DIRECTED_DIR=$(DIRECTED_DIR)/sweep
+
