@@ -278,11 +278,13 @@ eco-cluster: eco-rtl
 # Own checks of the fixed cluster: the erratum's directed bench on the patched RTL (the final
 # netlist is proved equal to it by sign-off), the gate-level checks on its final netlist, whose
 # chains the ECO leaves as they were, and flat timing.
-.PHONY: eco-checks
-eco-checks: eco-rtl
-	$(MAKE) bist-irq-reset bist-irq-sweep RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
+.PHONY: eco-checks eco-checks-rtl
+eco-checks: eco-checks-rtl
 	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) GATE_CHAINS=build/tlc_cluster/5_2_stitch.chains gate-sim gate-bist
 	$(MAKE) flat-timing CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO)
+
+eco-checks-rtl: eco-rtl
+	$(MAKE) bist-irq-reset bist-irq-sweep RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
 
 # SIGN-OFF
 # Both levels from a clean build, then the sign-off runs and the project's own checks: scan
