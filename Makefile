@@ -222,18 +222,20 @@ $(MODE_SDCS): $(BUILD_DIR)/$(LEVEL).%.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)
 # The cluster's Liberty views against its flat timing, and its abstract against its routed
 # DEF. Nothing is built here. The sessions run with the partition's library lists, in which
 # tlc_chan links to its netlist, and CHECK_VIEW_DIR and CHECK_LEF may name spoiled copies.
-CHECK_DIR      ?= build/check_views
-CHECK_VIEW_DIR ?= build/tlc_cluster
+CHECK_DIR         ?= build/check_views
+CHECK_CLUSTER_DIR ?= build/tlc_cluster
+CHECK_VIEW_DIR    ?= $(CHECK_CLUSTER_DIR)
 CHECK_LEF      ?= $(CHECK_VIEW_DIR)/tlc_cluster.lef
-check_views_session = VIEW_SOURCE=$(1) CLUSTER_DIR=build/tlc_cluster CHECK_DIR=$(CHECK_DIR) CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) \
+check_views_session = VIEW_SOURCE=$(1) CLUSTER_DIR=$(CHECK_CLUSTER_DIR) CHECK_DIR=$(CHECK_DIR) CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) \
   timeout 1800 $(call layout_run,flow/check_views.tcl) > $(CHECK_DIR)/$(1).log 2>&1
 .PHONY: check-views check-views-sessions
 ifeq ($(LEVEL),tlc_cluster)
 check-views:
 	mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/*.results
-	-$(MAKE) --no-print-directory LEVEL=tlc_chan CHECK_DIR=$(CHECK_DIR) CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) check-views-sessions
-	python3 scripts/check_views.py --dir $(CHECK_DIR) --lef $(CHECK_LEF) --def build/tlc_cluster/6_final.def
+	-$(MAKE) --no-print-directory LEVEL=tlc_chan CHECK_DIR=$(CHECK_DIR) CHECK_CLUSTER_DIR=$(CHECK_CLUSTER_DIR) \
+	  CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) check-views-sessions
+	python3 scripts/check_views.py --dir $(CHECK_DIR) --lef $(CHECK_LEF) --def $(CHECK_CLUSTER_DIR)/6_final.def
 else
 check-views:
 	@echo "check-views checks the cluster's views: run it with LEVEL=tlc_cluster"; exit 1
@@ -277,11 +279,12 @@ eco-cluster: eco-rtl
 
 # Own checks of the fixed cluster: the erratum's directed bench on the patched RTL (the final
 # netlist is proved equal to it by sign-off), the gate-level checks on its final netlist, whose
-# chains the ECO leaves as they were, and flat timing.
+# chains the ECO leaves as they were, flat timing, and its views against both.
 .PHONY: eco-checks eco-checks-rtl
 eco-checks: eco-checks-rtl
 	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) GATE_CHAINS=build/tlc_cluster/5_2_stitch.chains gate-sim gate-bist
 	$(MAKE) flat-timing CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO)
+	$(MAKE) check-views LEVEL=tlc_cluster CHECK_CLUSTER_DIR=$(ECO_BUILD) CHECK_DIR=build/check_views_$(ECO)
 
 eco-checks-rtl: eco-rtl
 	$(MAKE) bist-irq-reset bist-irq-sweep RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
