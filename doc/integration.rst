@@ -16,6 +16,16 @@ report they come from. Both layouts are built on the RTL of 486341d. The
 partition's is run chan-11, first built at commit ba87291 and rebuilt
 unchanged at d7a620f. The cluster's is run top-08, the layout of commit d7a620f.
 
+Release 1.0 hands off top-08 as built by ``make handoff LEVEL=tlc_cluster``.
+ECO e1 (``runs/eco-e1.rst``) fixes erratum E1 of that release with one
+register and three gates in the APB clock domain, placed and routed on
+top-08. ``make eco-cluster`` builds its GDS, netlist, SPEF, Liberty views,
+abstract and mode constraints in ``build/tlc_cluster_e1``. Its ports, pins,
+pin order, outline, placement and clock tree are those of top-08 (sign-off's
+frozen check), and its views pass the same check against its own flat timing
+and routed layout, so every figure in these notes holds for both. A chip that
+takes ECO e1 reads its views in place of the release's.
+
 
 Outline
 =======
