@@ -17,18 +17,48 @@ partitions 1 to 7 for the home agent. The routed partition is in
 
 ## Release 1.0
 
-Release 1.0 is not yet named. Commit d7a620f passed `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout: SIGNOFF PASS for `tlc_chan`
-(28 checks) and `tlc_cluster` (29 checks), with every own check passing
-(`runs/signoff/`, `runs/signoff-01.rst`). The partition's `signoff run
---release` passed (29 checks). The cluster's release run has not been made,
-and the erratum and open mutants below stand against the release.
+Release 1.0 is commit ba93a30 (RTL of 486341d, layouts chan-11 and top-08).
+A clean checkout of it passed `make signoff SIGNOFF_FLAGS=--release`:
+SIGNOFF PASS with the release bars for `tlc_chan` (29 checks) and
+`tlc_cluster` (30 checks), the lock and the records compared, and every own
+check passing (`runs/signoff/`, `runs/signoff-02.rst`).
+
+Release 1.0 carries one listed erratum, E1: the core reset that returns the
+cluster from BIST mode can set `IRQ.bist_done` a second time. The README of
+the release commit lists it, and since 190b999 it also stands in
+`signoff/pending` under the own check that shows it (`bist-irq-reset`).
+Software clears the bit after that reset (BIST and scan description,
+Restrictions). ECO e1 below removes it.
+
+## ECO e1
+
+ECO e1 holds the BIST result strobe off for one `pclk` cycle after the APB
+side's reset block ends (`eco/e1.patch` on a copy of the frozen RTL,
+`eco/e1.tcl` on the final database of top-08, `runs/eco-e1.rst`). It adds
+one register and three gates, moves no cell and changes no port, pin or
+clock tree cell. `make eco-cluster` builds it and its views in
+`build/tlc_cluster_e1`, and `signoff run signoff/tlc_cluster.toml -D
+variant=e1` signs it off with a frozen check against top-08.
+Its sign-off run on the layout of 39b66b8 (the bench fix of 637a235 aside)
+had passed 21 checks when this README was written, among them frozen (4
+cells added, none moved, 15 nets rerouted), equivalence to the resynthesized
+and to the patched RTL, bench, gate-level bench (24 of 24), coverage, mutants
+(27 of 30 and 19 of 20), LVS, crossings, power and slack (63 of 63
+items). IR drop, DRC and the constraint checks were still running
+(`runs/eco-e1.rst`).
+The erratum's directed bench passes 3 of 3 runs and its 70-run sweep 70 of
+70 on the ECO's RTL (56 of 70 fail on the frozen RTL), and the own checks on
+its final netlist pass (`make eco-checks`). A release of the fixed cluster
+needs a clean `make signoff SIGNOFF_FLAGS=--release`, which now builds and
+signs off the ECO too, and has not been run.
 
 ## Targets and results
 
-Figures from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit d7a620f (RTL of 486341d, layouts chan-11 and top-08), the sign-off
-runs inside it and the project's own checks that it ran. Figures that rest on
+Figures from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit ba93a30, release 1.0 (RTL of 486341d, layouts chan-11 and top-08),
+the sign-off runs inside it and the project's own checks that it ran. The
+record run of d7a620f gave the same figures. The cell census
+(`make cell-census`) is of the same layouts, built at d7a620f. Figures that rest on
 the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 | target | specification | measured | run |
@@ -62,25 +92,17 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 ## Open items
 
-- Erratum: the core reset that returns the cluster from BIST mode to
-  functional mode can set `IRQ.bist_done` a second time, which the Interface
-  document does not allow (it sets the bit only when a session finishes).
-  `make bist-irq-reset` shows it at 941 ps and 10 ns with resets of 4 and 40
-  cycles, and it fails on the frozen RTL as a listed miss. Software clears
-  the bit again after that reset (BIST and scan description, Restrictions).
-  A fix in `tlc_xing_result` would be a functional ECO.
+- Erratum E1 in release 1.0 (above): `make bist-irq-reset` fails 3 of 3
+  runs on the frozen RTL, a listed miss in `signoff/pending`. ECO e1 fixes
+  it and is not released yet.
 - Mutants that survive the sign-off's draws and are neither caught by a test
-  nor proved equivalent (`runs/mutants-01.rst`):
-  - partition `tlc_chan.sv:358` and cluster `tlc_read_path.sv:330`, which
-    change only when the drain picks an entry (the Interface document bounds
-    neither);
-  - partition `tlc_rmw.sv:214` and the reducer's `code_valid` in the cluster,
-    whose property proofs end undecided at 900 s since the proof's miter
-    compares both directions (an earlier one-way miter had proved them).
-
-  Proved equivalent: `tlc_fab_in.sv:192` under the fabric write rule, the
-  reset bypass, and the decoder's `fix_valid` with one written step. The
-  March element-0 mutant of an earlier draw is caught by the cluster bench.
+  nor proved equivalent (`runs/mutants-01.rst`): partition `tlc_chan.sv:358`
+  and cluster `tlc_read_path.sv:330`, which change only when the drain picks
+  an entry (the Interface document bounds neither). Proved equivalent:
+  partition `tlc_rmw.sv:214` and the reducer's `code_valid` in the cluster
+  (two-way miter, 2,202 and 1,573 s), `tlc_fab_in.sv:192` under the fabric
+  write rule, the reset bypass, and the decoder's `fix_valid` with one
+  written step. The March element-0 mutant of an earlier draw is caught by the cluster bench.
 - The partition's 54% is held at placement (53.91%). The clock tree, hold
   buffers and repairs bring the routed partition to 56.4%.
 - The planned partition size of 27,000 cells is not reachable: every
@@ -101,9 +123,10 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
   on `ch6_wr_ready` into partition 6's encoder at SS), the closest margin of
   the cluster. The sign-off, which reads the partitions by their views, gives
   +4.1 ps setup and +7.8 ps hold over 63 items.
-- Nothing in the flow fails on the grid generator's warnings. The strip's
-  missing VDD vias were reported in the grid stage's log (124 warnings) and
-  found only by the sign-off's IR check (`runs/signoff-01.rst`).
+- The grid stage now fails on a strap left without vias to the layer above
+  (since 0530161). Before, the strip's missing VDD vias of ba87291 were
+  reported only as warnings and found by the sign-off's IR check
+  (`runs/signoff-01.rst`).
 
 ## Hand-off
 
@@ -135,7 +158,8 @@ summary lines of the last sign-off runs are in `runs/signoff/`.
 
 The test command, which CI runs, is `make ci` (`scripts/ci.sh`). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, the partition flow through placement with its constraint and
+levels, the bench of ECO e1 and the erratum's directed bench and sweep on
+its RTL, the partition flow through placement with its constraint and
 floorplan checks and the equivalence proof, the partition's routing and
 views, the cluster's placement, and the early constraint checks of both
 levels on their placed layouts.
@@ -146,17 +170,20 @@ levels on their placed layouts.
   content of a file they read changes. The long stages run on 8 threads and
   the rest on `THREADS` (4 by default); a stage repeats exactly only at the
   same count, and two clean builds at these counts gave the same layouts.
-- `make signoff` rebuilds both levels from a clean checkout (about 25
-  minutes), runs the sign-off command on both (about 20 minutes for the
-  partition and 110 for the cluster on 8 cores) and the project's own checks
-  beside the cluster's run. `SIGNOFF_FLAGS` takes `--record` or `--release`.
+- `make signoff` rebuilds both levels and ECO e1 from a clean checkout
+  (about 25 minutes), runs the sign-off command on the partition, then on the
+  cluster and on ECO e1 side by side (about 20 minutes for the partition and
+  two hours for the cluster on 8 cores), and the project's own checks beside
+  them. `SIGNOFF_FLAGS` takes `--record` or `--release`.
 - Own checks: `make scan-shift`, `make reset-x` (either level),
   `make gate-bist`, `make flat-timing` and `make targets`, each with a
   `-cases` target that shows it failing on a spoiled input; `make
   view-check` (partition views against flat timing, seen failing on the
   views before they carried the derates) and `make check-views
   LEVEL=tlc_cluster` (seen failing on a spoiled copy of the views); `make
-  bist-irq-reset` (the listed erratum).
+  bist-irq-reset` and `make bist-irq-sweep` (erratum E1, failing on the
+  frozen RTL); `make eco-checks` (all of these on ECO e1).
+- `make eco-cluster` builds ECO e1 from the cluster's final database.
 - `make model` runs the protocol models (outside CI; needs the Debian
   package rumur).
 
