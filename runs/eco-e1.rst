@@ -55,4 +55,17 @@ Checks
   ``ch6_wr_ready``, +11.09 ps hold).
 - Sign-off: ``signoff run signoff/tlc_cluster.toml -D variant=e1``, with a ``[frozen]`` table
   against top-08 (ports, placement, pins, pin order, outline and clock tree, the new register
-  excepted) and the directed bench as an extra bench. Results below.
+  excepted) and the directed bench as an extra bench, in the project's tree at 637a235 on the
+  ECO build of 39b66b8 (``runs/signoff/tlc_cluster_e1.txt``). SIGNOFF FAIL, 30 of 31 checks
+  passed: setup +4.04 ps and hold +8.11 ps over 63 items, IR and power as top-08 (489.44 mW),
+  DRC and LVS clean, frozen 7 of 7 (4 cells added, 0 moved, 15 nets rerouted), equivalence and
+  RTL comparison with the patched RTL, 27 of 30 and 19 of 20 mutants. The record check failed
+  on ``excepted_endpoints``, 6,014 against the base cluster's 6,012: the variant is compared
+  with the base's record, and the new register's two endpoints are excepted like those of its
+  neighbours. The miss is listed in ``signoff/pending``. The fix is to name the variant
+  (``tlc_cluster-e1``) and record it with a ``--record`` run of its own, which was not done.
+- ``make check-views LEVEL=tlc_cluster CHECK_CLUSTER_DIR=build/tlc_cluster_e1``: PASS, views
+  between 9.98 ps worse and 4.39 ps better than flat timing, abstract as routed.
+- The first sign-off attempt stopped in coverage, because the directed bench printed its
+  verdict through a string ternary, which the sign-off's simulator printed as a number. The
+  bench prints two plain lines since 637a235.

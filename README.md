@@ -39,13 +39,16 @@ one register and three gates, moves no cell and changes no port, pin or
 clock tree cell. `make eco-cluster` builds it and its views in
 `build/tlc_cluster_e1`, and `signoff run signoff/tlc_cluster.toml -D
 variant=e1` signs it off with a frozen check against top-08.
-Its sign-off run on the layout of 39b66b8 (the bench fix of 637a235 aside)
-had passed 21 checks when this README was written, among them frozen (4
-cells added, none moved, 15 nets rerouted), equivalence to the resynthesized
-and to the patched RTL, bench, gate-level bench (24 of 24), coverage, mutants
-(27 of 30 and 19 of 20), LVS, crossings, power and slack (63 of 63
-items). IR drop, DRC and the constraint checks were still running
-(`runs/eco-e1.rst`).
+Its sign-off run (layout of 39b66b8, bench fix of 637a235) passed 30 of 31
+checks, among them frozen (4 cells added, none moved, 15 nets rerouted),
+equivalence to the resynthesized and to the patched RTL, bench, gate-level
+bench (24 of 24), coverage, mutants (27 of 30 and 19 of 20), LVS, DRC,
+crossings, IR drop, power and slack (+4.04 ps setup, +8.11 ps hold over 63
+items). It failed only the record check: the variant shares the base
+cluster's record, and its new register adds two excepted endpoints (6,014
+against 6,012). The ECO is therefore not signed off. The row stands in
+`signoff/pending`, and the e1 variant needs a name and a record of its own
+(`runs/signoff/tlc_cluster_e1.txt`, `runs/eco-e1.rst`).
 The erratum's directed bench passes 3 of 3 runs and its 70-run sweep 70 of
 70 on the ECO's RTL (56 of 70 fail on the frozen RTL), and the own checks on
 its final netlist pass (`make eco-checks`). A release of the fixed cluster
