@@ -23,7 +23,8 @@ top-08. ``make eco-cluster`` builds its GDS, netlist, SPEF, Liberty views,
 abstract and mode constraints in ``build/tlc_cluster_e1``. Its ports, pins,
 pin order, outline, placement and clock tree are those of top-08 (sign-off's
 frozen check), and its views pass the same check against its own flat timing
-and routed layout, so every figure in these notes holds for both. A chip that
+and routed layout. Its flat timing and clock arrivals equal top-08's, and its
+sign-off slacks differ by under 0.4 ps (``runs/eco-e1.rst``). A chip that
 takes ECO e1 reads its views in place of the release's.
 
 

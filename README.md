@@ -38,7 +38,7 @@ side's reset block ends (`eco/e1.patch` on a copy of the frozen RTL,
 one register and three gates, moves no cell and changes no port, pin or
 clock tree cell. `make eco-cluster` builds it and its views in
 `build/tlc_cluster_e1`, and `signoff run signoff/tlc_cluster.toml -D
-variant=e1` signs it off with a frozen check against top-08.
+variant=e1` runs its sign-off, with a frozen check against top-08.
 Its sign-off run (layout of 39b66b8, bench fix of 637a235) passed 30 of 31
 checks, among them frozen (4 cells added, none moved, 15 nets rerouted),
 equivalence to the resynthesized and to the patched RTL, bench, gate-level
