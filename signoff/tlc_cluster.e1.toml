@@ -1,3 +1,6 @@
+# The fixed cluster is its own design for the record: its figures stand in their own row.
+name = "tlc_cluster-e1"
+
 # ECO E1: the interrupt strobe of the BIST result is held off for one pclk cycle after the
 # APB side's block ends (eco/e1.patch, eco/e1.tcl).
 design = "designs/tlc_cluster_e1.json"
