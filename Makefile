@@ -249,11 +249,42 @@ check-views-sessions:
 	done
 
 # HAND-OFF
-# GDS, netlist, parasitics and constraints of the routed level, with its abstract and timing
-# views. The cluster also hands off each mode's constraints, which the chip reads.
+# With LEVEL given, the GDS, netlist, parasitics and constraints of that routed level, with its
+# abstract and timing views, in its build folder. The cluster also hands off each mode's
+# constraints, which the chip reads. `make handoff LEVEL=tlc_cluster` is release 1.0's cluster.
+#
+# Without LEVEL, the hand-off of the release: the partition's views, unchanged since 1.0, and
+# the fixed cluster's from the ECO build, once its views pass their check against its flat
+# timing and layout. Both are copied into one folder with their checksums.
 HANDOFF_VIEWS := views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
+RELEASE       := 1.1
+RELEASE_DIR   := build/handoff/release-$(RELEASE)
+.PHONY: release-handoff
+ifeq ($(origin LEVEL),file)
+handoff: release-handoff
+else
 handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_VIEWS) $(BUILD_DIR)/6_final.v \
   $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.sdc image
+endif
+
+# The files of a level's hand-off, as they are named in the release folder.
+handoff_files = 6_final.gds:$(1).gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib 6_final.v:$(1).v \
+  6_final.spef:$(1).spef 6_final.sdc:$(1).sdc $(if $(filter tlc_cluster,$(1)),$(foreach mode,$(SDC_MODES),$(1).$(mode).sdc))
+copy_handoff = mkdir -p $(RELEASE_DIR)/$(1) && for item in $(call handoff_files,$(1)); do \
+  from=$${item%%:*}; to=$${item\#*:}; cp $(2)/$$from $(RELEASE_DIR)/$(1)/$$to || exit 1; done
+
+release-handoff:
+	$(MAKE) LEVEL=tlc_chan handoff
+	$(MAKE) LEVEL=tlc_cluster handoff
+	$(MAKE) eco-cluster
+	$(MAKE) check-views LEVEL=tlc_cluster CHECK_CLUSTER_DIR=$(ECO_BUILD) CHECK_DIR=build/check_views_$(ECO)
+	rm -rf $(RELEASE_DIR)
+	$(call copy_handoff,tlc_chan,build/tlc_chan)
+	$(call copy_handoff,tlc_cluster,$(ECO_BUILD))
+	cd $(RELEASE_DIR) && { echo "# Release $(RELEASE) hand-off, built by make handoff at commit $$(git rev-parse --short HEAD):"; \
+	  echo "# tlc_chan from build/tlc_chan (as in release 1.0), tlc_cluster from $(ECO_BUILD) (ECO $(ECO))."; \
+	  sha256sum tlc_chan/* tlc_cluster/*; } > MANIFEST.sha256
+	@echo "release $(RELEASE) hand-off: $$(grep -vc '^#' $(RELEASE_DIR)/MANIFEST.sha256) files in $(RELEASE_DIR)"
 
 # ECO
 # A functional fix on the signed-off cluster. Its RTL change is a patch in eco/, applied to a
@@ -277,13 +308,16 @@ eco-cluster: eco-rtl
 	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) ECO_START=build/tlc_cluster RTL_FILES="$(ECO_RTL_FILES)" \
 	  synth handoff
 
-# Own checks of the fixed cluster: the erratum's directed bench on the patched RTL (the final
-# netlist is proved equal to it by sign-off), the gate-level checks on its final netlist, whose
-# chains the ECO leaves as they were, flat timing, and its views against both.
+# Own checks of the fixed cluster: the erratum's directed bench and its sweep on the patched RTL
+# (the final netlist is proved equal to it by sign-off), the gate-level checks on its final
+# netlist (scan shift, reset and the BIST session), whose chains the ECO leaves as they were,
+# flat timing, the targets, the partitions' views against flat timing, and its own views
+# against flat timing and its layout.
 .PHONY: eco-checks eco-checks-rtl
 eco-checks: eco-checks-rtl
 	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) GATE_CHAINS=build/tlc_cluster/5_2_stitch.chains gate-sim gate-bist
-	$(MAKE) flat-timing CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO)
+	$(MAKE) flat-timing targets view-check CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO) \
+	  TARGETS_DIR=build/targets_$(ECO) VIEW_DIR=build/view_check_$(ECO)
 	$(MAKE) check-views LEVEL=tlc_cluster CHECK_CLUSTER_DIR=$(ECO_BUILD) CHECK_DIR=build/check_views_$(ECO)
 
 eco-checks-rtl: eco-rtl
@@ -295,10 +329,11 @@ eco-checks-rtl: eco-rtl
 # the views against flat timing and the targets. The cluster's run reads the partition's, so
 # they go one after the other, and the own checks run beside the cluster's. SIGNOFF_FLAGS
 # takes --record or --release.
-# The ECO's run reads the cluster's record, which only the cluster's own run writes.
+# The fixed cluster has a record of its own (its configuration names it tlc_cluster-e1). Both
+# cluster runs write runs/signoff.csv at their end, so with --record the ECO's run waits for
+# the cluster's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
-ECO_SIGNOFF_FLAGS := $(filter-out --record,$(SIGNOFF_FLAGS))
 signoff:
 	rm -rf build/tlc_chan build/tlc_cluster $(ECO_BUILD) $(ECO_TREE)
 	$(MAKE) LEVEL=tlc_chan handoff
@@ -306,17 +341,18 @@ signoff:
 	$(MAKE) eco-cluster
 	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
 	signoff run signoff/tlc_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	status=0; \
 	signoff run signoff/tlc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_cluster.log 2>&1 & \
 	cluster=$$!; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$cluster || status=1; cluster=;) \
 	signoff run signoff/tlc_cluster.toml -D variant=$(ECO) --out build/signoff/tlc_cluster_$(ECO) -j $(SIGNOFF_JOBS) \
-	  $(ECO_SIGNOFF_FLAGS) > build/signoff_cluster_$(ECO).log 2>&1 & \
+	  $(SIGNOFF_FLAGS) > build/signoff_cluster_$(ECO).log 2>&1 & \
 	eco=$$!; \
-	status=0; \
 	$(MAKE) LEVEL=tlc_chan gate-sim || status=1; \
 	$(MAKE) LEVEL=tlc_cluster gate-sim gate-bist || status=1; \
 	$(MAKE) flat-timing targets view-check || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	wait $$cluster || status=1; \
+	[ -z "$$cluster" ] || wait $$cluster || status=1; \
 	wait $$eco || status=1; \
 	tail -3 build/signoff_cluster.log build/signoff_cluster_$(ECO).log; exit $$status
 
@@ -364,13 +400,18 @@ model:
 LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
 SIGNOFF_COMMIT ?= $(LAYOUT_COMMIT)
 .PHONY: pin-order timing-results cell-census
+# The ECO's layout must keep the cluster's pin order; the generator fails where a pin differs.
+ECO_COMMIT     ?= $(LAYOUT_COMMIT)
 pin-order:
 	python3 scripts/pin_order.py --def build/tlc_chan/6_final.def $(LAYOUT_COMMIT) \
-	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --out-dir doc/pins
+	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --same $(ECO_BUILD)/6_final.def $(ECO_COMMIT) --out-dir doc/pins
 
+# Release 1.1 lists the base cluster of 1.0 and the fixed cluster beside it.
 timing-results:
 	python3 scripts/timing_results.py --signoff build/signoff/tlc_chan $(SIGNOFF_COMMIT) \
-	  --signoff build/signoff/tlc_cluster $(SIGNOFF_COMMIT) --flat build/flat_timing $(LAYOUT_COMMIT) \
+	  --signoff build/signoff/tlc_cluster $(SIGNOFF_COMMIT) --signoff build/signoff/tlc_cluster_$(ECO) $(SIGNOFF_COMMIT) \
+	  --flat build/flat_timing $(LAYOUT_COMMIT) "of release 1.0" \
+	  --flat build/flat_timing_$(ECO) $(ECO_COMMIT) "with ECO $(ECO) (release 1.1)" \
 	  --sram-cell fakeram7_64x256 --sram-cell fakeram_32x46 --out doc/timing.rst
 
 cell-census:

@@ -284,12 +284,34 @@ def signoff_section(folder, commit, level, verdict, rows, other, has_srams):
     return lines
 
 
+def flat_section(flat_folder, flat_commit, layout, flat_rows):
+    title = "Flat timing of tlc_cluster, %s" % layout
+    text = [title, "-" * len(title), ""]
+    text.append("Results in ``%s`` from ``make flat-timing`` on the cluster's layout %s of commit %s, with the "
+                "routed partition netlist in every instance and extracted parasitics, at the slow and fast "
+                "corners." % (flat_folder, layout, flat_commit))
+    text.append("")
+    body = []
+    for row in flat_rows:
+        setup, hold = row["setup"], row["hold"]
+        body.append((row["mode"], row["corner"],
+                     ps(setup["worst"], setup["worst_sram"]), ps(setup["total"], setup["total_sram"]),
+                     setup["failing"],
+                     ps(hold["worst"], hold["worst_sram"]), ps(hold["total"], hold["total_sram"]),
+                     hold["failing"]))
+    text += table([("Mode", "Corner", "Setup", "Setup", "Setup", "Hold", "Hold", "Hold"),
+                   ("", "", "WNS", "TNS", "failing", "WNS", "total", "failing")], body)
+    text.append("")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Timing figures per level, mode and corner")
     parser.add_argument("--signoff", nargs=2, action="append", required=True, metavar=("FOLDER", "COMMIT"),
                         help="sign-off run folder and the commit it ran at, once per level")
-    parser.add_argument("--flat", nargs=2, required=True, metavar=("FOLDER", "COMMIT"),
-                        help="flat timing results and the commit of the cluster's layout")
+    parser.add_argument("--flat", nargs=3, action="append", required=True, metavar=("FOLDER", "COMMIT", "LAYOUT"),
+                        help="flat timing results, the commit of the cluster's layout and the layout's name, "
+                             "once per cluster layout")
     parser.add_argument("--sram-cell", action="append", required=True, help="SRAM macro cell name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -305,9 +327,7 @@ def main():
             derates |= derate
         if not srams:
             raise Missing("no sign-off run has an instance of %s" % ", ".join(args.sram_cell))
-        flat_folder, flat_commit = args.flat
-        flat_commit = commit_of(flat_commit)
-        flat_rows = read_flat(flat_folder, srams)
+        flats = [(folder, commit_of(commit), layout, read_flat(folder, srams)) for folder, commit, layout in args.flat]
     except (OSError, ValueError, Missing) as problem:
         print("timing results: FAIL, %s" % problem, file=sys.stderr)
         return 1
@@ -336,30 +356,15 @@ def main():
                         "in the flat timing below.")
             text.append("")
 
-    title = "Flat timing of tlc_cluster"
-    text += [title, "-" * len(title), ""]
-    text.append("Results in ``%s`` from ``make flat-timing`` on the cluster's layout of commit %s, with the "
-                "routed partition netlist in every instance and extracted parasitics, at the slow and fast "
-                "corners." % (flat_folder, flat_commit))
-    text.append("")
-    body = []
-    for row in flat_rows:
-        setup, hold = row["setup"], row["hold"]
-        body.append((row["mode"], row["corner"],
-                     ps(setup["worst"], setup["worst_sram"]), ps(setup["total"], setup["total_sram"]),
-                     setup["failing"],
-                     ps(hold["worst"], hold["worst_sram"]), ps(hold["total"], hold["total_sram"]),
-                     hold["failing"]))
-    text += table([("Mode", "Corner", "Setup", "Setup", "Setup", "Hold", "Hold", "Hold"),
-                   ("", "", "WNS", "TNS", "failing", "WNS", "total", "failing")], body)
-    text.append("")
-    text.append("The flat session writes no count of its timed endpoints, so the table has none. "
+    for flat_folder, flat_commit, layout, flat_rows in flats:
+        text += flat_section(flat_folder, flat_commit, layout, flat_rows)
+    text.append("The flat session writes no count of its timed endpoints, so the tables have none. "
                 "A count per mode and corner can be added to the summary line that the session writes.")
     text.append("")
 
     with open(args.out, "w") as out:
         out.write("\n".join(text).rstrip() + "\n")
-    print("timing results: %s written, %d levels, %d flat rows" % (args.out, len(levels), len(flat_rows)))
+    print("timing results: %s written, %d levels, %d flat layouts" % (args.out, len(levels), len(flats)))
     return 0
 
 
