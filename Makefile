@@ -281,7 +281,7 @@ release-handoff:
 	rm -rf $(RELEASE_DIR)
 	$(call copy_handoff,tlc_chan,build/tlc_chan)
 	$(call copy_handoff,tlc_cluster,$(ECO_BUILD))
-	cd $(RELEASE_DIR) && { echo "# Release $(RELEASE) hand-off, built by make handoff at commit $$(git rev-parse --short HEAD):"; \
+	commit=$$(git rev-parse --short HEAD) && cd $(RELEASE_DIR) && { echo "# Release $(RELEASE) hand-off, built by make handoff at commit $$commit:"; \
 	  echo "# tlc_chan from build/tlc_chan (as in release 1.0), tlc_cluster from $(ECO_BUILD) (ECO $(ECO))."; \
 	  sha256sum tlc_chan/* tlc_cluster/*; } > MANIFEST.sha256
 	@echo "release $(RELEASE) hand-off: $$(grep -vc '^#' $(RELEASE_DIR)/MANIFEST.sha256) files in $(RELEASE_DIR)"
