@@ -16,17 +16,56 @@ report they come from. Both layouts are built on the RTL of 486341d. The
 partition's is run chan-11, first built at commit ba87291 and rebuilt
 unchanged at d7a620f. The cluster's is run top-08, the layout of commit d7a620f.
 
-Release 1.0 hands off top-08 as built by ``make handoff LEVEL=tlc_cluster``.
-ECO e1 (``runs/eco-e1.rst``) fixes erratum E1 of that release with one
-register and three gates in the APB clock domain, placed and routed on
-top-08. ``make eco-cluster`` builds its GDS, netlist, SPEF, Liberty views,
-abstract and mode constraints in ``build/tlc_cluster_e1``. Its ports, pins,
-pin order, outline, placement and clock tree are those of top-08 (sign-off's
-frozen check), and its views pass the same check against its own flat timing
-and routed layout. Its flat timing and clock arrivals equal top-08's, and its
-sign-off slacks differ by under 0.4 ps (``runs/eco-e1.rst``). A chip that
-takes ECO e1 reads its views in place of the release's.
+Release 1.1 hands off top-08 with ECO e1, built by ``make handoff`` into
+``build/handoff/release-1.1``; release 1.0 handed off top-08 itself (``make
+handoff LEVEL=tlc_cluster``). The partition is chan-11 in both. Figures in
+these notes are of top-08 unless they name ECO e1, and the section below says
+which of them hold for both.
 
+
+Changes from release 1.0
+========================
+
+ECO e1 (``runs/eco-e1.rst``) fixes erratum E1 of release 1.0 with one
+register and three gates in the APB clock domain, placed and routed on
+top-08 without moving a cell.
+
+What changed:
+
+* Interrupt behaviour. The ``rst_n`` that returns the cluster from BIST mode
+  no longer sets ``IRQ.bist_done`` a second time or reloads
+  ``BIST_RESULT``. On release 1.0, software had to clear ``IRQ.bist_done``
+  again once ``STATUS.core_reset`` read 0 after that reset (BIST and scan
+  description, step 7 and Restrictions); release 1.1 needs that second clear
+  no more, and it does no harm there. Every other register and interrupt
+  behaves as in 1.0, which sign-off's equivalence of the ECO's netlist to the
+  patched RTL and the unchanged benches show.
+* Views. The cluster's GDS, netlist, SPEF and Liberty views are the ECO's,
+  written from its own layout. The Liberty views differ from 1.0's in table
+  values and template indices; a chip that takes the ECO's GDS takes its
+  views with it, and no view of 1.0's cluster with it. They pass the same
+  check against the ECO's flat timing and layout (``make check-views``, views
+  within +5.0 and -20.0 ps of flat timing on every port).
+* One more flop in the cluster, ``u_xing_result.apb_block_q``, which is not on
+  a scan chain (the chains are those of 1.0).
+
+What did not change:
+
+* Ports, pins and pin order (``doc/pins``: the generator compares the ECO's
+  11,169 signal pins with top-08's and finds none moved), outline, notch,
+  abstract (``tlc_cluster.lef`` is byte for byte 1.0's) and the three mode
+  constraints (byte for byte 1.0's).
+* Clocks and insertion delays: no clock tree cell was added or moved; the new
+  register hangs on an existing ``pclk`` leaf. Flat timing gives the same
+  arrivals at the partitions' clock pins and port registers and at the top's
+  own ``clk`` registers as in the tables below, within 0.01 ps
+  (``build/flat_timing_e1`` against ``build/flat_timing``), and the same
+  worst paths (+1.52 ps setup, +11.09 ps hold).
+* Power and IR drop: 489.44 mW at TT, and static drop of 1.11% on VDD and
+  1.08% on VSS at the same places, in the ECO's sign-off as in top-08's
+  (``runs/eco-e1.rst``). The clock arrivals that sign-off gives (table
+  below) are equal within 0.1 ps.
+* The partition and its views, which are release 1.0's.
 
 Outline
 =======
@@ -362,7 +401,16 @@ take the specification's whole 3%.
 Abstracts and hand-off
 ======================
 
-``make handoff`` writes the views of a level into its build folder.
+``make handoff LEVEL=tlc_chan`` and ``make handoff LEVEL=tlc_cluster`` write
+the views of a level into its build folder, and ``make eco-cluster`` those of
+ECO e1 into ``build/tlc_cluster_e1``. ``make handoff`` alone builds release
+1.1: both levels, ECO e1 and the check of its views, then copies the
+partition's views from ``build/tlc_chan`` and the cluster's from
+``build/tlc_cluster_e1`` into ``build/handoff/release-1.1/tlc_chan`` and
+``tlc_cluster``, named after the level (``tlc_cluster.gds``,
+``tlc_cluster.v``, ``tlc_cluster.spef``, ``tlc_cluster.sdc`` in place of the
+``6_final`` names below), with ``MANIFEST.sha256``. The partition's files
+are those of release 1.0.
 
 ================================  ===========================================================
 File                              Content

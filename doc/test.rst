@@ -51,8 +51,9 @@ asserted. ``test_mode`` and ``scan_en`` stay at 0.
 6. ``STATUS.bist_pass`` at 1 means that all 32 macros passed. Otherwise
    ``BIST_RESULT`` holds the first failure.
 7. Clear ``IRQ.bist_done``, then assert ``rst_n``, set ``mbist_mode`` to 0 and
-   release ``rst_n``. Clear ``IRQ.bist_done`` again once ``STATUS.core_reset``
-   reads 0 (see Restrictions).
+   release ``rst_n``. On release 1.0 only, clear ``IRQ.bist_done`` again once
+   ``STATUS.core_reset`` reads 0 (see Restrictions); release 1.1 does not set
+   it again, and the second clear does no harm there.
 
 A refused start sets ``STATUS.bist_refused``, sends no command and sets no
 interrupt. ``STATUS`` then reads 0x10. After a passing session it reads 0x0C,
@@ -215,14 +216,28 @@ Restrictions
   release of the 40-cycle reset) and at 2 ns and 13.3 ns with 4 cycles.
   Resets of 52 cycles and more showed none at 941 ps and 10 ns. The cluster
   of release 1.0 has this erratum, and on it software must clear
-  ``IRQ.bist_done`` after that reset, as step 7 says. ECO e1 removes it. The
+  ``IRQ.bist_done`` after that reset, as step 7 says. ECO e1, the cluster of
+  release 1.1, removes it, so that release needs no second clear. The
   APB side keeps its block for one more ``pclk`` cycle (``apb_block_q`` in
   ``tlc_xing_result``), so that the cleared toggle is taken while the result
   strobe is still held off. On the frozen RTL ``make bist-irq-reset`` fails 3
   of 3 runs and ``make bist-irq-sweep`` (seven ``pclk`` phases, resets of 4 to
   52 cycles, two delays) fails 56 of 70, every run with a reset under 52
   cycles. On the RTL of ECO e1 both pass, 3 of 3 and 70 of 70
-  (``make eco-checks``).
+  (``make eco-checks``), and sign-off runs the bench on it as an extra
+  bench.
+
+What changed for test between release 1.0 and 1.1: only the interrupt after
+the exit reset, above. The BIST session, its cycle count (2,635), the result
+decoding, the scan chains and their order, the test modes and the shift
+procedure are those of release 1.0. The one register that ECO e1 adds
+(``u_xing_result.apb_block_q``) is a plain flop on no chain, so scan neither
+loads nor captures it. Its output reaches scan flops through the result
+strobe, but a fault on its D pin is not seen by a test with one capture
+cycle; the directed bench and the sign-off's equivalence cover its function. On
+the final netlist of ECO e1 the scan shift (264 of 264 chains), the reset
+check and the BIST session (4 of 4 runs) pass as on release 1.0 (``make
+eco-checks``).
 
 Functional traffic
 ------------------

@@ -15,54 +15,60 @@ one row, the arm with the top's logic at the west end, and the notch over
 partitions 1 to 7 for the home agent. The routed partition is in
 `doc/images/tlc_chan_routed.png`.
 
+## Release 1.1
+
+Release 1.1 is the cluster of release 1.0 with ECO e1, which fixes erratum
+E1: the core reset that returns the cluster from BIST mode no longer sets
+`IRQ.bist_done` a second time. Its RTL is the frozen RTL of 486341d with
+`eco/e1.patch`; `rtl/` itself stays at the freeze. Its layouts are chan-11,
+the partition of release 1.0 unchanged, and top-08 with `eco/e1.tcl`: one
+register and three gates added, no cell moved, 15 nets routed again, and
+the ports, pins, pin order, outline and clock tree of top-08
+(`runs/eco-e1.rst`). Sign-off names the fixed cluster `tlc_cluster-e1`
+(`signoff run signoff/tlc_cluster.toml -D variant=e1`), and it has its own
+record in `runs/signoff.csv`.
+
+The fixed cluster's record run (`runs/eco-e1.rst`,
+`runs/signoff/tlc_cluster_e1.txt`) gave SIGNOFF PASS, 30 checks, with
++4.04 ps setup and +8.11 ps hold over 63 items, IR drop 1.11% VDD and 1.08%
+VSS, 489.44 mW, frozen against top-08 (4 cells added, none moved, 15 nets
+rerouted), equivalence to the patched RTL, the erratum's directed bench as
+an extra bench, and gate-level bench 24 of 24. The release run of 1.1, a
+clean `make signoff SIGNOFF_FLAGS=--release` that compares this record, is
+in `runs/signoff-03.rst` where it has been made; until a commit is named
+here as release 1.1, release 1.1 is not released.
+
+`make handoff` builds the hand-off of release 1.1 into
+`build/handoff/release-1.1`: the partition's views as in release 1.0 and the
+fixed cluster's views from its own build, checked against its flat timing
+and layout first (see Hand-off).
+
+| erratum | release 1.0 (ba93a30) | release 1.1 |
+|---|---|---|
+| E1, a second `IRQ.bist_done` from the reset that leaves BIST mode | present: software clears the bit again after that reset (BIST and scan description, Restrictions) | fixed by ECO e1; the directed bench passes 3 of 3 and its sweep 70 of 70 (56 of 70 fail on 1.0's RTL) |
+
 ## Release 1.0
 
 Release 1.0 is commit ba93a30 (RTL of 486341d, layouts chan-11 and top-08).
 A clean checkout of it passed `make signoff SIGNOFF_FLAGS=--release`:
 SIGNOFF PASS with the release bars for `tlc_chan` (29 checks) and
 `tlc_cluster` (30 checks), the lock and the records compared, and every own
-check passing (`runs/signoff/`, `runs/signoff-02.rst`).
-
-Release 1.0 carries one listed erratum, E1: the core reset that returns the
-cluster from BIST mode can set `IRQ.bist_done` a second time. The README of
-the release commit lists it, and since 190b999 it also stands in
-`signoff/pending` under the own check that shows it (`bist-irq-reset`).
-Software clears the bit after that reset (BIST and scan description,
-Restrictions). ECO e1 below removes it.
-
-## ECO e1
-
-ECO e1 holds the BIST result strobe off for one `pclk` cycle after the APB
-side's reset block ends (`eco/e1.patch` on a copy of the frozen RTL,
-`eco/e1.tcl` on the final database of top-08, `runs/eco-e1.rst`). It adds
-one register and three gates, moves no cell and changes no port, pin or
-clock tree cell. `make eco-cluster` builds it and its views in
-`build/tlc_cluster_e1`, and `signoff run signoff/tlc_cluster.toml -D
-variant=e1` runs its sign-off, with a frozen check against top-08.
-Its sign-off run (layout of 39b66b8, bench fix of 637a235) passed 30 of 31
-checks, among them frozen (4 cells added, none moved, 15 nets rerouted),
-equivalence to the resynthesized and to the patched RTL, bench, gate-level
-bench (24 of 24), coverage, mutants (27 of 30 and 19 of 20), LVS, DRC,
-crossings, IR drop, power and slack (+4.04 ps setup, +8.11 ps hold over 63
-items). It failed only the record check: the variant shares the base
-cluster's record, and its new register adds two excepted endpoints (6,014
-against 6,012). The ECO is therefore not signed off. The row stands in
-`signoff/pending`, and the e1 variant needs a name and a record of its own
-(`runs/signoff/tlc_cluster_e1.txt`, `runs/eco-e1.rst`).
-The erratum's directed bench passes 3 of 3 runs and its 70-run sweep 70 of
-70 on the ECO's RTL (56 of 70 fail on the frozen RTL), and the own checks on
-its final netlist pass (`make eco-checks`). A release of the fixed cluster
-needs a clean `make signoff SIGNOFF_FLAGS=--release`, which now builds and
-signs off the ECO too, and has not been run.
+check passing (`runs/signoff/`, `runs/signoff-02.rst`). It carries erratum
+E1, which its README listed and which stands in `signoff/pending` against
+its RTL under the own check that shows it (`bist-irq-reset`). This tree
+still builds and signs off release 1.0's cluster as `tlc_cluster` (`make
+handoff LEVEL=tlc_cluster`, `signoff run signoff/tlc_cluster.toml`).
 
 ## Targets and results
 
-Figures from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit ba93a30, release 1.0 (RTL of 486341d, layouts chan-11 and top-08),
-the sign-off runs inside it and the project's own checks that it ran. The
-record run of d7a620f gave the same figures. The cell census
-(`make cell-census`) is of the same layouts, built at d7a620f. Figures that rest on
-the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
+Figures of release 1.1. The partition's are from the release run of release
+1.0 (clean checkout of ba93a30, `runs/signoff-02.rst`), since its layout and
+views are unchanged; its sign-off at fb3b1f5 gave the same figures (record
+24 of 24). The cluster's are of ECO e1: its record run at 2c8a16f and `make
+eco-checks` on the same build. Where release 1.0's cluster differs, the row
+gives both. The cell census (`make cell-census`) is of top-08, built at
+d7a620f. Figures that rest on the SRAMs' typical-only models (SRAM paths,
+power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,8 +78,8 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 | channel data latency | beat 0 by R+7 | at most 7 cycles over every run (goal) | same |
 | partition setup, every mode and corner | >= 0 | +33.9 ps (func, SS) | partition sign-off |
 | partition hold, every mode and corner | >= 0 | +11.0 ps (FF) | same |
-| cluster setup and hold, every mode and corner | >= 0 | 63 of 63 items; worst +4.1 ps setup, +7.8 ps hold | cluster sign-off |
-| flat timing, both levels, every mode | >= 0 | +1.52 ps setup (`ch6_wr_ready` into partition 6, SS), +11.09 ps hold (FF), +18.46 ps hold across a partition's edge | `make flat-timing` |
+| cluster setup and hold, every mode and corner | >= 0 | 63 of 63 items; worst +4.04 ps setup, +8.11 ps hold (1.0: +4.12, +7.78) | ECO sign-off |
+| flat timing, both levels, every mode | >= 0 | +1.52 ps setup (`ch6_wr_ready` into partition 6, SS), +11.09 ps hold (FF), +18.46 ps hold across a partition's edge | `make flat-timing`, `make eco-checks` |
 | partition views against flat timing | (own bound, 5 ps) | no port group read over 5 ps better than flat; at most 8.2 ps worse (scan inputs of `u_chan0`) | `make view-check` |
 | partition IR drop | <= 0.6% (share of 3%) | 0.49% VDD, 0.42% VSS | partition sign-off |
 | cluster IR drop | <= 2.4% (top's share) | 1.11% VDD, 1.08% VSS | cluster sign-off |
@@ -85,7 +91,7 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 | SRAM-pin setup slack, func | >= 47 ps | 98.7 ps to, 81.4 ps from the SRAMs | same |
 | port-register clock arrival | within 30 ps of the mean | +17.3/-19.9 ps at SS over all eight partitions | same |
 | partition size | about 27,000 cells | 35,808 synthesized, 44,402 placed | partition sign-off |
-| top logic | about 12,000 cells | 6,258 synthesized, 44,266 placed (18,944 hold buffers) | cluster sign-off, `make cell-census` |
+| top logic | about 12,000 cells | 6,247 synthesized, 44,270 placed (1.0: 6,258 and 44,266; 18,944 hold buffers) | ECO sign-off, `make cell-census` |
 | scan | chains <= 300 | 32 chains of up to 264 flops in the partition, 264 chains at the top, all shifted intact | `make scan-shift`, both levels |
 | reset | no unknown control output | none, both levels | `make reset-x` |
 | BIST on final netlists | session passes, faults reported | 4 of 4 runs (one passing session of 2,635 cycles, three injected faults located) | `make gate-bist` |
@@ -95,9 +101,12 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 ## Open items
 
-- Erratum E1 in release 1.0 (above): `make bist-irq-reset` fails 3 of 3
-  runs on the frozen RTL, a listed miss in `signoff/pending`. ECO e1 fixes
-  it and is not released yet.
+- Erratum E1 stays in release 1.0: `make bist-irq-reset` fails 3 of 3 runs
+  on 1.0's RTL, a listed miss in `signoff/pending` that names release 1.0
+  only. Release 1.1 passes it (3 of 3, sweep 70 of 70).
+- The register that ECO e1 adds is not on a scan chain, so a fault on its D
+  pin is not seen by a scan test with one capture cycle (BIST and scan
+  description, Restrictions).
 - Mutants that survive the sign-off's draws and are neither caught by a test
   nor proved equivalent (`runs/mutants-01.rst`): partition `tlc_chan.sv:358`
   and cluster `tlc_read_path.sv:330`, which change only when the drain picks
@@ -133,12 +142,20 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 ## Hand-off
 
-`make handoff LEVEL=tlc_chan` and `make handoff LEVEL=tlc_cluster` build, for
-each level, the GDS, the LEF abstract, Liberty at the slow, fast and typical
-corners, the netlist, SPEF and the SDC of each mode (`func`, `mbist`,
-`shift`). They are built, not committed. `make check-views
-LEVEL=tlc_cluster` checks the cluster's Liberty views against its own flat
-timing at both corners and its abstract against the routed layout.
+`make handoff` builds the hand-off of release 1.1 in
+`build/handoff/release-1.1`, 19 files with `MANIFEST.sha256`: for the
+partition (`tlc_chan/`) and for the cluster (`tlc_cluster/`, from ECO e1's
+build) the GDS, the LEF abstract, Liberty at the slow, fast and typical
+corners, the netlist, the SPEF and the functional SDC, and for the cluster
+the SDC of each mode (`func`, `mbist`, `shift`). It first runs `make
+check-views` on the ECO's views (against its flat timing at both corners and
+its routed layout). The partition's files are release 1.0's: no input of its
+layout has changed since, and its sign-off figures equal its record. The
+cluster's abstract and mode SDCs are byte for byte release 1.0's; its GDS,
+netlist, SPEF and Liberty views are the ECO's, and the chip takes them
+together. `make handoff LEVEL=tlc_chan` and `make handoff LEVEL=tlc_cluster`
+still build one level's files in its build folder (release 1.0's cluster).
+They are built, not committed.
 
 - `doc/integration.rst`: outline, abutment, pins, clocks and insertion
   delays, port budgets, resets and mode pins, supplies and IR shares, how the
@@ -174,10 +191,12 @@ levels on their placed layouts.
   the rest on `THREADS` (4 by default); a stage repeats exactly only at the
   same count, and two clean builds at these counts gave the same layouts.
 - `make signoff` rebuilds both levels and ECO e1 from a clean checkout
-  (about 25 minutes), runs the sign-off command on the partition, then on the
-  cluster and on ECO e1 side by side (about 20 minutes for the partition and
-  two hours for the cluster on 8 cores), and the project's own checks beside
-  them. `SIGNOFF_FLAGS` takes `--record` or `--release`.
+  (about 10 minutes on this machine), runs the sign-off command on the
+  partition (about 20 minutes), then on the cluster (`tlc_cluster`, release
+  1.0) and on ECO e1 (`tlc_cluster-e1`, release 1.1) side by side (about two
+  hours each), and the project's own checks on both clusters beside them.
+  `SIGNOFF_FLAGS` takes `--record` or `--release`; with `--record` the ECO's
+  run follows the cluster's, since both write `runs/signoff.csv`.
 - Own checks: `make scan-shift`, `make reset-x` (either level),
   `make gate-bist`, `make flat-timing` and `make targets`, each with a
   `-cases` target that shows it failing on a spoiled input; `make
@@ -185,7 +204,9 @@ levels on their placed layouts.
   views before they carried the derates) and `make check-views
   LEVEL=tlc_cluster` (seen failing on a spoiled copy of the views); `make
   bist-irq-reset` and `make bist-irq-sweep` (erratum E1, failing on the
-  frozen RTL); `make eco-checks` (all of these on ECO e1).
+  frozen RTL); `make eco-checks` (the directed bench and sweep on ECO e1's
+  RTL, and the gate-level checks, flat timing, targets and both view checks
+  on its layout); `make pin-order` (fails where the ECO moved a pin).
 - `make eco-cluster` builds ECO e1 from the cluster's final database.
 - `make model` runs the protocol models (outside CI; needs the Debian
   package rumur).
