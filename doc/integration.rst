@@ -44,8 +44,9 @@ What changed:
   written from its own layout. The Liberty views differ from 1.0's in table
   values and template indices; a chip that takes the ECO's GDS takes its
   views with it, and no view of 1.0's cluster with it. They pass the same
-  check against the ECO's flat timing and layout (``make check-views``, views
-  within +5.0 and -20.0 ps of flat timing on every port).
+  check against the ECO's flat timing and layout (``make check-views``: views
+  between 9.98 ps worse and 4.39 ps better than flat timing on every judged
+  port, as for top-08, against limits of 20 ps worse and 5 ps better).
 * One more flop in the cluster, ``u_xing_result.apb_block_q``, which is not on
   a scan chain (the chains are those of 1.0).
 

@@ -125,8 +125,9 @@ three mode constraints are byte for byte those of top-08; the pin-order generato
 11,169 signal pins on the same side, layer, place and order (``doc/pins``). The Liberty views
 are written again from the ECO's layout and differ from top-08's in table values and template
 indices, so a chip that takes the ECO's GDS takes its views too. ``make check-views
-LEVEL=tlc_cluster CHECK_CLUSTER_DIR=build/tlc_cluster_e1`` passed on them: views within +5.0
-and -20.0 ps of flat timing on every port, abstract as routed.
+LEVEL=tlc_cluster CHECK_CLUSTER_DIR=build/tlc_cluster_e1`` passed on them: views between 9.98 ps
+worse and 4.39 ps better than flat timing on every judged port (limits 20 ps worse, 5 ps better),
+abstract as routed.
 
 Checks
 ------

@@ -133,8 +133,9 @@ power, IR drop) are estimates.
   and the power are estimates (typical-only SRAM models).
 - Flat timing meets with little room on the channel ready inputs (+1.52 ps
   on `ch6_wr_ready` into partition 6's encoder at SS), the closest margin of
-  the cluster. The sign-off, which reads the partitions by their views, gives
-  +4.1 ps setup and +7.8 ps hold over 63 items.
+  the cluster, the same in releases 1.0 and 1.1. The sign-off, which reads
+  the partitions by their views, gives +4.04 ps setup and +8.11 ps hold over
+  63 items for ECO e1 (+4.12 and +7.78 for top-08).
 - The grid stage now fails on a strap left without vias to the layer above
   (since 0530161). Before, the strip's missing VDD vias of ba87291 were
   reported only as warnings and found by the sign-off's IR check
@@ -161,9 +162,10 @@ They are built, not committed.
   delays, port budgets, resets and mode pins, supplies and IR shares, how the
   abstracts are read, and which figures are estimates.
 - `doc/pins/`: pin orders of both levels, generated from the routed layouts
-  by `scripts/pin_order.py`.
+  by `scripts/pin_order.py`, which also finds ECO e1's pin order equal to
+  top-08's.
 - `doc/timing.rst`: timing results per level, mode and corner from the sign-off
-  runs, and flat timing of the cluster.
+  runs of the partition, top-08 and ECO e1, and flat timing of both clusters.
 - `doc/test.rst`: the BIST session over APB, the March elements, result
   decoding, and the scan chains and how a shift is run.
 - `doc/interface.rst` (ports and registers), `doc/plan.rst` (the
