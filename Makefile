@@ -410,8 +410,8 @@ pin-order:
 timing-results:
 	python3 scripts/timing_results.py --signoff build/signoff/tlc_chan $(SIGNOFF_COMMIT) \
 	  --signoff build/signoff/tlc_cluster $(SIGNOFF_COMMIT) --signoff build/signoff/tlc_cluster_$(ECO) $(SIGNOFF_COMMIT) \
-	  --flat build/flat_timing $(LAYOUT_COMMIT) "of release 1.0" \
-	  --flat build/flat_timing_$(ECO) $(ECO_COMMIT) "with ECO $(ECO) (release 1.1)" \
+	  --flat build/flat_timing $(LAYOUT_COMMIT) "top-08 (release 1.0)" \
+	  --flat build/flat_timing_$(ECO) $(ECO_COMMIT) "top-08 with ECO $(ECO) (release 1.1)" \
 	  --sram-cell fakeram7_64x256 --sram-cell fakeram_32x46 --out doc/timing.rst
 
 cell-census:

@@ -29,7 +29,9 @@ The records below explain the runs that changed the flow.
 - ``signoff-01.rst``: the clean sign-off runs, the IR drop miss in the strip above the partitions
   and the grid change that followed (top-08, the final cluster).
 - ``signoff-02.rst``: the release run of release 1.0.
-- ``eco-e1.rst``: ECO e1, the fix of erratum E1 on the cluster's final database.
+- ``eco-e1.rst``: ECO e1, the fix of erratum E1 on the cluster's final database, the cluster of
+  release 1.1, with its record run.
+- ``signoff-03.rst``: the release run of release 1.1.
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared
