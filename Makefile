@@ -354,7 +354,7 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	[ -z "$$cluster" ] || wait $$cluster || status=1; \
 	wait $$eco || status=1; \
-	tail -3 build/signoff_cluster.log build/signoff_cluster_$(ECO).log; exit $$status
+	tail -n 3 build/signoff_cluster.log build/signoff_cluster_$(ECO).log; exit $$status
 
 # CHECKS
 EQUIV_NETLIST ?= $(BUILD_DIR)/5_place.v
