@@ -10,7 +10,9 @@ all 32 SRAMs, the APB register file on its own clock and the error counters.
 
 <img src="doc/images/tlc_cluster_routed.png" alt="routed tlc_cluster" width="800">
 
-The routed cluster of commit d7a620f (run top-08): the eight partitions in
+The routed cluster of commit d7a620f (run top-08; release 1.1's cluster is
+this layout with the four cells of ECO e1 near x = 789 um, y = 14 um, too
+small to show at this scale): the eight partitions in
 one row, the arm with the top's logic at the west end, and the notch over
 partitions 1 to 7 for the home agent. The routed partition is in
 `doc/images/tlc_chan_routed.png`.
@@ -28,15 +30,19 @@ the ports, pins, pin order, outline and clock tree of top-08
 (`signoff run signoff/tlc_cluster.toml -D variant=e1`), and it has its own
 record in `runs/signoff.csv`.
 
-The fixed cluster's record run (`runs/eco-e1.rst`,
-`runs/signoff/tlc_cluster_e1.txt`) gave SIGNOFF PASS, 30 checks, with
-+4.04 ps setup and +8.11 ps hold over 63 items, IR drop 1.11% VDD and 1.08%
-VSS, 489.44 mW, frozen against top-08 (4 cells added, none moved, 15 nets
-rerouted), equivalence to the patched RTL, the erratum's directed bench as
-an extra bench, and gate-level bench 24 of 24. The release run of 1.1, a
-clean `make signoff SIGNOFF_FLAGS=--release` that compares this record, is
-in `runs/signoff-03.rst` where it has been made; until a commit is named
-here as release 1.1, release 1.1 is not released.
+Release 1.1 is commit 1f63c41. A clean checkout of it passed `make signoff
+SIGNOFF_FLAGS=--release` (exit 0, 150 minutes, `runs/signoff-03.rst`):
+SIGNOFF PASS with the release bars for `tlc_chan` (29 checks),
+`tlc_cluster` (release 1.0's cluster, 30 checks) and `tlc_cluster-e1`
+(release 1.1's cluster, 31 checks: +4.04 ps setup and +8.11 ps hold over 63
+items, IR drop 1.11% VDD and 1.08% VSS, 489.44 mW, frozen against top-08),
+the lock and all three records compared (24, 21 and 21 figures), and every
+own check passing on both clusters: scan shift through every chain, the
+four-state reset check, the BIST session, flat timing in every mode at both
+corners, targets, the partition views and the ECO's own views against flat
+timing, and the erratum's directed bench and sweep on the ECO's RTL. CI
+passed on that commit (12 of 12). The ECO's record was written by its own
+record run (`runs/eco-e1.rst`, `runs/signoff/tlc_cluster_e1.txt`).
 
 `make handoff` builds the hand-off of release 1.1 into
 `build/handoff/release-1.1`: the partition's views as in release 1.0 and the
@@ -61,14 +67,13 @@ handoff LEVEL=tlc_cluster`, `signoff run signoff/tlc_cluster.toml`).
 
 ## Targets and results
 
-Figures of release 1.1. The partition's are from the release run of release
-1.0 (clean checkout of ba93a30, `runs/signoff-02.rst`), since its layout and
-views are unchanged; its sign-off at fb3b1f5 gave the same figures (record
-24 of 24). The cluster's are of ECO e1: its record run at 2c8a16f and `make
-eco-checks` on the same build. Where release 1.0's cluster differs, the row
-gives both. The cell census (`make cell-census`) is of top-08, built at
-d7a620f. Figures that rest on the SRAMs' typical-only models (SRAM paths,
-power, IR drop) are estimates.
+Figures of release 1.1, from the release run of 1f63c41
+(`runs/signoff-03.rst`): the partition's sign-off, the ECO cluster's
+sign-off (`tlc_cluster-e1`) and the own checks on the ECO's layout. Where
+release 1.0's cluster differs, the row gives both (1.0's from the same run
+and from `runs/signoff-02.rst`, which agree). The cell census (`make
+cell-census`) is of top-08, built at d7a620f. Figures that rest on the
+SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
