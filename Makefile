@@ -6,11 +6,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/$(LEVEL)
 SDC          ?= constraints/$(LEVEL).$(MODE).sdc
 
-# With ECO_START set, the build is the functional ECO named by ECO on that build's final
-# database (see ECO below).
-ECO       ?= e1
-ECO_START ?=
-
 # A sub-make for the other level inherits the values that its parent exported. Those that
 # follow the level are derived again unless the command line gives them.
 ifeq ($(origin BUILD_DIR),environment)
@@ -169,17 +164,9 @@ $(BUILD_DIR)/6_4_fill.odb: $(BUILD_DIR)/6_3_route.odb $(call stamp,flow/6_4_fill
 	$(call layout_run,flow/6_4_fill.tcl) > $(BUILD_DIR)/6_4_fill.log 2>&1 || (tail -20 $(BUILD_DIR)/6_4_fill.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_4_fill.log
 
-ifeq ($(ECO_START),)
 $(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_fill.odb $(call stamp,flow/6_5_eco.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_5_eco.tcl) > $(BUILD_DIR)/6_5_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/6_5_eco.log; exit 1)
 	tail -1 $(BUILD_DIR)/6_5_eco.log
-else
-# A functional ECO takes the place of the last repair, on the final database of ECO_START.
-$(BUILD_DIR)/6_5_eco.odb: $(ECO_START)/6_final.odb $(call stamp,eco/$(ECO).tcl) $(STAGE_INPUTS)
-	mkdir -p $(BUILD_DIR)
-	ECO_START=$(ECO_START) $(call layout_run,eco/$(ECO).tcl) > $(BUILD_DIR)/6_5_eco.log 2>&1 || (tail -20 $(BUILD_DIR)/6_5_eco.log; exit 1)
-	tail -1 $(BUILD_DIR)/6_5_eco.log
-endif
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb $(call stamp,flow/6_final.tcl) $(STAGE_INPUTS)
 	$(call layout_run,flow/6_final.tcl) > $(BUILD_DIR)/6_final.log 2>&1 || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
@@ -251,13 +238,12 @@ check-views-sessions:
 # HAND-OFF
 # With LEVEL given, the GDS, netlist, parasitics and constraints of that routed level, with its
 # abstract and timing views, in its build folder. The cluster also hands off each mode's
-# constraints, which the chip reads. `make handoff LEVEL=tlc_cluster` is release 1.0's cluster.
+# constraints, which the chip reads.
 #
-# Without LEVEL, the hand-off of the release: the partition's views, unchanged since 1.0, and
-# the fixed cluster's from the ECO build, once its views pass their check against its flat
-# timing and layout. Both are copied into one folder with their checksums.
+# Without LEVEL, the hand-off of the release: both levels, once the cluster's views pass their
+# check against its flat timing and layout, copied into one folder with their checksums.
 HANDOFF_VIEWS := views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
-RELEASE       := 1.1
+RELEASE       := 1.2
 RELEASE_DIR   := build/handoff/release-$(RELEASE)
 .PHONY: release-handoff
 ifeq ($(origin LEVEL),file)
@@ -271,90 +257,44 @@ endif
 handoff_files = 6_final.gds:$(1).gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib 6_final.v:$(1).v \
   6_final.spef:$(1).spef 6_final.sdc:$(1).sdc $(if $(filter tlc_cluster,$(1)),$(foreach mode,$(SDC_MODES),$(1).$(mode).sdc))
 copy_handoff = mkdir -p $(RELEASE_DIR)/$(1) && for item in $(call handoff_files,$(1)); do \
-  from=$${item%%:*}; to=$${item\#*:}; cp $(2)/$$from $(RELEASE_DIR)/$(1)/$$to || exit 1; done
+  from=$${item%%:*}; to=$${item\#*:}; cp build/$(1)/$$from $(RELEASE_DIR)/$(1)/$$to || exit 1; done
 
 release-handoff:
 	$(MAKE) LEVEL=tlc_chan handoff
 	$(MAKE) LEVEL=tlc_cluster handoff
-	$(MAKE) eco-cluster
-	$(MAKE) check-views LEVEL=tlc_cluster CHECK_CLUSTER_DIR=$(ECO_BUILD) CHECK_DIR=build/check_views_$(ECO)
+	$(MAKE) check-views LEVEL=tlc_cluster
 	rm -rf $(RELEASE_DIR)
-	$(call copy_handoff,tlc_chan,build/tlc_chan)
-	$(call copy_handoff,tlc_cluster,$(ECO_BUILD))
-	commit=$$(git rev-parse --short HEAD) && cd $(RELEASE_DIR) && { echo "# Release $(RELEASE) hand-off, built by make handoff at commit $$commit:"; \
-	  echo "# tlc_chan from build/tlc_chan (as in release 1.0), tlc_cluster from $(ECO_BUILD) (ECO $(ECO))."; \
+	$(call copy_handoff,tlc_chan)
+	$(call copy_handoff,tlc_cluster)
+	commit=$$(git rev-parse --short HEAD) && cd $(RELEASE_DIR) && \
+	  { echo "# Release $(RELEASE) hand-off, built by make handoff at commit $$commit."; \
 	  sha256sum tlc_chan/* tlc_cluster/*; } > MANIFEST.sha256
 	@echo "release $(RELEASE) hand-off: $$(grep -vc '^#' $(RELEASE_DIR)/MANIFEST.sha256) files in $(RELEASE_DIR)"
-
-# ECO
-# A functional fix on the signed-off cluster. Its RTL change is a patch in eco/, applied to a
-# copy of rtl/, and its layout change a script in eco/ that starts from the cluster's final
-# database, which make still builds from the frozen RTL and scripts. The fixed cluster gets
-# its own build folder, with the synthesis of the patched RTL that equivalence compares
-# against, and the usual final stages, GDS and views.
-ECO_TREE  := build/eco_$(ECO)
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
-ECO_BUILD := build/tlc_cluster_$(ECO)
-.PHONY: eco-rtl eco-cluster
-eco-rtl: $(ECO_TREE)/rtl/.patched
-$(ECO_TREE)/rtl/.patched: $(wildcard rtl/*.sv) eco/$(ECO).patch
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl $(ECO_TREE)/rtl
-	patch -p1 -d $(ECO_TREE) < eco/$(ECO).patch
-	touch $@
-
-eco-cluster: eco-rtl
-	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) ECO_START=build/tlc_cluster RTL_FILES="$(ECO_RTL_FILES)" \
-	  synth handoff
-
-# Own checks of the fixed cluster: the erratum's directed bench and its sweep on the patched RTL
-# (the final netlist is proved equal to it by sign-off), the gate-level checks on its final
-# netlist (scan shift, reset and the BIST session), whose chains the ECO leaves as they were,
-# flat timing, the targets, the partitions' views against flat timing, and its own views
-# against flat timing and its layout.
-.PHONY: eco-checks eco-checks-rtl
-eco-checks: eco-checks-rtl
-	$(MAKE) LEVEL=tlc_cluster BUILD_DIR=$(ECO_BUILD) GATE_CHAINS=build/tlc_cluster/5_2_stitch.chains gate-sim gate-bist
-	$(MAKE) flat-timing targets view-check CLUSTER_DIR=$(ECO_BUILD) FLAT_DIR=build/flat_timing_$(ECO) \
-	  TARGETS_DIR=build/targets_$(ECO) VIEW_DIR=build/view_check_$(ECO)
-	$(MAKE) check-views LEVEL=tlc_cluster CHECK_CLUSTER_DIR=$(ECO_BUILD) CHECK_DIR=build/check_views_$(ECO)
-
-eco-checks-rtl: eco-rtl
-	$(MAKE) bist-irq-reset bist-irq-sweep RTL_FILES="$(ECO_RTL_FILES)" DIRECTED_DIR=build/directed_$(ECO)
 
 # SIGN-OFF
 # Both levels from a clean build, then the sign-off runs and the project's own checks: scan
 # shift and reset simulations on both final netlists, the BIST session on them, flat timing,
-# the views against flat timing and the targets. The cluster's run reads the partition's, so
-# they go one after the other, and the own checks run beside the cluster's. SIGNOFF_FLAGS
-# takes --record or --release.
-# The fixed cluster has a record of its own (its configuration names it tlc_cluster-e1). Both
-# cluster runs write runs/signoff.csv at their end, so with --record the ECO's run waits for
-# the cluster's.
+# the views against flat timing, the targets and the directed benches. The cluster's run reads
+# the partition's, so they go one after the other, and the own checks run beside the cluster's.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 signoff:
-	rm -rf build/tlc_chan build/tlc_cluster $(ECO_BUILD) $(ECO_TREE)
+	rm -rf build/tlc_chan build/tlc_cluster
 	$(MAKE) LEVEL=tlc_chan handoff
 	$(MAKE) LEVEL=tlc_cluster handoff
-	$(MAKE) eco-cluster
 	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
 	signoff run signoff/tlc_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	status=0; \
 	signoff run signoff/tlc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_cluster.log 2>&1 & \
 	cluster=$$!; \
-	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$cluster || status=1; cluster=;) \
-	signoff run signoff/tlc_cluster.toml -D variant=$(ECO) --out build/signoff/tlc_cluster_$(ECO) -j $(SIGNOFF_JOBS) \
-	  $(SIGNOFF_FLAGS) > build/signoff_cluster_$(ECO).log 2>&1 & \
-	eco=$$!; \
 	$(MAKE) LEVEL=tlc_chan gate-sim || status=1; \
 	$(MAKE) LEVEL=tlc_cluster gate-sim gate-bist || status=1; \
 	$(MAKE) flat-timing targets view-check || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	[ -z "$$cluster" ] || wait $$cluster || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/signoff_cluster.log build/signoff_cluster_$(ECO).log; exit $$status
+	$(MAKE) check-views LEVEL=tlc_cluster || status=1; \
+	$(MAKE) directed || status=1; \
+	wait $$cluster || status=1; \
+	tail -n 3 build/signoff_cluster.log; exit $$status
 
 # CHECKS
 EQUIV_NETLIST ?= $(BUILD_DIR)/5_place.v
@@ -400,18 +340,14 @@ model:
 LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
 SIGNOFF_COMMIT ?= $(LAYOUT_COMMIT)
 .PHONY: pin-order timing-results cell-census
-# The ECO's layout must keep the cluster's pin order; the generator fails where a pin differs.
-ECO_COMMIT     ?= $(LAYOUT_COMMIT)
 pin-order:
 	python3 scripts/pin_order.py --def build/tlc_chan/6_final.def $(LAYOUT_COMMIT) \
-	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --same $(ECO_BUILD)/6_final.def $(ECO_COMMIT) --out-dir doc/pins
+	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --out-dir doc/pins
 
-# Release 1.1 lists the base cluster of 1.0 and the fixed cluster beside it.
+FLAT_LABEL ?= final layout
 timing-results:
 	python3 scripts/timing_results.py --signoff build/signoff/tlc_chan $(SIGNOFF_COMMIT) \
-	  --signoff build/signoff/tlc_cluster $(SIGNOFF_COMMIT) --signoff build/signoff/tlc_cluster_$(ECO) $(SIGNOFF_COMMIT) \
-	  --flat build/flat_timing $(LAYOUT_COMMIT) "top-08 (release 1.0)" \
-	  --flat build/flat_timing_$(ECO) $(ECO_COMMIT) "top-08 with ECO $(ECO) (release 1.1)" \
+	  --signoff build/signoff/tlc_cluster $(SIGNOFF_COMMIT) --flat build/flat_timing $(LAYOUT_COMMIT) "$(FLAT_LABEL)" \
 	  --sram-cell fakeram7_64x256 --sram-cell fakeram_32x46 --out doc/timing.rst
 
 cell-census:

@@ -40,22 +40,3 @@ tlc_cluster,setup_slack_ns,0.00412
 tlc_cluster,synth_cells,6258
 tlc_cluster,timed_endpoints,44822
 tlc_cluster,wire_length_um,849657
-tlc_cluster-e1,bench_bist_cycles,2635
-tlc_cluster-e1,bench_cycles,1564
-tlc_cluster-e1,bench_read_beats_per_cycle,1
-tlc_cluster-e1,bench_window_end_ns,1450.1
-tlc_cluster-e1,bench_window_start_ns,509.1
-tlc_cluster-e1,bench_write_beats_per_cycle,1
-tlc_cluster-e1,cell_area_um2,4152.84
-tlc_cluster-e1,core_area_um2,307719
-tlc_cluster-e1,die_area_um2,308965
-tlc_cluster-e1,excepted_endpoints,6014
-tlc_cluster-e1,exceptions,21
-tlc_cluster-e1,hold_slack_ns,0.00811
-tlc_cluster-e1,max_delays_ns,10.941
-tlc_cluster-e1,period_ns,0.941
-tlc_cluster-e1,power_mw,489.443
-tlc_cluster-e1,setup_slack_ns,0.004035
-tlc_cluster-e1,synth_cells,6247
-tlc_cluster-e1,timed_endpoints,44825
-tlc_cluster-e1,wire_length_um,849684

@@ -40,9 +40,8 @@ step() {
 step tlc_chan.bench signoff run signoff/tlc_chan.toml --only lock,design,bench,coverage,mutants --out "$out/tlc_chan.bench"
 step tlc_cluster.bench signoff run signoff/tlc_cluster.toml --only lock,design,bench,coverage,mutants --out "$out/tlc_cluster.bench"
 
-# The fixed cluster of ECO e1 on its patched RTL, with the erratum's directed bench.
-step tlc_cluster_e1.bench bash -c "make eco-rtl && signoff run signoff/tlc_cluster.toml -D variant=e1 --only lock,design,bench --out $out/tlc_cluster_e1.bench"
-step tlc_cluster_e1.directed bash -c "make eco-checks-rtl"
+# The directed bench of erratum E1 and its sweep of clock phases and reset lengths.
+step tlc_cluster.directed make directed
 
 # PARTITION THROUGH PLACEMENT
 step tlc_chan.place make place LEVEL=tlc_chan

@@ -50,3 +50,6 @@ BIST_IRQ_SWEEP := $(foreach phase,0.3 1.7 3.217 4.9 6.1 7.77 9.4,$(foreach cycle
 bist-irq-sweep:
 	$(MAKE) --no-print-directory bist-irq-reset BIST_IRQ_RUNS="$(BIST_IRQ_SWEEP)" DIRECTED_DIR=$(DIRECTED_DIR)/sweep
 
+
+.PHONY: directed
+directed: bist-irq-reset bist-irq-sweep

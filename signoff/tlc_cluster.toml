@@ -1,9 +1,5 @@
-# The design, its files and what it leaves unchanged follow the variant: base is the
-# signed-off cluster, and e1 the functional ECO on it (-D variant=e1).
-include = ["signoff/tlc_cluster.limits.toml", "signoff/tlc_cluster.$variant.toml"]
-
-[vars]
-variant = "base"
+include = "signoff/tlc_cluster.limits.toml"
+design = "designs/tlc_cluster.json"
 
 # MACROS
 [[macro]]
@@ -104,3 +100,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+# ERRATUM E1
+# Its directed bench, which fails on the RTL of releases 1.0 and 1.1.
+[[extra_bench]]
+top = "bist_irq_reset_tb"
+files = ["tb/directed/bist_irq_reset_tb.sv"]
+plusargs = ["+reset_cycles=40", "+reset_cycles=4", "+clk_ns=2.0 +pclk_ns=13.3 +reset_cycles=4"]
+
+[files]
+synth = "build/tlc_cluster/1_synth.v"
+def = "build/tlc_cluster/6_final.def"
+gds = "build/tlc_cluster/6_final.gds"
