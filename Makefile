@@ -77,7 +77,7 @@ include tools/tools.mk
 -include scripts/gate_sim.mk scripts/targets.mk scripts/directed.mk
 
 .PHONY: ci synth floorplan scan pdn global stitch place cts grt route fill eco final gds views handoff signoff \
-  equiv check-constraints check-floorplan ci-flow image model clean-level
+  equiv check-constraints check-floorplan check-gates ci-flow image model clean-level
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -283,7 +283,7 @@ signoff:
 	rm -rf build/tlc_chan build/tlc_cluster
 	$(MAKE) LEVEL=tlc_chan handoff
 	$(MAKE) LEVEL=tlc_cluster handoff
-	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan equiv
+	$(MAKE) LEVEL=tlc_chan check-constraints check-floorplan check-gates equiv
 	signoff run signoff/tlc_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	status=0; \
 	signoff run signoff/tlc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_cluster.log 2>&1 & \
@@ -312,6 +312,12 @@ check-constraints: $(BUILD_DIR)/5_place.odb
 	    tail -3 $(BUILD_DIR)/check_constraints.$$mode.log; exit 1; }; \
 	  tail -2 $(BUILD_DIR)/check_constraints.$$mode.log | head -1; \
 	done
+
+# Every clock gate of the partition opens on scan_en in shift and follows its enable in capture.
+GATES_NETLIST ?= $(BUILD_DIR)/6_final.v
+GATES_MIN     ?= 80
+check-gates: $(GATES_NETLIST)
+	python3 scripts/check_gates.py --netlist $(GATES_NETLIST) --min-gates $(GATES_MIN)
 
 check-floorplan: $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_2_stitch.chains
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/5_place.def --settings flow/$(LEVEL)/settings.tcl \

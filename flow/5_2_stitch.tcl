@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # CLOCK GATES
-# Every clock gate must take its test enable from test_mode, through buffers and pairs of
-# inverters at most.
+# Every clock gate must take its test enable from scan_en, through buffers and pairs of
+# inverters at most, so that it is open in shift and follows its enable in capture.
 proc driven_from_port {net port} {
   set inversions 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -33,12 +33,12 @@ proc driven_from_port {net port} {
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {![driven_from_port [[$inst findITerm SE] getNet] test_mode]} {
-    error "clock gate [$inst getName] does not take its test enable from test_mode"
+  if {![driven_from_port [[$inst findITerm SE] getNet] scan_en]} {
+    error "clock gate [$inst getName] does not take its test enable from scan_en"
   }
   incr gates
 }
-puts "scan: $gates clock gates enabled by test_mode"
+puts "scan: $gates clock gates enabled by scan_en"
 
 # CLOCK DOMAINS
 # A flop's domain is the clock port behind its clock pin, traced back through clock

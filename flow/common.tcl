@@ -140,4 +140,14 @@ proc report_stage {stage} {
     close $channel
     report_checks -path_delay max -through $macro_pins -format end -group_path_count 10 >> $report
   }
+
+  # A clock gate's enable is checked against the gate's own clock, which arrives ahead of
+  # its registers' clocks.
+  set gate_enables [get_pins -quiet -hierarchical -filter "lib_pin_name == ENA"]
+  if {[llength $gate_enables]} {
+    set channel [open $report a]
+    puts $channel "Clock gate enables"
+    close $channel
+    report_checks -path_delay max -to $gate_enables -format end -group_path_count 200 >> $report
+  }
 }

@@ -242,7 +242,7 @@ module tlc_chan
   tlc_fab_in u_fab_in (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .bist             (bist),
     .fab_wr_valid     (fab_wr_valid),
     .fab_wr_ready     (fab_wr_ready),
@@ -295,7 +295,7 @@ module tlc_chan
     ) u_bank (
       .clk             (clk),
       .rst_n           (rst_n),
-      .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .in_valid        (in_valid && in_bank == 1'(b)),
       .in_first        (in_first),
       .in_last         (in_last),
@@ -382,7 +382,7 @@ module tlc_chan
   tlc_read_path u_read_path (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .bist          (bist),
     .look_valid    (look_valid),
     .look_tu       (look_tu),
@@ -442,6 +442,7 @@ module tlc_chan
   tlc_tag_update u_tag_update (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .look_valid    (look_valid),
     .look_tu       (look_tu),
     .look_addr     (look_addr),
@@ -483,7 +484,7 @@ module tlc_chan
   tlc_rmw u_rmw (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .slot_free    (slot_free),
     .free_slot    (free_slot),
     .reserve      (reserve),
@@ -526,7 +527,7 @@ module tlc_chan
   tlc_drain u_drain (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .bist            (bist),
     .compress_en     (compress_en),
     .cand_valid      (cand_valid),
@@ -560,6 +561,7 @@ module tlc_chan
   tlc_encoder u_encoder (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .in_valid       (enc_valid),
     .in_half        (enc_half),
     .in_data        (enc_data),
@@ -580,6 +582,7 @@ module tlc_chan
   tlc_decoder u_decoder (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ch_rx_valid    (ch_rx_valid),
     .ch_rx_id       (ch_rx_id),
     .ch_rx_last     (ch_rx_last),

@@ -4,6 +4,7 @@ module tlc_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ch_rx_valid,
   input  logic [8:0]   ch_rx_id,
   input  logic         ch_rx_last,
@@ -66,6 +67,8 @@ module tlc_decoder
   logic [167:0] delta;               // deltas of w1..w7
   logic [255:0] low_words;
   logic [255:0] high_words;
+  logic         hold_load;
+  logic         hold_clk;
 
   // PORT STAGE
   always_ff @(posedge clk) begin
@@ -84,6 +87,7 @@ module tlc_decoder
   end
 
   // SYNDROME STAGE
+  // The stages load on nearly every cycle of a stream, so they keep their enables.
   assign word[0] = port_last ? port_data[B1_WORD_LSB +: WORD_W] : port_data[B0_WORD_LSB +: WORD_W];
   assign word[1] = port_last ? port_data[B1_W1_LSB +: WORD_W] : port_data[B0_W1_LSB +: WORD_W];
 
@@ -157,13 +161,20 @@ module tlc_decoder
       high_words[64*i +: 64] = hold_base + {{(64-DELTA_W){hold_delta[DELTA_W*i+DELTA_W-1]}}, hold_delta[DELTA_W*i +: DELTA_W]};
   end
 
-  always_ff @(posedge clk) begin
-    if (fix_valid && !fix_last) begin
-      hold_compressed <= compressed;
-      hold_tags <= header_poison ? 2'd0 : fix_tags[3:2];
-      hold_base <= base;
-      hold_delta <= delta[3*DELTA_W +: 4*DELTA_W];
-    end
+  assign hold_load = fix_valid && !fix_last;
+
+  tlc_icg u_hold_gate (
+    .clk     (clk),
+    .en      (hold_load),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_compressed <= compressed;
+    hold_tags <= header_poison ? 2'd0 : fix_tags[3:2];
+    hold_base <= base;
+    hold_delta <= delta[3*DELTA_W +: 4*DELTA_W];
   end
 
   // OUTPUT STAGE

@@ -4,7 +4,7 @@ module tlc_drain
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               bist,
   input  logic               compress_en,
 
@@ -129,9 +129,19 @@ module tlc_drain
     info_cap_bank <= pick_bank;
   end
 
-  always_ff @(posedge clk) begin
-    if (info_cap)
-      line_info[info_cap_line] <= t_rd[info_cap_bank];
+  for (genvar k = 0; k < LINES; k++) begin : g_info
+    logic info_clk;
+
+    tlc_icg u_gate (
+      .clk     (clk),
+      .en      (info_cap && info_cap_line == 2'(k)),
+      .test_en (scan_en),
+      .gclk    (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      line_info[k] <= t_rd[info_cap_bank];
+    end
   end
 
   // WORD READS
@@ -191,7 +201,7 @@ module tlc_drain
     tlc_icg u_w0_gate (
       .clk     (clk),
       .en      (w0_cap && w0_wp == 1'(i)),
-      .test_en (test_mode),
+      .test_en (scan_en),
       .gclk    (w0_clk[i])
     );
 
@@ -207,7 +217,7 @@ module tlc_drain
   tlc_icg u_w1_gate (
     .clk     (clk),
     .en      (w1_cap),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (w1_clk)
   );
 

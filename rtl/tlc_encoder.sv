@@ -4,6 +4,7 @@ module tlc_encoder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_half,
   input  logic [255:0] in_data,
@@ -48,6 +49,9 @@ module tlc_encoder
   logic [285:0] out_data;
 
   logic         out_free;
+  logic         spare_load;
+  logic         line_clk;
+  logic         spare_clk;
   logic         beat_free;
   logic         take_first;
   logic         take_second;
@@ -86,15 +90,20 @@ module tlc_encoder
       low_delta[DELTA_W*(i-1) +: DELTA_W] = in_data[64*i +: DELTA_W] - in_data[DELTA_W-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (take_first) begin
-      compress_q <= compress;
-      format_q <= in_poison ? FMT_POISON : compress ? {1'b0, in_code} : FMT_FULL;
-      tags_q <= in_poison ? 4'd0 : in_tags;
-      addr_q <= in_addr;
-      base_q <= in_data[63:0];
-      low_delta_q <= low_delta;
-    end
+  tlc_icg u_line_gate (
+    .clk     (clk),
+    .en      (take_first),
+    .test_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    compress_q <= compress;
+    format_q <= in_poison ? FMT_POISON : compress ? {1'b0, in_code} : FMT_FULL;
+    tags_q <= in_poison ? 4'd0 : in_tags;
+    addr_q <= in_addr;
+    base_q <= in_data[63:0];
+    low_delta_q <= low_delta;
   end
 
   // SPARE HALF 1
@@ -107,9 +116,17 @@ module tlc_encoder
       spare_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_second && !beat_free)
-      spare_data <= in_data;
+  assign spare_load = take_second && !beat_free;
+
+  tlc_icg u_spare_gate (
+    .clk     (clk),
+    .en      (spare_load),
+    .test_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
   // COMPRESSED PAYLOAD
@@ -124,6 +141,8 @@ module tlc_encoder
   assign payload = {24'd0, high_delta, low_delta_q, base_q};
 
   // BEAT STAGE
+  // The beat and output stages load on nearly every cycle of a stream, so they keep their
+  // enables. The output stage's enable also follows ch_wr_ready, late in the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       beat_valid <= 1'b0;

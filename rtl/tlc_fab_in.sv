@@ -4,7 +4,7 @@ module tlc_fab_in
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               bist,
 
   // FABRIC PORTS
@@ -64,6 +64,11 @@ module tlc_fab_in
   logic [1:0]         in_tag;
   logic               in_poison;
   logic               in_clk;
+  logic               look_clk;
+  logic               asm_load;
+  logic               asm_clk;
+  logic               li_load;
+  logic               li_clk;
 
   // HALF LINE STATE
   logic               half;            // beat 0 accepted, beat 1 not yet
@@ -131,7 +136,7 @@ module tlc_fab_in
   tlc_icg u_in_gate (
     .clk     (clk),
     .en      (fab_wr_ready),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (in_clk)
   );
 
@@ -150,11 +155,18 @@ module tlc_fab_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  tlc_icg u_look_gate (
+    .clk     (clk),
+    .en      (fab_rd_ready || fab_tu_ready),
+    .test_en (scan_en),
+    .gclk    (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
     if (fab_rd_ready) begin
       look_addr <= fab_rd_addr;
       look_id <= fab_rd_id;
-    end else if (fab_tu_ready) begin
+    end else begin
       look_addr <= fab_tu_addr;
       look_tags <= fab_tu_tag;
     end
@@ -164,6 +176,7 @@ module tlc_fab_in
   tlc_reducer u_reducer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (in_valid && in_first),
     .beat_last   (in_last),
     .beat_data   (in_data),
@@ -174,13 +187,20 @@ module tlc_fab_in
   );
 
   // LINE ASSEMBLY
-  always_ff @(posedge clk) begin
-    if (in_valid && in_first && !in_last) begin
-      asm_entry <= alloc_entry;
-      asm_addr <= in_addr;
-      asm_poison <= in_poison;
-      asm_tags <= in_tag;
-    end
+  assign asm_load = in_valid && in_first && !in_last;
+
+  tlc_icg u_asm_gate (
+    .clk     (clk),
+    .en      (asm_load),
+    .test_en (scan_en),
+    .gclk    (asm_clk)
+  );
+
+  always_ff @(posedge asm_clk) begin
+    asm_entry <= alloc_entry;
+    asm_addr <= in_addr;
+    asm_poison <= in_poison;
+    asm_tags <= in_tag;
   end
 
   // LINE INFO
@@ -202,13 +222,25 @@ module tlc_fab_in
       li_valid <= 1'b0;
   end
 
+  assign li_load = in_valid && in_first && in_last;
+
+  tlc_icg u_li_gate (
+    .clk     (clk),
+    .en      (li_load),
+    .test_en (scan_en),
+    .gclk    (li_clk)
+  );
+
+  always_ff @(posedge li_clk) begin
+    li_bank <= asm_addr[0];
+    li_entry <= asm_entry;
+    li_addr <= asm_addr;
+    li_poison <= asm_poison;
+    li_tags <= {in_tag, asm_tags};
+  end
+
   always_ff @(posedge clk) begin
-    if (in_valid && in_first && in_last) begin
-      li_bank <= asm_addr[0];
-      li_entry <= asm_entry;
-      li_addr <= asm_addr;
-      li_poison <= asm_poison;
-      li_tags <= {in_tag, asm_tags};
+    if (li_load) begin
       li_has_code <= 1'b0;
       li_tag_done <= 1'b0;
       li_data_done <= beat1_written[asm_addr[0]] && beat1_entry[asm_addr[0]] == asm_entry;

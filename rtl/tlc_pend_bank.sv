@@ -6,7 +6,7 @@ module tlc_pend_bank
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   // FABRIC WRITE BEAT
   input  logic               in_valid,
@@ -200,34 +200,70 @@ module tlc_pend_bank
       fill_entry <= tail;
   end
 
-  // ENTRY STATES
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+  // ENTRY STATES AND ADDRESSES
+  // Each entry's state and its address have a clock gate of their own. A state gate also
+  // opens under reset, so that a core reset alone clears every entry.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic       set_alloc;
+    logic       set_line;
+    logic       set_complete;
+    logic       set_refill;
+    logic       set_filled;
+    logic       set_drain;
+    logic       set_done;
+    logic       set_empty;
+    logic       state_load;
+    logic       state_clk;
+    logic       cam_clk;
+
+    assign set_alloc = alloc && tail == ENTRY_W'(i);
+    assign set_line = in_valid && in_first && in_last && fill_entry == ENTRY_W'(i);
+    assign set_complete = line_done && line_done_entry == ENTRY_W'(i);
+    assign set_refill = sl_fill && sl_fill_entry == ENTRY_W'(i);
+    assign set_filled = sl_done && sl_done_entry == ENTRY_W'(i);
+    assign set_drain = g_pick && pick == ENTRY_W'(i);
+    assign set_done = ch_accept && accept == ENTRY_W'(i);
+    assign set_empty = free && head == ENTRY_W'(i);
+    assign state_load = set_alloc || set_line || set_complete || set_refill || set_filled ||
+                        set_drain || set_done || set_empty || !rst_n;
+
+    tlc_icg u_state_gate (
+      .clk     (clk),
+      .en      (state_load),
+      .test_en (scan_en),
+      .gclk    (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (!rst_n)
         state[i] <= ST_EMPTY;
-      else if (alloc && tail == ENTRY_W'(i))
+      else if (set_alloc)
         state[i] <= alloc_write ? ST_FILL : tu_alloc_copy ? ST_REFILL : ST_RMW;
-      else if (in_valid && in_first && in_last && fill_entry == ENTRY_W'(i))
+      else if (set_line)
         state[i] <= ST_LINE;
-      else if (line_done && line_done_entry == ENTRY_W'(i))
+      else if (set_complete)
         state[i] <= ST_COMPLETE;
-      else if (sl_fill && sl_fill_entry == ENTRY_W'(i))
+      else if (set_refill)
         state[i] <= ST_REFILL;
-      else if (sl_done && sl_done_entry == ENTRY_W'(i))
+      else if (set_filled)
         state[i] <= ST_COMPLETE;
-      else if (g_pick && pick == ENTRY_W'(i))
+      else if (set_drain)
         state[i] <= ST_DRAIN;
-      else if (ch_accept && accept == ENTRY_W'(i))
+      else if (set_done)
         state[i] <= ST_DONE;
-      else if (free && head == ENTRY_W'(i))
+      else
         state[i] <= ST_EMPTY;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (alloc && tail == ENTRY_W'(i))
-        cam[i] <= alloc_write ? in_addr[33:1] : tu_alloc_addr[33:1];
+    tlc_icg u_cam_gate (
+      .clk     (clk),
+      .en      (set_alloc),
+      .test_en (scan_en),
+      .gclk    (cam_clk)
+    );
+
+    always_ff @(posedge cam_clk) begin
+      cam[i] <= alloc_write ? in_addr[33:1] : tu_alloc_addr[33:1];
     end
   end
 
@@ -291,21 +327,16 @@ module tlc_pend_bank
       wp_valid <= wp_valid_d;
   end
 
-  always_ff @(posedge clk) begin
-    if (wp_load) begin
-      wp_last <= in_last;
-      wp_entry <= in_entry;
-    end
-  end
-
   tlc_icg u_wp_gate (
     .clk     (clk),
     .en      (wp_load),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (wp_clk)
   );
 
   always_ff @(posedge wp_clk) begin
+    wp_last <= in_last;
+    wp_entry <= in_entry;
     wp_data <= in_data;
   end
 

@@ -4,7 +4,7 @@ module tlc_read_path
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               bist,
 
   // LOOKUP STAGE
@@ -344,7 +344,7 @@ module tlc_read_path
   tlc_icg u_hit_gate (
     .clk     (clk),
     .en      (cap),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (hit_clk)
   );
 
@@ -386,14 +386,14 @@ module tlc_read_path
   tlc_icg u_dly1_gate (
     .clk     (clk),
     .en      (dec_valid),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (dly1_clk)
   );
 
   tlc_icg u_dly2_gate (
     .clk     (clk),
     .en      (dly1_valid),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (dly2_clk)
   );
 
@@ -467,7 +467,7 @@ module tlc_read_path
   tlc_icg u_rsp_gate (
     .clk     (clk),
     .en      (src != SRC_NONE),
-    .test_en (test_mode),
+    .test_en (scan_en),
     .gclk    (rsp_clk)
   );
 
@@ -535,10 +535,19 @@ module tlc_read_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_addr[fifo_wr] <= rmw_push ? rmw_addr : look_addr;
-      fifo_id[fifo_wr] <= rmw_push ? rmw_id : {1'b0, look_id};
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic entry_clk;
+
+    tlc_icg u_gate (
+      .clk     (clk),
+      .en      (push && fifo_wr == 2'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_addr[i] <= rmw_push ? rmw_addr : look_addr;
+      fifo_id[i] <= rmw_push ? rmw_id : {1'b0, look_id};
     end
   end
 

@@ -4,6 +4,7 @@ module tlc_reducer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_last,
   input  logic [255:0] beat_data,
@@ -20,6 +21,7 @@ module tlc_reducer
   logic        repeat_q;
   logic        delta_q;
   logic        plain_q;         // no tag and no poison on beat 0
+  logic        first_clk;
   logic [63:0] first_difference [4];
   logic [3:0]  first_equal;
   logic [3:0]  first_near;
@@ -58,15 +60,20 @@ module tlc_reducer
   assign zero = ~(|beat_data);
 
   // BEAT 0 RESULTS
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_last) begin
-      base_q <= word[0];
-      offset_q <= 64'(1 << (DELTA_W - 1)) - word[0];
-      zero_q <= zero;
-      repeat_q <= &first_equal;
-      delta_q <= &first_near;
-      plain_q <= ~(|beat_tag) & ~beat_poison;
-    end
+  tlc_icg u_first_gate (
+    .clk     (clk),
+    .en      (beat_valid && !beat_last),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    base_q <= word[0];
+    offset_q <= 64'(1 << (DELTA_W - 1)) - word[0];
+    zero_q <= zero;
+    repeat_q <= &first_equal;
+    delta_q <= &first_near;
+    plain_q <= ~(|beat_tag) & ~beat_poison;
   end
 
   // LINE CODE

@@ -4,7 +4,7 @@ module tlc_rmw
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   // RESERVATION
   output logic               slot_free,
@@ -192,12 +192,6 @@ module tlc_rmw
         phase[s] <= FREE;
       end else if (reserve && free_slot == 1'(s)) begin
         phase[s] <= reserve_copy ? COPY : WAIT;
-        copy[s] <= reserve_copy;
-        bank[s] <= reserve_bank;
-        dst[s] <= reserve_dst;
-        src[s] <= reserve_src;
-        addr[s] <= reserve_addr;
-        tags[s] <= reserve_tags;
         poison[s] <= 1'b0;
         got0[s] <= 1'b0;
         read_done[s] <= '0;
@@ -235,6 +229,27 @@ module tlc_rmw
     end
   end
 
+  // SLOT FIELDS
+  for (genvar s = 0; s < 2; s++) begin : g_fields
+    logic fields_clk;
+
+    tlc_icg u_gate (
+      .clk     (clk),
+      .en      (reserve && free_slot == 1'(s)),
+      .test_en (scan_en),
+      .gclk    (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      copy[s] <= reserve_copy;
+      bank[s] <= reserve_bank;
+      dst[s] <= reserve_dst;
+      src[s] <= reserve_src;
+      addr[s] <= reserve_addr;
+      tags[s] <= reserve_tags;
+    end
+  end
+
   // LINE STORE
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -250,7 +265,7 @@ module tlc_rmw
       tlc_icg u_gate (
         .clk     (clk),
         .en      (word_load[s][w]),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (word_clk[s][w])
       );
 

@@ -4,6 +4,7 @@ module tlc_tag_update
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // LOOKUP STAGE
   input  logic               look_valid,
@@ -76,6 +77,8 @@ module tlc_tag_update
   logic               start_copy;
   logic               alloc_now;
   logic               granted;
+  logic               match_clk;
+  logic               word_clk;
 
   // DECISION
   assign match = look_valid && look_tu;
@@ -120,16 +123,25 @@ module tlc_tag_update
       phase <= phase_next;
   end
 
+  tlc_icg u_match_gate (
+    .clk     (clk),
+    .en      (match),
+    .test_en (scan_en),
+    .gclk    (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    bank <= look_addr[0];
+    hit <= match_any[look_addr[0]];
+    addr <= look_addr;
+    tags <= look_tags;
+  end
+
   always_ff @(posedge clk) begin
-    if (match) begin
-      bank <= look_addr[0];
-      hit <= match_any[look_addr[0]];
+    if (match)
       target <= match_entry[look_addr[0]];
-      addr <= look_addr;
-      tags <= look_tags;
-    end else if (alloc_now && !copy) begin
+    else if (alloc_now && !copy)
       target <= tail[bank];
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -140,10 +152,17 @@ module tlc_tag_update
   // TAG WORD
   // A merge keeps address, code and poison and replaces the tags. A new or replaced RMW entry
   // holds only the address and its pending tags.
-  always_ff @(posedge clk) begin
+  tlc_icg u_word_gate (
+    .clk     (clk),
+    .en      (phase == ACT || phase == MWAIT),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (phase == ACT)
       word <= tag_word(addr, tags, 2'd0, 1'b0);
-    else if (phase == MWAIT)
+    else
       word <= {t_rd[bank][TW_W-1:TW_TAGS_LSB + 4], tags, t_rd[bank][TW_TAGS_LSB-1:0]};
   end
 

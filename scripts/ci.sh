@@ -47,6 +47,7 @@ step tlc_cluster.directed make directed
 step tlc_chan.place make place LEVEL=tlc_chan
 step tlc_chan.constraints make check-constraints LEVEL=tlc_chan
 step tlc_chan.floorplan make check-floorplan LEVEL=tlc_chan
+step tlc_chan.gates make check-gates LEVEL=tlc_chan GATES_NETLIST=build/tlc_chan/5_place.v
 step tlc_chan.equiv make equiv LEVEL=tlc_chan THREADS=8
 step tlc_chan.early signoff run signoff/tlc_chan.toml --early build/tlc_chan/5_place.def --out "$out/tlc_chan.early"
 

@@ -69,6 +69,13 @@ what = "unread_input"
 names = ["ch_rx_data[286]", "ch_rx_data[287]"]
 reason = "the two top bits of the 288-bit channel beat carry no part of the line format"
 
+# Every clock gate takes its test enable from scan_en, so that capture runs through the gates'
+# own enables. test_mode stays on the port list as the cluster wires it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "clock gates open on scan_en in shift and follow their enables in capture, so the partition has no use for test_mode"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
