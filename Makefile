@@ -74,7 +74,7 @@ export TMPDIR := /tmp
 include tools/tools.mk
 
 # Own checks on the final netlists and layouts
--include scripts/gate_sim.mk scripts/targets.mk scripts/directed.mk
+-include scripts/gate_sim.mk scripts/targets.mk scripts/directed.mk scripts/load_rates.mk
 
 .PHONY: ci synth floorplan scan pdn global stitch place cts grt route fill eco final gds views handoff signoff \
   equiv check-constraints check-floorplan check-gates ci-flow image model clean-level
