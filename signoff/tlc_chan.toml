@@ -93,3 +93,10 @@ max = 6
 [[goal]]
 figure = "bench_max_channel_read_latency_cycles"
 max = 7
+
+# FAULTS
+# An entry state gate that does not open under reset leaves a busy bank's states stale after a
+# core reset alone, which the reset test must see.
+[[fault]]
+patch = "tests/faults/state_gate_without_reset.patch"
+fails = "bench:run/test=reset"
