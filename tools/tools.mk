@@ -4,6 +4,10 @@ LAYOUT      = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
+# LAYOUT HOOK
+# Options that only laypnr takes, added to the flow's commands where the settings ask for them.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # STEPS
 # Each step runs a script under /usr/bin/time, so that its log ends with run time and peak memory.
 STEP_TIMER = /usr/bin/time -f 'step time %e s, peak memory %M kB'
