@@ -61,8 +61,13 @@ SLOW_LIB_FILES    := $(LIB_FILES)
 FAST_LIB_FILES    := $(call cell_libs,FF) $(call macro_libs,fast)
 TYPICAL_LIB_FILES := $(call cell_libs,TT) $(call macro_libs,typical)
 
-# Small and fractional drives are kept out for routability. DFFHQx4 has no scan twin,
-# and scan flops come in by the swap after the floorplan.
+# DON'T USE
+# Fractional drives (*xp*, *x1p*) are kept out of synthesis and repair for their weak drive,
+# not for layout: six copies of every logic cell of the kit placed among each other routed
+# without a violation at 60, 75 and 85% utilization (make cell-route). The hold cells
+# HB1xp67 to HB4xp67 are among them, and hold repair alone takes them (hold_cells in a
+# level's settings). DFFHQx4 and DFFLQx4 have no scan twin, and scan flops (SDF*) come in by
+# the swap after the floorplan.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*
 
 export LEVEL MODE THREADS PLATFORM_DIR BUILD_DIR SDC RTL_FILES PARAMETERS VT_LIST MACROS BLACKBOXES LIB_FILES LEF_FILES DONT_USE
@@ -108,7 +113,8 @@ $(STAMP_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-STAGE_INPUTS := $(call stamp,flow/common.tcl flow/extract.tcl flow/$(LEVEL)/settings.tcl $(SDC) constraints/$(LEVEL).ports.sdc \
+STAGE_INPUTS := $(call stamp,flow/common.tcl flow/extract.tcl flow/$(LEVEL)/settings.tcl tools/layout_hooks.tcl \
+  $(SDC) constraints/$(LEVEL).ports.sdc \
   $(wildcard constraints/$(LEVEL).flow.sdc))
 
 $(BUILD_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) $(filter-out %.views.sdc,$(wildcard constraints/$(LEVEL).*.sdc)) tools/synth.tcl) \
@@ -322,6 +328,25 @@ check-gates: $(GATES_NETLIST)
 check-floorplan: $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_2_stitch.chains
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/5_place.def --settings flow/$(LEVEL)/settings.tcl \
 	  --chains $(BUILD_DIR)/5_2_stitch.chains --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# CELL ROUTING TEST
+# Six copies of every logic cell of the kit, placed among each other and routed with the
+# partition's rows, taps, grid and layers. It fails on a missing report and on any router
+# violation, and backs the reasons of the don't-use list.
+CELL_ROUTE_DIR         ?= build/cell_route/u$(CELL_ROUTE_UTILIZATION)_s$(CELL_ROUTE_SEED)
+CELL_ROUTE_SEED        ?= 1
+CELL_ROUTE_UTILIZATION ?= 60
+.PHONY: cell-route
+cell-route: override THREADS := 4
+cell-route:
+	mkdir -p $(CELL_ROUTE_DIR)
+	rm -f $(CELL_ROUTE_DIR)/route.drc.rpt
+	python3 tests/cell_route/netlist.py --lef $(CELL_LEFS) --seed $(CELL_ROUTE_SEED) --out $(CELL_ROUTE_DIR)/cell_route.v
+	CELL_ROUTE_DIR=$(CELL_ROUTE_DIR) CELL_ROUTE_UTILIZATION=$(CELL_ROUTE_UTILIZATION) \
+	  $(call layout_run,tests/cell_route/route.tcl) > $(CELL_ROUTE_DIR)/route.log 2>&1 || (tail -5 $(CELL_ROUTE_DIR)/route.log; exit 1)
+	@test -f $(CELL_ROUTE_DIR)/route.drc.rpt || { echo "cell-route: FAIL, no router report"; exit 1; }
+	@violations=$$(grep -c 'violation type' $(CELL_ROUTE_DIR)/route.drc.rpt); \
+	echo "cell-route: $$violations router violations at $(CELL_ROUTE_UTILIZATION)% ($(CELL_ROUTE_DIR))"; [ $$violations -eq 0 ]
 
 # The partition through global placement, with its constraint checks, then the equivalence proof.
 ci-flow:

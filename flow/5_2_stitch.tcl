@@ -20,7 +20,7 @@ proc driven_from_port {net port} {
     foreach pin [$net getITerms] {
       if {![$pin isOutputSignal]} continue
       set master [[[$pin getInst] getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
+      if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
         set next [[[$pin getInst] findITerm A] getNet]
         incr inversions [string match INV* $master]
       }

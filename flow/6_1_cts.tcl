@@ -25,7 +25,7 @@ report_stage 6_1_cts_before_repair
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

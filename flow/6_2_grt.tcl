@@ -16,7 +16,7 @@ if {$grt_repair} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/6_2_grt.congestion.rpt
   check_placement -verbose

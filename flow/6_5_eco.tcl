@@ -34,7 +34,7 @@ if {$setup_slack < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$hold_slack < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold $eco_hold_margin
 }
 detailed_placement
 

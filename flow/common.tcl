@@ -5,6 +5,18 @@ set build    $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source flow/$level/settings.tcl
 
+# Options that only some layout tools take are added by the tool's hook, as the settings ask.
+foreach {name default} {hold_missed_only 0 cts_clone_gates 0 hold_cells {} write_port_latency 0} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+set hold_repair_options {}
+set cts_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Stages behind the clock tree set this before they load their checkpoint.
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
@@ -45,6 +57,20 @@ proc read_constraints {} {
   }
   if {[file exists constraints/$::level.flow.sdc]} {
     read_sdc constraints/$::level.flow.sdc
+  }
+}
+
+# HOLD REPAIR
+# The kit's hold cells are freed for hold repair alone, so that no other repair takes them as
+# buffers on a late path.
+proc repair_hold {margin} {
+  set cells [get_lib_cells -quiet $::hold_cells]
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
+  if {[llength $cells]} {
+    set_dont_use $cells
   }
 }
 

@@ -1,8 +1,8 @@
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, which clocked them well
 # before the registers. They come off the net while the tree is built, and each then gets a
-# buffer of its own beside the macro, driven from the level above the nearest leaf of the
-# register tree, so that it is clocked with the registers.
+# buffer of its own beside the macro, driven from cts_sram_levels levels above the nearest
+# leaf of the register tree, so that it is clocked with the registers.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
@@ -11,9 +11,12 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# With cts_clone_gates, each clock gate is copied into the clusters of its registers, so that
+# a gated register's branch below the gate is short. Shift paths between the registers of two
+# gates then keep more of their hold slack, since less of their clock paths is apart.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root \
   -max_skew $cts_max_skew -max_slew $cts_max_slew \
-  -sink_clustering_size $cts_cluster_size
+  -sink_clustering_size $cts_cluster_size {*}$cts_options
 
 # A leaf net drives register clock pins, and is driven by a tree buffer that the clock port
 # reaches through buffers alone, clear of the clock gates.
@@ -75,6 +78,11 @@ foreach pin $sram_pins {
     }
   }
   set parent [[[lindex $best 0] findITerm A] getNet]
+  for {set level 1} {$level < $cts_sram_levels} {incr level} {
+    set upper [$parent getFirstOutput]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
 
   # The buffer stands just outside the halo on the pin's side of the macro.
   set name [string map {. _} [$macro getName]]_clk

@@ -1,8 +1,9 @@
 # FLOORPLAN
-# Placed cells with scan (6,267 um2 at PEND_DEPTH 16) plus 3,248 um2 of SRAMs at 54%, as a
-# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,480 sites by 348 rows.
-set core_width   187.92
-set core_height  93.96
+# Placed cells with scan (5,941 um2 at PEND_DEPTH 16 with the clock gates of release 1.2)
+# plus 3,248 um2 of SRAMs at 54%, as a 2:1 rectangle of whole sites (0.054 um) and rows
+# (0.27 um): 3,416 sites by 342 rows.
+set core_width   184.464
+set core_height  92.34
 set core_margin  1.08
 set site         asap7sc7p5t
 set macro_halo   2.0
@@ -38,23 +39,37 @@ set free_inputs    {test_mode scan_en}
 set untimed_inputs {}
 
 # CLOCK TREE
-# LVT buffers and M5 wires keep the insertion delay short. Slew is aimed at the slow corner
-# by the placement's estimate, which the routed leaves exceeded by half, so it is half the
-# 60 ps that clock pins may have at the typical one.
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root         BUFx12_ASAP7_75t_L
+# SLVT buffers of x12 and up and M5 wires keep the insertion delay short: against the LVT
+# x4 to x12 tree, the tree has five levels instead of six or seven, and its registers are
+# clocked about 50 ps earlier at the slow corner. Slew is aimed at the slow corner by the
+# placement's estimate. At 45 ps the routed pins stay under 60 ps at the typical corner,
+# the limit there, and the tree loses a level against an aim of 30 ps.
+set cts_buffers      {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_root         BUFx24_ASAP7_75t_SL
 set cts_max_skew     30
-set cts_max_slew     30
+set cts_max_slew     45
 set cts_cluster_size 20
+set cts_clone_gates  1
 set cts_sram_buffer  BUFx8_ASAP7_75t_L
+# The SRAMs' buffers hang two levels above the nearest leaf, which clocks them about 20 ps
+# ahead of the registers and clears their 50 ps hold at every input.
+set cts_sram_levels  2
+# The cluster's taps drive the clock pin with this cell, and the final stage writes the port
+# registers' latency behind it, to which the cluster balances its own registers.
+set clock_driver       BUFx16f_ASAP7_75t_SL
+set write_port_latency 1
 set clock_wire_layer M5
 
 # REPAIR
-# The hold margin covers the 4 to 6 ps by which flat timing of the cluster reads hold in a
-# partition worse than the partition alone.
-set hold_margin         10
-set hold_buffer_percent 20
-set repair_corners      {slow fast}
+# Hold repair pads only the ends under the margin, with the kit's hold cells, which routed
+# without a violation in a test of every cell of the kit. Flat timing of the cluster reads
+# the partition's worst hold path as the partition alone does, and sign-off's extraction
+# reads hold within 0.2 ps of the flow's, so 5 ps of margin is kept.
+set hold_margin          5
+set hold_buffer_percent  20
+set hold_missed_only     1
+set hold_cells           {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set repair_corners       {slow fast}
 
 # ROUTE
 set layer_adjustment 0.25
@@ -65,4 +80,4 @@ set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ECO
 # One round of repair on the extracted wires after fill, for what routing cost.
 set eco_setup_margin 0
-set eco_hold_margin  10
+set eco_hold_margin  5

@@ -5,12 +5,21 @@ set trunk_master [$db findMaster $trunk_buffer]
 set trunk_y [expr {round($trunk_height * $dbu)}]
 set step [expr {round($trunk_step * $dbu)}]
 
+# Trunk nets take a rule of their own on M6 and M7, if the settings widen or space them.
+set trunk_rule ""
+if {$trunk_width > 1 || $trunk_spacing > 1} {
+  set trunk_rule clock_trunk
+  create_ndr -name $trunk_rule -width [list M6:M7 *$trunk_width] -spacing [list M6:M7 *$trunk_spacing]
+}
+
 # Trunk cells and nets are kept from repair once the tree is done.
 set trunk_objects {}
+set trunk_nets {}
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   lappend ::trunk_objects $net
+  lappend ::trunk_nets $name
   return $net
 }
 
@@ -136,19 +145,30 @@ clock_tree_synthesis -clk_nets [concat [lmap net $own_nets {$net getName}] [$pcl
   -sink_clustering_size $cts_cluster_size
 
 # BALANCE
-# Each tap's own registers wait for the partition's registers. Delay cells go in front of
-# the own root until the registers' mean arrival at the slow corner reaches the arrival at
-# the partition's clock pin plus the partition's own mean latency, which its layout wrote.
+# Each tap's own registers wait for the partition's port registers, which the port budgets
+# are timed against, at the slow and the fast corner alike. The targets are the arrival at
+# the partition's clock pin plus the port registers' mean latency that the partition's layout
+# wrote for each corner.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PARTITION_LATENCY may name another file, such as one worked out from an older partition.
+set latency_file $::env(PARTITION_DIR)/6_final.port_latency
+if {[info exists ::env(PARTITION_LATENCY)]} {
+  set latency_file $::env(PARTITION_LATENCY)
+}
 set partition_latency [dict create]
-set channel [open $::env(PARTITION_DIR)/6_final.latency]
+set channel [open $latency_file]
 foreach {corner latency} [read $channel] {
   dict set partition_latency $corner $latency
 }
 close $channel
+foreach corner $repair_corners {
+  if {![dict exists $partition_latency $corner]} {
+    error "$latency_file gives no latency for the $corner corner"
+  }
+}
 
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -174,34 +194,141 @@ proc target_arrival {tap corner} {
   expr {[pin_arrival [get_pins [lindex $tap 4]] $corner] + [dict get $::partition_latency $corner]}
 }
 
-# A delay cell goes in just before the own root, in the same place.
-proc add_delay {root index} {
+# Delay cells of a root stand between its tap's net and the root, in the order of
+# delay_buffers. The chain is built anew for each count.
+proc build_chain {tap counts} {
   set block [ord::get_db_block]
-  set cell [$block findInst $root]
-  set input [$cell findITerm A]
-  set net [$input getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] ${root}_delay_$index]
-  $delay setLocation {*}[$cell getLocation]
-  $delay setPlacementStatus PLACED
-  lappend ::trunk_objects $delay
-  $input disconnect
-  [$delay findITerm A] connect $net
-  set between [clock_net ${root}_delay_${index}_out]
-  [$delay findITerm Y] connect $between
-  $input connect $between
+  set root [lindex $tap 3]
+  set input [[$block findInst $root] findITerm A]
+  foreach cell [$block getInsts] {
+    if {[string match ${root}_delay_* [$cell getName]]} {
+      set output [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+  }
+  $input connect [lindex $tap 1]
+  set index 0
+  foreach master [dict keys $::delay_buffers] count $counts {
+    for {set i 0} {$i < $count} {incr i} {
+      incr index
+      set net [$input getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${root}_delay_$index]
+      $delay setLocation {*}[[$block findInst $root] getLocation]
+      $delay setPlacementStatus PLACED
+      $input disconnect
+      [$delay findITerm A] connect $net
+      set between [odb::dbNet_create $block ${root}_delay_${index}_out]
+      $between setSigType CLOCK
+      [$delay findITerm Y] connect $between
+      $input connect $between
+    }
+  }
 }
 
-set added [dict create]
-foreach round {1 2 3} {
-  set arrivals [own_arrivals slow]
+# Counts of each kind of delay cell that bring a root's registers nearest their target at
+# both corners at once.
+proc best_counts {missing first second} {
+  set best ""
+  for {set a 0} {$a <= $::delay_count_max} {incr a} {
+    for {set b 0} {$b <= $::delay_count_max} {incr b} {
+      set error 0
+      foreach need $missing one $first other $second {
+        set error [expr {max($error, abs($need - $a * $one - $b * $other))}]
+      }
+      set cost [expr {$error + 0.01 * ($a + $b)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $a $b]
+      }
+    }
+  }
+  lrange $best 1 2
+}
+
+# Delay of the chain in front of a root, and of each of its cells with the wire after it.
+# The wire from the tap's net to the first cell counts with that cell.
+proc chain_delays {tap corner} {
+  set block [ord::get_db_block]
+  set root [lindex $tap 3]
+  set cells {}
+  for {set index 1} {[$block findInst ${root}_delay_$index] ne "NULL"} {incr index} {
+    lappend cells ${root}_delay_$index
+  }
+  set times [list [pin_arrival [get_pins [string map {_own _tap} $root]/A] $corner]]
+  foreach cell [lrange $cells 1 end] {
+    lappend times [pin_arrival [get_pins $cell/A] $corner]
+  }
+  lappend times [pin_arrival [get_pins $root/A] $corner]
+  set steps {}
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    set master [[[$block findInst [lindex $cells $i]] getMaster] getName]
+    lappend steps $master [expr {[lindex $times [expr {$i + 1}]] - [lindex $times $i]}]
+  }
+  list [expr {[lindex $times end] - [lindex $times 0]}] $steps
+}
+
+# Each round takes the registers' arrival less their chain as the root's own, and the delay
+# of each kind of cell as it stands in that root's chain, since a cell's delay depends on its
+# neighbours and on the wire to the tap. Kinds not yet in a chain take their mean over the
+# other roots, or at first the delays in the settings. A root whose counts come round again
+# keeps the counts that came nearest its target, since the delays shift with the counts.
+set masters [dict keys $delay_buffers]
+if {[llength $masters] != 2} {
+  error "delay_buffers names [llength $masters] cells, not 2"
+}
+set counts [dict create]
+set tried [dict create]
+foreach tap $tap_inputs {
+  dict set counts [lindex $tap 3] {0 0}
+}
+for {set round 1} {$round <= $delay_rounds} {incr round} {
+  set base [dict create]
+  set measured [dict create]
+  set misses [dict create]
+  foreach corner $repair_corners {
+    set arrivals [own_arrivals $corner]
+    foreach tap $tap_inputs {
+      set root [lindex $tap 3]
+      lassign [chain_delays $tap $corner] chain steps
+      dict set base $root $corner [expr {[dict get $arrivals $root] - $chain}]
+      dict lappend misses $root [expr {abs([target_arrival $tap $corner] - [dict get $arrivals $root])}]
+      foreach {master delay} $steps {
+        dict lappend measured $corner,$master $root $delay
+      }
+    }
+  }
   set changed 0
   foreach tap $tap_inputs {
     set root [lindex $tap 3]
-    set missing [expr {[target_arrival $tap slow] - [dict get $arrivals $root]}]
-    set count [expr {int(floor($missing / $delay_step))}]
-    for {set i 0} {$i < $count} {incr i} {
-      dict incr added $root
-      add_delay $root [dict get $added $root]
+    dict set tried $root [dict get $counts $root] [tcl::mathfunc::max {*}[dict get $misses $root]]
+    set missing [lmap corner $repair_corners {expr {[target_arrival $tap $corner] - [dict get $base $root $corner]}}]
+    set delays {}
+    foreach master $masters {
+      lappend delays [lmap corner $repair_corners {
+        set own {}
+        set all {}
+        if {[dict exists $measured $corner,$master]} {
+          foreach {name delay} [dict get $measured $corner,$master] {
+            lappend all $delay
+            if {$name eq $root} { lappend own $delay }
+          }
+        }
+        if {[llength $own]} {
+          expr {[tcl::mathop::+ {*}$own] / [llength $own]}
+        } elseif {[llength $all]} {
+          expr {[tcl::mathop::+ {*}$all] / [llength $all]}
+        } else {
+          lindex [dict get $delay_buffers $master] [lsearch $repair_corners $corner]
+        }
+      }]
+    }
+    set wanted [best_counts $missing {*}$delays]
+    if {[dict exists $tried $root $wanted] || $round == $delay_rounds} {
+      set wanted [lindex [lsort -real -stride 2 -index 1 [dict get $tried $root]] 0]
+    }
+    if {$wanted ne [dict get $counts $root]} {
+      build_chain $tap $wanted
+      dict set counts $root $wanted
       set changed 1
     }
   }
@@ -209,17 +336,42 @@ foreach round {1 2 3} {
   detailed_placement
   estimate_parasitics -placement
 }
+puts "cts: delay cells set in [expr {min($round, $delay_rounds)}] rounds"
 
+# REPORT
 foreach corner $repair_corners {
   set arrivals [own_arrivals $corner]
+  set targets {}
   foreach tap $tap_inputs {
     set root [lindex $tap 3]
-    puts [format "cts: %s at %s: partition registers %.1f ps, own registers %.1f ps, %d delay cells" \
-      $root $corner [target_arrival $tap $corner] [dict get $arrivals $root] \
-      [expr {[dict exists $added $root] ? [dict get $added $root] : 0}]]
+    lappend targets [target_arrival $tap $corner]
+    puts [format "cts: %s at %s: partition port registers %.1f ps, own registers %.1f ps, delay cells %s" \
+      $root $corner [lindex $targets end] [dict get $arrivals $root] [dict get $counts $root]]
+  }
+  set own_times [dict values [dict get [::clock_arrival::sinks clk] $corner]]
+  set mean [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+  puts [format "cts: %s: port registers mean %.1f ps (%.1f to %.1f), own registers mean %.1f ps" $corner $mean \
+    [tcl::mathfunc::min {*}$targets] [tcl::mathfunc::max {*}$targets] [expr {[tcl::mathop::+ {*}$own_times] / [llength $own_times]}]]
+}
+
+# The rule goes on once the tree is balanced, so that the balance works on the trunk as a
+# plain wire. Estimates read the wide wire 60 ps faster at the slow corner than it came out
+# after routing, where the router steps it between tracks and it gained only 11 ps on a plain
+# wire. The stage's repair still reads it so and pads hold less, and the ECO stage repairs
+# the rest on the extracted wires.
+if {$trunk_rule ne ""} {
+  foreach net $trunk_nets {
+    assign_ndr -ndr $trunk_rule -net $net
   }
 }
 
 foreach object $trunk_objects {
   $object setDoNotTouch 1
+}
+foreach tap $tap_inputs {
+  set root [lindex $tap 3]
+  for {set index 1} {[set cell [$block findInst ${root}_delay_$index]] ne "NULL"} {incr index} {
+    $cell setDoNotTouch 1
+    [[$cell findITerm Y] getNet] setDoNotTouch 1
+  }
 }

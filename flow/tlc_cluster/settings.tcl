@@ -69,19 +69,31 @@ set scan_bands       vertical
 # at trunk_height leads to the root at the middle of the row, with a repeater every
 # trunk_step at most. A balanced binary tree then feeds the eight taps, and each tap rises in
 # the channel west of its partition to the partition's clock pin.
-set trunk_buffer     BUFx16f_ASAP7_75t_L
+# The trunk's cells are SLVT, which took 56 ps off the partitions' port registers at the
+# slow corner after routing. Its M6 and M7 wires are 0.16 um wide, the next width that the
+# layers allow after 0.032 um, which took 9 ps more and 7 ps off the spread of the
+# partitions' clock pins. At twice the width the router tapered every segment back.
+set trunk_buffer     BUFx16f_ASAP7_75t_SL
 set trunk_height     12.5
 set trunk_step       105.0
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root         BUFx12_ASAP7_75t_L
+set trunk_width      5
+set trunk_spacing    2
+# The own registers' trees take the partition's SLVT buffers, so that both sides of a path
+# across a partition's edge slow down alike from the fast to the slow corner.
+set cts_buffers      {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_root         BUFx24_ASAP7_75t_SL
 set cts_max_skew     30
 set cts_max_slew     30
 set cts_cluster_size 20
 set clock_wire_layer M5
-# The top's own registers wait for the partitions' registers behind a chain of these, each
-# about delay_step ps at the slow corner.
-set delay_buffer     BUFx2_ASAP7_75t_L
-set delay_step       19
+# The top's own registers wait for the partitions' port registers behind a chain of two
+# kinds of delay cell, with their first guesses of delay at the slow and the fast corner in
+# ps. The partition's tree takes 1.63 times as long at the slow corner as at the fast one,
+# BUFx2 (LVT) 1.8 times and BUFx12f (SLVT) 1.5 times, so a mix of the two meets the
+# partition's registers at both corners.
+set delay_buffers    {BUFx2_ASAP7_75t_L {19 11} BUFx12f_ASAP7_75t_SL {15 9.5}}
+set delay_count_max  24
+set delay_rounds     8
 
 # REPAIR
 # Hold at the partitions' inputs takes a buffer or two on most of their 5,000 input pins,
@@ -89,8 +101,11 @@ set delay_step       19
 # Routing costs the port paths up to 17 ps of hold, which the ECO stage repairs on the
 # extracted wires. A wider margin here put five hold buffers on ready inputs that then
 # missed setup.
+# Hold repair pads only the ends under the margin, with the kit's hold cells.
 set hold_margin         10
 set hold_buffer_percent 60
+set hold_missed_only    1
+set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set repair_corners      {slow fast}
 
 # ROUTE
@@ -102,7 +117,8 @@ set grt_repair       0
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# One round of repair on the extracted wires after fill, for what routing cost. The wires
-# are extracted as sign-off extracts them, so the margins are those of the earlier stages.
+# One round of repair on the extracted wires after fill, for what routing cost. Flat timing
+# of the cluster takes a reference register about 7.5 ps earlier at the fast corner than the
+# partitions' views do, and missed hold by 4.6 ps after an ECO at 5 ps, so hold keeps 15 ps.
 set eco_setup_margin 5
-set eco_hold_margin  5
+set eco_hold_margin  15
