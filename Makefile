@@ -344,9 +344,13 @@ cell-route:
 	python3 tests/cell_route/netlist.py --lef $(CELL_LEFS) --seed $(CELL_ROUTE_SEED) --out $(CELL_ROUTE_DIR)/cell_route.v
 	CELL_ROUTE_DIR=$(CELL_ROUTE_DIR) CELL_ROUTE_UTILIZATION=$(CELL_ROUTE_UTILIZATION) \
 	  $(call layout_run,tests/cell_route/route.tcl) > $(CELL_ROUTE_DIR)/route.log 2>&1 || (tail -5 $(CELL_ROUTE_DIR)/route.log; exit 1)
+	@$(MAKE) --no-print-directory cell-route-report CELL_ROUTE_DIR=$(CELL_ROUTE_DIR)
+
+.PHONY: cell-route-report
+cell-route-report:
 	@test -f $(CELL_ROUTE_DIR)/route.drc.rpt || { echo "cell-route: FAIL, no router report"; exit 1; }
 	@violations=$$(grep -c 'violation type' $(CELL_ROUTE_DIR)/route.drc.rpt); \
-	echo "cell-route: $$violations router violations at $(CELL_ROUTE_UTILIZATION)% ($(CELL_ROUTE_DIR))"; [ $$violations -eq 0 ]
+	echo "cell-route: $$violations router violations ($(CELL_ROUTE_DIR))"; [ $$violations -eq 0 ]
 
 # The partition through global placement, with its constraint checks, then the equivalence proof.
 ci-flow:

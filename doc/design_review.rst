@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work began,
 and a second review later worked six more cases through it. A third review
 worked the move of the top's ``clk`` pin from the west edge to the south
-edge through the changed plan (cases 20 to 25). Every case below held for
+edge through the changed plan (cases 20 to 25). Cases 26 to 30 are those
+of the power and area recovery of release 1.2. Every case below held for
 the plan as it then stood, and the plan now carries the fix.
 Runs of the partition testbench are named ``tlc_chan_tb test=...`` and those
 of the cluster testbench ``tlc_cluster_tb test=...``.
@@ -235,3 +236,50 @@ of the cluster testbench ``tlc_cluster_tb test=...``.
        arrival at each corner, and the hand-off views and integration notes
        carry the new latency.
      - sign-off port checks, the integration notes
+   * - 26
+     - A register with a reset that moves behind a clock gate is cleared
+       only when its gate opens. A core reset alone, in mid-traffic, would
+       leave a bank's entry states as they were.
+     - serious
+     - The gate of a register with a reset opens on ``enable | !rst_n`` (the
+       bank's entry states). With the reset term taken out, the reset test
+       fails, and the partition's sign-off plants that fault
+       (``tests/faults/state_gate_without_reset.patch``).
+     - ``tlc_chan_tb test=reset``, sign-off faults check, ``make reset-x``
+   * - 27
+     - Clock gates whose test enable is ``test_mode`` stay open in capture as
+       well as in shift, so their enable logic is never observed by scan test.
+     - moderate
+     - Every gate takes its test enable from ``scan_en``. The stitch stage
+       and ``make check-gates`` on the final netlist check it, and the
+       Test document says so.
+     - ``make check-gates`` (seen failing with one gate on ``test_mode``),
+       the stitch stage
+   * - 28
+     - The top's registers were balanced at the slow corner alone, and to all
+       of a partition's registers. At the fast corner they came 12 ps early
+       against the port registers, which the port budgets are timed against.
+     - moderate
+     - Each own root is balanced to its partition's port registers at both
+       corners with a mix of two delay cells, and the partition's layout
+       writes the port registers' latency for each corner.
+     - ``make targets`` (balance at SS and FF, seen failing on an arrival
+       file with the fast corner 16 ps off)
+   * - 29
+     - A power target judged against a breakdown that leaves part of the
+       total out, such as the SRAM power that the limits add, would pass
+       with power missing.
+     - moderate
+     - The power breakdown fails unless its rows add up to sign-off's total,
+       macro, clock, sequential and combinational figures within 0.1%.
+     - ``scripts/power_breakdown.py`` (seen failing on a table with a row
+       dropped or raised)
+   * - 30
+     - ECO e1's patch applied to an ``rtl/`` that already holds the fix would
+       add the register twice or fail to apply.
+     - minor
+     - The fix is in ``rtl/``, and the ECO's patch, script, configuration and
+       record are gone from the tree. Releases 1.0 and 1.1 are rebuilt from
+       their commits.
+     - CI and ``make signoff`` on the release 1.2 tree, the erratum's
+       directed bench (``make directed``)

@@ -61,7 +61,7 @@ targets:
 	grep -h '^step time' $(TARGETS_DIR)/sram_slack.log; \
 	python3 scripts/targets.py --cluster-def $(CLUSTER_DEF) --partition-def $(PARTITION_DEF) \
 	  --lef $(LEF_FILES) $(PARTITION_DIR)/tlc_chan.lef --flat $(FLAT_DIR)/func.results \
-	  --arrival $(FLAT_DIR)/func.arrival --flat-inputs $(FLAT_INPUTS) --sram $(TARGETS_DIR)/sram_slack.results \
+	  --arrival $(FLAT_DIR)/func.arrival --insertion $(FLAT_DIR)/func.insertion --flat-inputs $(FLAT_INPUTS) --sram $(TARGETS_DIR)/sram_slack.results \
 	  --sram-inputs $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef && exit $$status
 
 # CASES

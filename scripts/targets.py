@@ -18,6 +18,13 @@ ARRIVAL_WINDOW = 30.0
 SRAM_MARGIN = 47.0
 SLVT_SHARE = 32.0
 CHANNEL_WIDTH = 12.0
+INSERTION_MAX = 540.0
+BALANCE_WINDOW = 10.0
+BALANCE_CORNERS = ("slow", "fast")
+TOP_HOLD_MAX = 8000
+PARTITION_HOLD_MAX = 2500
+TOP_CELLS_MAX = 34000
+HOLD_NAME = re.compile(r"hold\d+$")
 ARRIVAL_CORNERS = ("slow", "fast", "typical")
 SRAM_CORNERS = ("slow", "fast")
 PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
@@ -290,6 +297,42 @@ def check_arrival(table, rows):
                   % (mean, registers, earliest[2], earliest[0], latest[2], latest[0]))
 
 
+# The top's own registers are the reference of the port budgets, and the partitions' port
+# registers must be clocked with them at each corner.
+def check_balance(table, arrival_rows, insertion_rows):
+    for corner in BALANCE_CORNERS:
+        found = [row for row in arrival_rows if row[1] == corner]
+        own = [row for row in insertion_rows if row[0] == "own_registers" and row[1] == corner]
+        if len(found) != PARTITION_COUNT or len(own) != 1:
+            raise Unreadable("%d partition rows and %d own rows at corner %s" % (len(found), len(own), corner))
+        try:
+            registers = sum(int(row[2]) for row in found)
+            mean = sum(int(row[2]) * float(row[3]) for row in found) / registers
+            own_mean = float(own[0][3])
+        except ValueError:
+            raise Unreadable("unreadable numbers at corner %s" % corner)
+        if corner == "slow":
+            table.add("clk at the partitions' port registers at most %.0f ps, slow" % INSERTION_MAX,
+                      "%.1f ps" % mean, mean <= INSERTION_MAX, "mean over %d port registers" % registers)
+        offset = own_mean - mean
+        table.add("top's registers within %.0f ps of the port registers, %s" % (BALANCE_WINDOW, corner),
+                  "%+.1f ps" % offset, abs(offset) <= BALANCE_WINDOW,
+                  "own registers %.1f ps, port registers %.1f ps" % (own_mean, mean))
+
+
+def check_counts(table, partition, cluster):
+    for name, layout, hold_max in (("partition", partition, PARTITION_HOLD_MAX), ("top", cluster, TOP_HOLD_MAX)):
+        if layout is None:
+            table.cannot("%s hold buffers" % name, "its DEF was not read")
+            continue
+        holds = sum(1 for c in layout["components"] if HOLD_NAME.match(c[0]))
+        table.add("%s hold buffers at most %d" % (name, hold_max), "%d" % holds, holds <= hold_max)
+    if cluster is not None:
+        cells = sum(1 for c in cluster["components"] if c[1] != PARTITION and not c[1].startswith(PHYSICAL_ONLY))
+        table.add("placed top cells at most %d" % TOP_CELLS_MAX, "%d" % cells, cells <= TOP_CELLS_MAX,
+                  "without partitions, taps and fill")
+
+
 def check_sram(table, rows):
     untimed = [row for row in rows if row[0] == "untimed"]
     summary = [row for row in rows if row[0] == "summary"]
@@ -314,6 +357,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--arrival", required=True)
+    parser.add_argument("--insertion", required=True)
     parser.add_argument("--flat-inputs", nargs="+", required=True)
     parser.add_argument("--sram", required=True)
     parser.add_argument("--sram-inputs", nargs="+", required=True)
@@ -344,6 +388,7 @@ def main():
         except Unreadable as problem:
             table.cannot("channel widths", problem)
     check_slvt(table, partition, cluster)
+    check_counts(table, partition, cluster)
 
     # The arrival file is written before the session's closing line, so a closed results file
     # vouches for it.
@@ -351,7 +396,10 @@ def main():
         check_fresh(args.flat, args.flat_inputs)
         check_fresh(args.arrival, args.flat_inputs)
         read_rows(args.flat, ("summary", "path", "crossing"))
-        check_arrival(table, read_rows(args.arrival, None, fields=8, closed=False))
+        arrival = read_rows(args.arrival, None, fields=8, closed=False)
+        check_arrival(table, arrival)
+        check_fresh(args.insertion, args.flat_inputs)
+        check_balance(table, arrival, read_rows(args.insertion, None, fields=6, closed=False))
     except Unreadable as problem:
         table.cannot("clock arrival at the port registers", problem)
 
