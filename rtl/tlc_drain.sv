@@ -130,7 +130,8 @@ module tlc_drain
   end
 
   for (genvar k = 0; k < LINES; k++) begin : g_info
-    logic info_clk;
+    logic            info_clk;
+    logic [TW_W-1:0] info_q;
 
     tlc_icg u_gate (
       .clk     (clk),
@@ -140,8 +141,10 @@ module tlc_drain
     );
 
     always_ff @(posedge info_clk) begin
-      line_info[k] <= t_rd[info_cap_bank];
+      info_q <= t_rd[info_cap_bank];
     end
+
+    assign line_info[k] = info_q;
   end
 
   // WORD READS

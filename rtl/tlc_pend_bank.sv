@@ -204,17 +204,19 @@ module tlc_pend_bank
   // Each entry's state and its address have a clock gate of their own. A state gate also
   // opens under reset, so that a core reset alone clears every entry.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic       set_alloc;
-    logic       set_line;
-    logic       set_complete;
-    logic       set_refill;
-    logic       set_filled;
-    logic       set_drain;
-    logic       set_done;
-    logic       set_empty;
-    logic       state_load;
-    logic       state_clk;
-    logic       cam_clk;
+    logic        set_alloc;
+    logic        set_line;
+    logic        set_complete;
+    logic        set_refill;
+    logic        set_filled;
+    logic        set_drain;
+    logic        set_done;
+    logic        set_empty;
+    logic        state_load;
+    logic        state_clk;
+    logic        cam_clk;
+    logic [2:0]  state_q;
+    logic [32:0] cam_q;
 
     assign set_alloc = alloc && tail == ENTRY_W'(i);
     assign set_line = in_valid && in_first && in_last && fill_entry == ENTRY_W'(i);
@@ -236,24 +238,26 @@ module tlc_pend_bank
 
     always_ff @(posedge state_clk) begin
       if (!rst_n)
-        state[i] <= ST_EMPTY;
+        state_q <= ST_EMPTY;
       else if (set_alloc)
-        state[i] <= alloc_write ? ST_FILL : tu_alloc_copy ? ST_REFILL : ST_RMW;
+        state_q <= alloc_write ? ST_FILL : tu_alloc_copy ? ST_REFILL : ST_RMW;
       else if (set_line)
-        state[i] <= ST_LINE;
+        state_q <= ST_LINE;
       else if (set_complete)
-        state[i] <= ST_COMPLETE;
+        state_q <= ST_COMPLETE;
       else if (set_refill)
-        state[i] <= ST_REFILL;
+        state_q <= ST_REFILL;
       else if (set_filled)
-        state[i] <= ST_COMPLETE;
+        state_q <= ST_COMPLETE;
       else if (set_drain)
-        state[i] <= ST_DRAIN;
+        state_q <= ST_DRAIN;
       else if (set_done)
-        state[i] <= ST_DONE;
+        state_q <= ST_DONE;
       else
-        state[i] <= ST_EMPTY;
+        state_q <= ST_EMPTY;
     end
+
+    assign state[i] = state_q;
 
     tlc_icg u_cam_gate (
       .clk     (clk),
@@ -263,8 +267,10 @@ module tlc_pend_bank
     );
 
     always_ff @(posedge cam_clk) begin
-      cam[i] <= alloc_write ? in_addr[33:1] : tu_alloc_addr[33:1];
+      cam_q <= alloc_write ? in_addr[33:1] : tu_alloc_addr[33:1];
     end
+
+    assign cam[i] = cam_q;
   end
 
   // ADDRESS MATCH

@@ -536,7 +536,9 @@ module tlc_read_path
   end
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    logic entry_clk;
+    logic        entry_clk;
+    logic [33:0] addr_q;
+    logic [8:0]  id_q;
 
     tlc_icg u_gate (
       .clk     (clk),
@@ -546,9 +548,12 @@ module tlc_read_path
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_addr[i] <= rmw_push ? rmw_addr : look_addr;
-      fifo_id[i] <= rmw_push ? rmw_id : {1'b0, look_id};
+      addr_q <= rmw_push ? rmw_addr : look_addr;
+      id_q <= rmw_push ? rmw_id : {1'b0, look_id};
     end
+
+    assign fifo_addr[i] = addr_q;
+    assign fifo_id[i] = id_q;
   end
 
   // CHANNEL READ COMMAND

@@ -231,7 +231,13 @@ module tlc_rmw
 
   // SLOT FIELDS
   for (genvar s = 0; s < 2; s++) begin : g_fields
-    logic fields_clk;
+    logic               fields_clk;
+    logic               copy_q;
+    logic               bank_q;
+    logic [ENTRY_W-1:0] dst_q;
+    logic [ENTRY_W-1:0] src_q;
+    logic [33:0]        addr_q;
+    logic [3:0]         tags_q;
 
     tlc_icg u_gate (
       .clk     (clk),
@@ -241,13 +247,20 @@ module tlc_rmw
     );
 
     always_ff @(posedge fields_clk) begin
-      copy[s] <= reserve_copy;
-      bank[s] <= reserve_bank;
-      dst[s] <= reserve_dst;
-      src[s] <= reserve_src;
-      addr[s] <= reserve_addr;
-      tags[s] <= reserve_tags;
+      copy_q <= reserve_copy;
+      bank_q <= reserve_bank;
+      dst_q <= reserve_dst;
+      src_q <= reserve_src;
+      addr_q <= reserve_addr;
+      tags_q <= reserve_tags;
     end
+
+    assign copy[s] = copy_q;
+    assign bank[s] = bank_q;
+    assign dst[s] = dst_q;
+    assign src[s] = src_q;
+    assign addr[s] = addr_q;
+    assign tags[s] = tags_q;
   end
 
   // LINE STORE
