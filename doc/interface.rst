@@ -61,8 +61,8 @@ flop.
    ``ch_rx_id``, in, 9, clk, south, id of the read command
    ``ch_rx_last``, in, 1, clk, south, "0 on beat 0, 1 on beat 1"
    ``ch_rx_data``, in, 288, clk, south, channel beat
-   ``test_mode``, in, 1, static, west, "scan test, enables every clock gate"
-   ``scan_en``, in, 1, static, west, scan shift enable
+   ``test_mode``, in, 1, static, west, "scan test, not read inside the partition"
+   ``scan_en``, in, 1, static, west, "scan shift enable, opens every clock gate"
    ``scan_in``, in, ``CHAINS``, clk, west, scan chain inputs
    ``scan_out``, out, ``CHAINS``, clk, west, scan chain outputs
    ``bist_mode``, in, 1, static, west, "SRAM inputs from the BIST collar, fabric and channel stopped"
@@ -113,7 +113,7 @@ width and timing are those of the partition port.
    ``apb_pready``, out, 1, pclk, west, "high in the access phase, no wait states"
    ``apb_pslverr``, out, 1, pclk, west, access refused
    ``apb_irq``, out, 1, pclk, west, "interrupt, ``CTRL.irq_en`` and any ``IRQ`` bit"
-   ``test_mode``, in, 1, static, west, scan test
+   ``test_mode``, in, 1, static, west, "scan test, passes the resets straight through their synchronizers"
    ``mbist_mode``, in, 1, static, west, "BIST mode, changes only while ``rst_n`` is asserted"
    ``scan_en``, in, 1, static, west, scan shift enable
    ``scan_in``, in, 8 ``CHAINS`` + 8, clk, west, "partition ``k``'s chains from bit ``k`` ``CHAINS`` up, the top's own eight chains in the highest bits"

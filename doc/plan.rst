@@ -466,8 +466,10 @@ Test
 ====
 
 Scan is full scan with mux-D flops and chains of at most 300 flops, each in
-one clock domain. ``test_mode`` enables every clock gate and takes resets
-from the port. No chain ends on a synchronizer's first stage.
+one clock domain. ``scan_en`` opens every clock gate in shift, and in capture
+each gate follows its own enable, so the enable logic is tested too.
+``test_mode`` takes resets from the port. No chain ends on a synchronizer's
+first stage.
 
 A partition has ``CHAINS`` chains, set at trial synthesis with 10% spare, so
 ``CHAINS`` = ceil(1.1 F / 300) for F scan flops. The first estimate of 2,400
@@ -825,6 +827,121 @@ All were far above 27,000, so we took 16, the nearest. The partition at 16
 has since been routed and signed off (chan-09 to chan-11), which shows that the
 one-cycle CAM match closes at that depth. ``PEND_DEPTH`` changes no port,
 and the top instantiates ``tlc_chan`` without a parameter override.
+
+
+Power
+=====
+
+Release 1.2 recovers power and cells before the chip's final netlist, with the
+function, ports, latencies, modes and test features of release 1.1. The
+figures of 1.1 come from the sign-off runs of its release run (clean checkout
+of 1f63c41), split by ``scripts/power_breakdown.py``, whose rows add up to
+sign-off's total within 0.1% or the script fails. Power is the typical corner
+at the workload of the locked bench (``test=workload``).
+
+Where the power went in 1.1
+---------------------------
+
+======================================  =======  ========
+Kind, partition (``tlc_chan``)          Cells    mW
+======================================  =======  ========
+flops with an enable                    4,370    6.895
+flops behind a clock gate               3,612    2.937
+flops with a free clock                 453      0.996
+clock gates                             14       0.082
+clock tree                              490      3.969
+hold buffers                            3,937    0.960
+port buffers                            1,416    0.776
+repair buffers and rebuilt logic        3,377    2.533
+other logic                             26,733   5.636
+SRAMs (Liberty and the limits' 22 mW)   4        34.552
+total                                            59.334
+======================================  =======  ========
+
+The cluster's 489.44 mW was eight partitions and 14.77 mW of top cells, of
+which the top's 18,944 hold buffers took 5.73 mW, its port buffers 4.58, its
+clock tree 1.95 and its flops 1.88.
+
+Load rates
+----------
+
+``make load-rates`` runs the workload with a probe bound into each partition
+and counts the cycles in which each register group loads. The rates below are
+over the whole run, which is the window of sign-off's power, and the cluster's
+bench gives the same within two points.
+
+=====================================================  =====  ==========  ========
+Group (enable)                                         Flops  Load rate   1.1, mW
+=====================================================  =====  ==========  ========
+bank address rows (``alloc && tail == i``), 2 banks     1,056  1.5%        1.344
+bank entry states (any update of entry ``i``)           96     9.3%        0.132
+encoder spare half line                                 256    0%          0.330
+encoder line state (``take_first``)                     178    47%         0.293
+decoder held payload (``fix_valid && !fix_last``)       166    47%         0.252
+fabric lookup, assembly, reducer and line info          261    47 to 52%   0.424
+read FIFO entries (``push && fifo_wr == i``)            172    12%         0.221
+drain line info entries                                 164    12%         0.210
+RMW slot fields and tag update registers                186    0%          0.240
+decoder syndrome, correction and output stages          841    94%         1.622
+encoder beat and output stages                          622    94%         1.294
+=====================================================  =====  ==========  ========
+
+Clock gating
+------------
+
+Every group that holds its value on most cycles now loads through
+``tlc_icg`` instead of a recirculating multiplexer. The address rows and
+entry states of a bank have a gate per entry, the read FIFO and the drain's
+line info one per entry, and the other groups one each: 83 gates more than
+1.1, 97 in all. The smallest group behind its own gate is an entry state of
+three flops, which is kept because at a 9% load rate its gate still clocks
+less than its flops did, and because it takes the reset. A gate that drives
+a register with a reset opens on ``enable | !rst_n``, so that a core reset
+alone clears it (the bank's entry states). Every gate takes its test enable
+from ``scan_en``.
+
+The decoder's three stages and the encoder's beat and output stages load on
+94% of cycles and keep their enables, because a gate would save under a tenth
+of their clock power. The encoder's output stage also follows
+``ch_wr_ready``, the latest input of the partition. Groups of fewer than 20
+flops with a late enable (the read path's parked and hit registers, whose
+enables come from the bank state query) keep their enables too.
+
+The gates' enables meet their own clock, which arrives ahead of the
+registers', with at least 49 ps at the slow corner (the bank entry states,
+whose enables follow ``in_valid``). The stage reports list every gate's slack
+(``Clock gate enables`` in ``6_final.rpt``).
+
+Clock and hold
+--------------
+
+* The partition's tree uses SLVT buffers of x12 and up, aims at 45 ps of
+  slew, and copies each clock gate into the clusters of its registers. Its
+  port registers are clocked 165.2 ps (SS) and 113.2 ps (FF) after its pin,
+  against 234.6 and 143.8 ps in 1.1.
+* The top's trunk uses SLVT cells on 0.16 um M6 and M7 wires. In 1.1 the
+  seven trunk cells took 70% of the 408 ps to the partitions' pins.
+* The top's own registers are balanced to the partitions' port registers,
+  which the port budgets are timed against, at the slow and the fast corner
+  at once. Each own root takes a chain of two delay cells (BUFx2 LVT and
+  BUFx12f SLVT) whose counts meet both corners. In 1.1 the balance was to all
+  of a partition's registers at the slow corner alone, which left the top's
+  registers 12 ps early at FF and cost 12 ps of hold on every input across a
+  partition's edge.
+* Hold repair uses the kit's hold cells, freed for hold repair alone, and pads
+  only the ends that miss the margin. In 1.1 the ECO stage padded every end
+  under its margin once one missed, so the top's count swung from 10,724 to
+  18,944 with where the last repair left hold.
+* Hold on a path into a partition is repaired at both levels: the partition
+  repairs its inputs against their 0 ps minimum input delay, and the top
+  repairs what the cluster's clock offset and derates add on the same path.
+  With the top's registers balanced at both corners and the shorter
+  insertion, that part is small, about one hold cell on most input bus
+  pins. Moving all of it into the partition (a 20 ps lower minimum input
+  delay in its flow) cost partition 0's ``fab_wr_valid`` 24.7 ps of setup
+  over the arm and still left 1,640 top hold buffers at partition pins
+  (runs/rel12-01.rst), so it was not taken, and repair at one level stays
+  open.
 
 
 Risks

@@ -294,9 +294,9 @@ Ports
 =============  =====  ===============================================================
 Port           Width  Function
 =============  =====  ===============================================================
-``test_mode``  1      static, opens every clock gate and passes the resets straight
-                      through their synchronizers
-``scan_en``    1      static in each mode, selects the scan input of every flop
+``test_mode``  1      static, passes the resets straight through their synchronizers
+``scan_en``    1      static in each mode, selects the scan input of every flop and
+                      opens every clock gate
 ``scan_in``    264    chain inputs, partition ``k`` at bits ``32k`` to ``32k+31``, the
                       top's chains at 256 to 263
 ``scan_out``   264    chain outputs, numbered as ``scan_in``
@@ -324,12 +324,18 @@ y = 31.548 um, ``scan_in`` from 31.788 to 38.844 um and ``scan_out`` from
 Test mode
 ---------
 
-* Clock gates. Each of the 14 clock gates of a partition is the kit's
-  integrated gate (``ICGx1`` from synthesis, resized to ``ICGx8DC`` or
-  ``ICGx6p67DC`` in the final netlist of chan-11), with its test enable taken
-  from ``test_mode`` through buffers or pairs of inverters. The layout flow
-  checks this at the stitch. With ``test_mode`` at 1 every gated clock runs,
-  so faults on a gate's enable are not observed through the gate.
+* Clock gates. Each of the 97 clock gates of a partition is the kit's
+  integrated gate (``ICGx1`` from synthesis, resized by the layout's repair),
+  with its test enable taken from ``scan_en`` through buffers or pairs of
+  inverters. In shift every gated clock runs. In capture, with ``scan_en`` at
+  0 and ``test_mode`` at 1, each gate follows its own enable, so a fault on
+  the enable logic reaches the gated registers and is observed in the next
+  unload. The layout flow checks the connection at the stitch, and
+  ``make check-gates`` checks it on the final netlist, together with an
+  enable driven by logic rather than a tie cell (seen failing on a netlist
+  with one gate's test enable on ``test_mode`` and on one with an enable tied
+  high). Releases 1.0 and 1.1 took the test enable from ``test_mode``, which
+  held every gate open in capture and hid its enable logic from scan test.
 * Resets. With ``test_mode`` at 1 each reset synchronizer passes its port
   straight through one ``AO22`` gate, so the tester drives ``rst_n`` and
   ``presetn`` directly. No scan flop has an asynchronous reset, so a reset

@@ -17,6 +17,36 @@ one row, the arm with the top's logic at the west end, and the notch over
 partitions 1 to 7 for the home agent. The routed partition is in
 `doc/images/tlc_chan_routed.png`.
 
+## Release 1.2 (in progress)
+
+Release 1.2 is the power and area recovery of release 1.1: the same function,
+ports, latencies, modes and test features, with clock gates on the rarely
+loaded registers, erratum E1 fixed in `rtl/`, new clock trees at both levels
+and hold repair with the kit's hold cells (doc/plan.rst, Power;
+runs/rel12-01.rst). It is not released yet. At commit c120b56 the partition's
+record run passed (SIGNOFF PASS, 29 checks, `runs/signoff/tlc_chan.release-1.2-record.txt`);
+the cluster's sign-off, its record and the release run have not been run on
+the 1.2 layouts.
+
+| target of 1.2 | 1.1 (release run of 1f63c41) | 1.2 | run |
+|---|---|---|---|
+| partition power, TT workload | 59.33 mW (24.78 standard cells) | 55.79 mW (21.24 standard cells), target 56.4 | partition record run, c120b56 |
+| partition hold buffers, at most 2,500 | 3,937 | 661 | same build |
+| top hold buffers, at most 8,000 | 18,944 | 4,292 | trial build x_cl2 (flow of bb2149a) |
+| placed top cells, at most 34,000 | 44,270 | 29,543 | x_cl2 |
+| clk at the port registers, SS, at most 540 ps | 644 | 519.8 | `make targets` on x_c2 / x_cl2 |
+| top's registers against port registers, SS / FF, within 10 ps | -0.2 / -10.4 ps | +5.7 / +1.5 ps | same |
+| flat timing setup SS / hold FF | +1.52 / +11.09 ps | +19.83 / +5.23 ps | `make flat-timing` on x_c2 / x_cl2 |
+| cluster power, at most 465 mW | 489.44 mW | not measured (8 x 55.79 + top) | none yet |
+
+Open for 1.2: the cluster's sign-off and record and the release run;
+hold on the paths into the partitions is still repaired at both levels; two
+layouts 5 ps apart in hold margin differ by 36% in hold buffers (718 and 975),
+against 10%; the partition's final hold slack is +5.1 ps (1.1: +11.0). The
+figures of the trial builds must be measured again on the final
+`build/tlc_cluster`. Releases 1.0 and 1.1 are rebuilt from their commits
+(ba93a30 and 1f63c41) with `make signoff`; this tree no longer holds ECO e1.
+
 ## Release 1.1
 
 Release 1.1 is the cluster of release 1.0 with ECO e1, which fixes erratum
