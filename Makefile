@@ -375,9 +375,11 @@ model:
 LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
 SIGNOFF_COMMIT ?= $(LAYOUT_COMMIT)
 .PHONY: pin-order timing-results cell-census
+# The lists are compared with those of release 1.1, for what the chip must take again.
+PINS_SINCE ?= 1f63c41
 pin-order:
 	python3 scripts/pin_order.py --def build/tlc_chan/6_final.def $(LAYOUT_COMMIT) \
-	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --out-dir doc/pins
+	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --since $(PINS_SINCE) --out-dir doc/pins
 
 FLAT_LABEL ?= final layout
 timing-results:

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
+import io
 import os
 import re
 import subprocess
@@ -394,6 +396,63 @@ def summary_lines(design, source, commit, units, die, notch, edges, rows, suppli
     return lines
 
 
+def earlier_rows(commit, design):
+    """The signal pins of a level as an earlier commit's generated list gives them."""
+    path = "doc/pins/%s.csv" % design
+    try:
+        text = subprocess.run(["git", "show", "%s:%s" % (commit, path)], capture_output=True, text=True,
+                              check=True).stdout
+    except (OSError, subprocess.CalledProcessError):
+        raise PinError("%s is not in commit %s" % (path, commit))
+    lines = [line for line in text.splitlines() if not line.startswith("#")]
+    reader = csv.DictReader(io.StringIO("\n".join(lines)))
+    wanted = {"port", "side", "layer", "x_um", "y_um", "order"}
+    if reader.fieldnames is None or not wanted <= set(reader.fieldnames):
+        raise PinError("%s of commit %s has no columns %s" % (path, commit, ", ".join(sorted(wanted))))
+    rows = {}
+    for number, row in enumerate(reader, 2):
+        try:
+            rows[row["port"]] = (row["side"], row["layer"], float(row["x_um"]), float(row["y_um"]), int(row["order"]))
+        except (TypeError, ValueError):
+            raise PinError("%s of commit %s, line %d: unreadable row" % (path, commit, number))
+    if not rows:
+        raise PinError("%s of commit %s lists no pin" % (path, commit))
+    return rows
+
+
+def change_lines(design, rows, since, before):
+    """What moved against an earlier layout of the same level, by interface group and side."""
+    now = {row["port"]: row for row in rows}
+    added = sorted(set(now) - set(before))
+    removed = sorted(set(before) - set(now))
+    groups = defaultdict(lambda: [0, 0, 0, 0, 0.0])
+    for port in sorted(set(now) & set(before)):
+        row = now[port]
+        side, layer, x, y, order = before[port]
+        entry = groups[(row["group"], row["side"])]
+        entry[0] += 1
+        entry[1] += side != row["side"]
+        entry[2] += layer != row["layer"]
+        entry[3] += order != row["order"]
+        entry[4] = max(entry[4], abs(x - row["x"]), abs(y - row["y"]))
+    heading = "Changes since commit %s" % since
+    lines = [heading, "-" * len(heading), ""]
+    lines.append("Each pin of %s is compared with the list of commit %s by name. A pin on another side, "
+                 "on another layer or at another place in its side's order has moved for the chip's "
+                 "pin assignment. Shift is the largest distance of a pin's centre in x or y." % (design, since))
+    lines.append("")
+    if added or removed:
+        lines.append("Pins added: %s. Pins removed: %s." % (", ".join(added) or "none", ", ".join(removed) or "none"))
+        lines.append("")
+    body = []
+    for group, side in sorted(groups, key=lambda key: (GROUP_ORDER.index(key[0]), SIDE_ORDER.index(key[1]))):
+        pins, sides, layers, orders, shift = groups[(group, side)]
+        body.append((group, side, pins, sides, layers, orders, "%.3f" % shift))
+    lines += table(("Group", "Side now", "Pins", "Other side", "Other layer", "Other order", "Shift (um)"), body)
+    lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pin order of a routed level, from its DEF")
     parser.add_argument("--def", dest="defs", nargs=2, action="append", required=True, metavar=("DEF", "COMMIT"),
@@ -401,6 +460,8 @@ def main():
     parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("DEF", "COMMIT"),
                         help="a later layout of one of the levels, such as an ECO, whose pin order must equal "
                              "that level's; the run fails where any pin differs")
+    parser.add_argument("--since", metavar="COMMIT",
+                        help="an earlier commit whose lists in doc/pins the new ones are compared with, pin by pin")
     parser.add_argument("--out-dir", required=True)
     args = parser.parse_args()
 
@@ -417,6 +478,10 @@ def main():
             count = compare_orders(other[0], by_design[other[0]][7], path, other[5])
             same[other[0]].append((path, commit_of(commit), count))
             print("pin order: %s, %s has the same %d signal pins in the same places" % (other[0], path, count))
+        earlier = {}
+        if args.since:
+            for result in results:
+                earlier[result[2]] = earlier_rows(args.since, result[2])
     except (OSError, ValueError, PinError) as problem:
         print("pin order: FAIL, %s" % problem, file=sys.stderr)
         return 1
@@ -428,6 +493,8 @@ def main():
         summary += summary_lines(design, path, commit, units, die, notch, edges, rows, supplies)
         if same[design]:
             summary[7:7] = [same_note(same[design]), ""]
+        if design in earlier:
+            summary += change_lines(design, rows, commit_of(args.since), earlier[design])
         with open(os.path.join(args.out_dir, design + ".rst"), "w") as out:
             out.write("\n".join(summary).rstrip() + "\n")
         print("pin order: %s, %d signal pins on %d sides, from %s" % (

@@ -94,3 +94,11 @@ the files, for example::
         --def build/tlc_cluster/6_final.def CLUSTER_COMMIT --out-dir doc/pins
 
 Reading both DEFs takes about two seconds.
+
+``make pin-order`` also passes ``--since 1f63c41`` (``PINS_SINCE``), so that
+each ``.rst`` ends with what moved against the lists of release 1.1: pins
+added or removed, and for each group and side the pins now on another side,
+another layer or at another place in their side's order, and the largest
+shift of a pin's centre. The script stops when that commit has no list for
+the level or the list has an unreadable row (seen with a commit that does
+not exist).
