@@ -21,12 +21,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The cluster's fabric and channel inputs reach partition 1's pins up to 41 ps ahead of this
+# budget at the fast corner, after its clock derates, and it repairs hold to 15 ps where the
+# partition repairs to 5 ps. These inputs are therefore repaired here against -51 ps, so that
+# the cluster leaves them alone.
+set input_min -51
+
 # Fabric ports: 330 ps at the cluster edge plus the top's port buffer and wire
 set fabric_inputs [get_ports {fab_wr_valid fab_wr_addr[*] fab_wr_data[*] fab_wr_tag[*] fab_wr_poison fab_wr_last
                               fab_rd_valid fab_rd_addr[*] fab_rd_id[*] fab_tu_valid fab_tu_addr[*] fab_tu_tag[*]}]
 set fabric_outputs [get_ports {fab_wr_ready fab_rd_ready fab_tu_ready fab_rsp_*}]
 set_input_delay {*}$outside -max 370 $fabric_inputs
-set_input_delay {*}$outside -min 0 $fabric_inputs
+set_input_delay {*}$outside -min $input_min [get_ports {fab_wr_addr[*] fab_wr_data[*] fab_wr_tag[*] fab_wr_poison
+                                                         fab_rd_addr[*] fab_rd_id[*] fab_tu_addr[*] fab_tu_tag[*]}]
 set_output_delay {*}$outside -max 370 $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
 
@@ -35,9 +42,19 @@ set channel_inputs [get_ports {ch_wr_ready ch_rd_ready ch_rx_*}]
 set channel_outputs [get_ports {ch_wr_valid ch_wr_addr[*] ch_wr_chop ch_wr_last ch_wr_data[*]
                                 ch_rd_valid ch_rd_addr[*] ch_rd_id[*]}]
 set_input_delay {*}$outside -max 415 $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
+set_input_delay {*}$outside -min $input_min [get_ports {ch_rx_*}]
 set_output_delay {*}$outside -max 415 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
+
+# Six handshake inputs have their hold repaired by the cluster instead, at each partition's
+# pins against the views' hold arcs. Padding for -51 ps would land on their deep branches into
+# the ready and encoder registers, and four of them have under 100 ps of setup at the top at
+# some placement (ch_wr_ready, ch_rd_ready, fab_wr_valid, fab_wr_last). Their minimum delay of
+# 100 ps keeps a hold check here but asks the partition for no hold cells on them. The timing
+# views keep the true hold arcs, so the cluster's repair, its sign-off and its flat timing see
+# every such path at its real budget.
+set_input_delay {*}$outside -min 100 [get_ports {fab_wr_valid fab_wr_last fab_rd_valid fab_tu_valid
+                                                  ch_wr_ready ch_rd_ready}]
 
 # Test, BIST, error and configuration ports are registered at both ends
 set test_budget [expr {0.5 * $clock_period}]

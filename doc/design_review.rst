@@ -283,3 +283,19 @@ of the cluster testbench ``tlc_cluster_tb test=...``.
        their commits.
      - CI and ``make signoff`` on the release 1.2 tree, the erratum's
        directed bench (``make directed``)
+   * - 31
+     - Hold on a path into a partition repaired at both levels, against two
+       budgets: the partition against a 0 ps minimum input delay, the top
+       again for its clock offset, derates and port wire. The top's hold
+       cells on a handshake pin also delay every deep branch behind it (flat
+       timing missed by 7.4 ps on ``ch3_rd_ready`` on the first 1.2 layouts).
+     - moderate
+     - Each input path is repaired at one level. The partition repairs its
+       fabric and channel inputs against -51 ps, what the top delivers at
+       worst plus the difference of the two levels' hold margins. Paths into
+       the registers that ``fab_wr_valid``, ``fab_wr_last``, ``ch_wr_ready``
+       and ``ch_rd_ready`` reach are left to the top, which repairs them
+       against the views' hold arcs, because padding them in the partition
+       lands on those inputs' deep branches.
+     - ``make targets`` (hold buffers at each level), ``make flat-timing``
+       (hold and setup across the partitions' edges), cluster sign-off
