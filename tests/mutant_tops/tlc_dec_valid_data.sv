@@ -2,6 +2,7 @@
 module tlc_dec_valid_data (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ch_rx_valid,
   input  logic [8:0]   ch_rx_id,
   input  logic         ch_rx_last,
@@ -22,6 +23,7 @@ module tlc_dec_valid_data (
   tlc_decoder u_decoder (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ch_rx_valid    (ch_rx_valid),
     .ch_rx_id       (ch_rx_id),
     .ch_rx_last     (ch_rx_last),

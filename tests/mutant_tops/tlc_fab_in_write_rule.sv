@@ -4,7 +4,6 @@ module tlc_fab_in_write_rule
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
   input  logic               bist,
 
   // FABRIC PORTS
@@ -120,13 +119,15 @@ module tlc_fab_in_write_rule
   // FABRIC INPUT
   // The write beat, the tag word and the lookup stage are left out of the outputs. They see a
   // change in line completion only through the readies, which are compared, and with them
-  // the proof ran far slower.
+  // the proof ran far slower. Scan shift is held off, as in the partition's equivalence proof.
+  // With scan_en high the line info gates load on every cycle, li_entry stops naming the open
+  // line, and the mutant differs.
   assign in_bank = in_addr[0];
 
   tlc_fab_in u_fab_in (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (1'b0),
     .bist             (bist),
     .fab_wr_valid     (rule_valid),
     .fab_wr_ready     (fab_wr_ready),
@@ -184,7 +185,7 @@ module tlc_fab_in_write_rule
     ) u_bank (
       .clk             (clk),
       .rst_n           (rst_n),
-      .test_mode       (test_mode),
+      .scan_en         (1'b0),
       .in_valid        (in_valid && in_bank == 1'(b)),
       .in_first        (in_first),
       .in_last         (in_last),
