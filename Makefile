@@ -80,6 +80,7 @@ include tools/tools.mk
 
 # Own checks on the final netlists and layouts
 -include scripts/gate_sim.mk scripts/targets.mk scripts/directed.mk scripts/load_rates.mk
+-include scripts/picture.mk scripts/mutant_tests.mk
 
 .PHONY: ci synth floorplan scan pdn global stitch place cts grt route fill eco final gds views handoff signoff \
   equiv check-constraints check-floorplan check-gates ci-flow image model clean-level
@@ -359,8 +360,8 @@ ci-flow:
 	$(MAKE) LEVEL=tlc_chan check-floorplan
 	$(MAKE) LEVEL=tlc_chan equiv
 
-# Pictures come from OpenROAD itself, which reads the DEF of a stage. The resolution is in
-# microns per pixel; the pictures in doc/images are taken at 0.4 and 1.0.
+# A picture of any stage comes from OpenROAD itself, which reads the DEF of that stage. The
+# resolution is in microns per pixel. The pictures in doc/images come from make picture.
 STAGE ?= 6_final
 IMAGE_RESOLUTION ?= 0.1
 image: $(BUILD_DIR)/$(STAGE).def
