@@ -46,15 +46,15 @@ set_input_delay {*}$outside -min $input_min [get_ports {ch_rx_*}]
 set_output_delay {*}$outside -max 415 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
-# Six handshake inputs have their hold repaired by the cluster instead, at each partition's
-# pins against the views' hold arcs. Padding for -51 ps would land on their deep branches into
-# the ready and encoder registers, and four of them have under 100 ps of setup at the top at
-# some placement (ch_wr_ready, ch_rd_ready, fab_wr_valid, fab_wr_last). Their minimum delay of
-# 100 ps keeps a hold check here but asks the partition for no hold cells on them. The timing
-# views keep the true hold arcs, so the cluster's repair, its sign-off and its flat timing see
-# every such path at its real budget.
-set_input_delay {*}$outside -min 100 [get_ports {fab_wr_valid fab_wr_last fab_rd_valid fab_tu_valid
-                                                  ch_wr_ready ch_rd_ready}]
+# Six handshake inputs keep the budget's 0 ps. Their hold is repaired by the cluster, at each
+# partition's pins against the views' hold arcs, because padding here would land on their deep
+# branches into the ready and encoder registers, and four of them have under 100 ps of setup at
+# the top at some placement (ch_wr_ready, ch_rd_ready, fab_wr_valid, fab_wr_last). The layout
+# flow therefore times them from handshake_min_delay (the partition's settings), which asks for
+# no hold cells on them. Without any they keep +7.3 ps (ch_wr_ready) and more of hold at 0 ps.
+set handshake_min [expr {[info exists ::handshake_min_delay] ? $::handshake_min_delay : 0}]
+set_input_delay {*}$outside -min $handshake_min [get_ports {fab_wr_valid fab_wr_last fab_rd_valid fab_tu_valid
+                                                             ch_wr_ready ch_rd_ready}]
 
 # Test, BIST, error and configuration ports are registered at both ends
 set test_budget [expr {0.5 * $clock_period}]

@@ -77,38 +77,54 @@ Attempts
 * Attempt 3: the partition leaves every fabric and channel input to the
   top (a hold false path from them). No path is fixed at both levels, but the
   top needs 10,143 hold cells and 35,222 cells, over both targets.
-* Attempt 2, taken: the partition repairs its fabric and channel inputs
-  against -51 ps, the worst delivery plus the 10 ps between the two levels'
+* Attempt 2: the partition repairs its fabric and channel inputs against
+  -51 ps, the worst delivery plus the 10 ps between the two levels'
   margins. Four inputs have under 100 ps of setup at the top in some
   placement (``ch_wr_ready`` 2.8, ``ch_rd_ready`` 11.7, ``fab_wr_valid`` 21.3,
-  ``fab_wr_last`` 43.9 ps in attempt 3). Hold into the registers that these
-  four reach is false in the partition's constraints and left to the top,
-  which repairs it against the views' hold arcs. Padding for the other
-  inputs into those registers is left to the top too, because it lands on
-  the same nets. The budget and the exception stand in
+  ``fab_wr_last`` 43.9 ps in attempt 3). Hold from every fabric and channel
+  input into the registers that these four reach was made false in the
+  partition's constraints and left to the top. Its layouts met every count
+  target, but the partition's sign-off failed it twice: ``constrained``
+  (four ports timed for setup with their hold cut) and ``exceptions`` (the
+  false path matched no path in any mode).
+* Release flow: as attempt 2 without the exception. The six handshake
+  inputs (``fab_wr_valid``, ``fab_wr_last``, ``fab_rd_valid``,
+  ``fab_tu_valid``, ``ch_wr_ready``, ``ch_rd_ready``) count from a minimum
+  delay of 100 ps in the partition, which keeps their hold check but asks
+  for no hold cells on them, and the top repairs them against the views'
+  hold arcs, which are the partition's real ones. Every other fabric and
+  channel input counts from -51 ps. Both stand in
   ``constraints/tlc_chan.ports.sdc``, which sign-off reads.
 
-========================================  ===========  ===========  ===========  ===========
-Figure                                    c120b56      Attempt 3    Attempt 2a   Attempt 2
-========================================  ===========  ===========  ===========  ===========
-partition hold cells (on input paths)     672 (556)    132 (0)      1,635        1,561
-                                                                    (1,406)      (1,401)
-top hold cells (on partition pins)        5,546        10,143       101 (74)     91 (64)
-                                          (5,519)      (10,118)
-pins fixed at both levels                 3,843        0            0            0
-top placed cells                          32,557       35,222       25,402       25,325
-partition placed cells                    37,716       37,088       38,601       38,441
-top final stage, setup SS / hold FF, ps   +0.94/+2.45  +2.75/+15.18 +2.43/+3.81  +5.85/+15.27
-flat setup SS, func / mbist, ps           -7.43/-7.43  -1.36/-1.36  -3.47/-6.44  +7.80/+6.25
-flat hold FF, ps                          +5.11        +5.07        +2.96        +5.10
-========================================  ===========  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========  ===========  ===========
+Figure                                   c120b56      Attempt 3    Attempt 2a   Attempt 2    Release
+=======================================  ===========  ===========  ===========  ===========  ===========
+partition hold cells (on input paths)    672 (556)    132 (0)      1,635        1,561        1,624
+                                                                   (1,406)      (1,401)
+top hold cells (on partition pins)       5,546        10,143       101 (74)     91 (64)      1,173
+                                         (5,519)      (10,118)                               (1,143)
+top placed cells                         32,557       35,222       25,402       25,325       26,433
+partition placed cells                   37,716       37,088       38,601       38,441       38,449
+top final stage, setup SS / hold FF, ps  +0.94/+2.45  +2.75/+15.18 +2.43/+3.81  +5.85/+15.27 +7.02/+15.15
+flat setup SS, func / mbist, ps          -7.43/-7.43  -1.36/-1.36  -3.47/-6.44  +7.80/+6.25  +13.25/+13.25
+flat hold FF, ps                         +5.11        +5.07        +2.96        +5.10        +1.40
+=======================================  ===========  ===========  ===========  ===========  ===========
 
 Attempt 2a differs from 2 in that its false path covered only the four
 inputs, so the padding for ``fab_rd_valid`` and ``fab_tu_valid`` landed on
 the ``fab_rd_ready`` cone and cost ``fab_wr_valid`` 28 ps. The top's 91
 hold cells of attempt 2 sit on the four control inputs (32), ``scan_in``
-(32) and its own paths (27). Attempt 2 is the flow of the release, rebuilt
-in ``build/`` with the same figures, and ``make targets`` passes 27 of 27.
+(32) and its own paths (27).
+
+In the release flow the top has 1,173 hold cells against 91 in attempt 2,
+whose constraints differ only in the six handshake inputs. Of them, 21 drive
+a handshake pin or a ``scan_in`` pin of a partition directly, and one that we
+traced by hand (``hold28000``) ends on ``u_chan0``'s ``scan_in[9]``, a shift
+path that the partition also repairs against its 0 ps test budget. The rest
+were not classified, so whether any of them sits on a fabric or channel input
+that the partition also repaired is not known. Flat timing, the final-stage
+figures and ``make targets`` (27 of 27) are of the release builds in
+``build/``.
 
 The -51 ps comes from one cluster layout. Before the top's ECO the pins that
 the partition padded read at least +14.3 ps and a median of +48.8 ps, so

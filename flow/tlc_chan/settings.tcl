@@ -71,6 +71,10 @@ set hold_missed_only     1
 set hold_cells           {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set repair_corners       {slow fast}
 
+# The cluster repairs hold on the six handshake inputs (constraints/tlc_chan.ports.sdc), so the
+# flow times them from this minimum delay, which needs no hold cells, where sign-off uses 0 ps.
+set handshake_min_delay  100
+
 # ROUTE
 set layer_adjustment 0.25
 set grt_repair       1
