@@ -917,7 +917,7 @@ Clock and hold
 
 * The partition's tree uses SLVT buffers of x12 and up, aims at 45 ps of
   slew, and copies each clock gate into the clusters of its registers. Its
-  port registers are clocked 165.2 ps (SS) and 113.2 ps (FF) after its pin,
+  port registers are clocked 176.8 ps (SS) and 119.3 ps (FF) after its pin (final stage of the 1.2 layout),
   against 234.6 and 143.8 ps in 1.1.
 * The top's trunk uses SLVT cells on 0.16 um M6 and M7 wires. In 1.1 the
   seven trunk cells took 70% of the 408 ps to the partitions' pins.
@@ -932,17 +932,21 @@ Clock and hold
   only the ends that miss the margin. In 1.1 the ECO stage padded every end
   under its margin once one missed, so the top's count swung from 10,724 to
   18,944 with where the last repair left hold.
-* Hold on a path into a partition is repaired at both levels: the partition
-  repairs its inputs against their 0 ps minimum input delay, and the top
-  repairs what the cluster's clock offset and derates add on the same path.
-  With the top's registers balanced at both corners and the shorter
-  insertion, that part is small, about one hold cell on most input bus
-  pins. Moving all of it into the partition (a 20 ps lower minimum input
-  delay in its flow) cost partition 0's ``fab_wr_valid`` 24.7 ps of setup
-  over the arm and still left 1,640 top hold buffers at partition pins
-  (runs/rel12-01.rst), so it was not taken, and repair at one level stays
-  open.
-
+* Hold on a path into a partition is repaired at one level. Before the top's
+  repair, an input that the partition had padded to +5 ps against its 0 ps
+  budget read -11 to -36 ps at the top: the top's reference register is
+  clocked up to 27 ps earlier than the partition assumes, the top pays about
+  30 ps of clock derates where the partition pays 6, its port wire adds 13
+  to 17 ps, and it repairs to 15 ps where the partition repairs to 5. So the
+  partition now repairs its fabric and channel inputs against -51 ps, the
+  worst the top delivers plus the 10 ps between the margins, and the top
+  finds nothing left to repair on them. Six handshake inputs are the
+  exception: padding for them lands on their deep branches into the ready and
+  encoder registers, so the top repairs them against the views' hold arcs,
+  and the partition adds no hold cells on them (they meet their 0 ps sign-off
+  budget by +7.3 ps and more without any). runs/rel12-02.rst gives the
+  split and the attempts. Shift paths into ``scan_in`` are still repaired at
+  both levels.
 
 Risks
 =====

@@ -12,7 +12,8 @@ from collections import Counter
 # (clkbuf_*, and clone_* for its copies of a clock gate with clkgate_enable* buffering their
 # enables), the trunk and SRAM clock buffers of the clock tree scripts, the repair's (hold*,
 # rebuffer*, remap* and others), buffer_ports' (input*, output*) and the stitch's scan port
-# buffers. Hold repair also uses the kit's hold cells (HB*), and may turn a port buffer into one.
+# buffers. Hold repair also uses the kit's hold cells (HB*), and may turn a port or repair
+# buffer into one.
 RULES = [
     ("fill and decap", r"FILLER_\d+_\d+", r"(FILLER|DECAP)\w*"),
     ("taps and end caps", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+", r"TAPCELL\w+"),
@@ -23,7 +24,7 @@ RULES = [
     ("clock gate copies", r"clone_\d+_\S+", r"ICG\w+"),
     ("hold buffers", r"hold\d+", r"BUF\w+|HB\w+"),
     ("port buffers", r"input\d+|output\d+|scan_(in|out)_buffer_\d+|\w+_mode_buffer\d*", r"BUF\w+|HB\w+"),
-    ("repair buffers", r"rebuffer\d+|load_slew\d+|max_length\d+|wire\d+|clkgate_enable\d+", r"BUF\w+|INV\w+|CKINV\w+"),
+    ("repair buffers", r"rebuffer\d+|load_slew\d+|max_length\d+|wire\d+|clkgate_enable\d+", r"BUF\w+|HB\w+|INV\w+|CKINV\w+"),
     ("gates rebuilt by repair", r"remap\d+", r"[A-Z]\w+_ASAP7_75t_\w+"),
     # Tie cells that repair copied, one for each load, under the original's name and a number
     ("tie cell copies", r"_\d+__\d+|\S+\$\S+_\d+", r"TIE(HI|LO)\w+"),
