@@ -32,6 +32,10 @@ The records below explain the runs that changed the flow.
 - ``eco-e1.rst``: ECO e1, the fix of erratum E1 on the cluster's final database, the cluster of
   release 1.1, with its record run.
 - ``signoff-03.rst``: the release run of release 1.1.
+- ``rel12-01.rst``: release 1.2's clock gating, clock trees and hold repair, judged on trial
+  layouts.
+- ``rel12-02.rst``: release 1.2's hold repair at one level, the first final builds that
+  missed flat timing, and the hold count against the margin.
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared

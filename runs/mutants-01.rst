@@ -227,3 +227,149 @@ Row                                   Verdict                  Time
 Chan 98 and cluster 12 are therefore proved equivalent, and the script's default budget is now
 3,600 s. Chan 10 and cluster 28 remain open.
 
+
+Release 1.2
+-----------
+
+The clock gates of release 1.2 moved lines in the fabric input, the RMW unit and the decoder,
+so the partition's record run numbers its mutants afresh. It left four survivors in the
+partition draw. Three are the survivors of release 1.1 at their new lines, and one is new.
+
+==========  =========================  ================================================================
+Draw, no.   Place                      Change
+==========  =========================  ================================================================
+chan 9      ``tlc_chan.sv:358``        ``park_bank == 1'(b)`` stuck at 0 for bank 0 (chan 10 of 1.1)
+chan 92     ``tlc_fab_in.sv:212``      ``beat1_entry[li_bank] == li_entry`` stuck at 1 in
+                                       ``data_written`` (chan 93 of 1.1, line 192)
+chan 97     ``tlc_rmw.sv:208``         ``phase[s] == COPY`` stuck at 1 in the enable of ``read_done``
+                                       alone (chan 98 of 1.1, line 214)
+chan 103    ``tlc_fab_in.sv:166``      ``fab_rd_ready`` stuck at 1 as the condition of the lookup
+                                       stage's load, in the logic of ``look_id`` alone
+==========  =========================  ================================================================
+
+Proof list on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We moved every row of ``tests/mutant_proofs.tsv`` to the current lines and kept its edits.
+
+- ``tlc_fab_in.sv`` lines 190, 192 and 216 are now 210, 212 and 248.
+- ``tlc_rmw.sv`` lines 214, 217 and 224 are now 208, 211 and 218.
+- ``tlc_decoder.sv`` lines 178 to 192 are now 189 to 203.
+- ``tlc_reset_sync.sv`` did not change.
+
+The decoder's top takes the new ``scan_en`` input, and the write-rule top ties it to 0 in
+place of the old ``test_mode``. Each row still means what it meant in 1.1:
+
+- ``code_valid`` still has two readers, ``li_req`` and the load of ``li_code``, and both stay
+  on the ungated clock.
+- ``read_done`` and ``tag_read`` stay on the ungated clock. Only the slot fields moved behind
+  a gate of their own, which opens on the same reservation that loaded them before.
+- The decoder's output stage did not change. Its hold registers are gated by their old load
+  condition, and ``scan_en`` is a free input of the decoder's top.
+- ``data_written`` did not change, but ``li_bank`` and ``li_entry`` now load through
+  ``u_li_gate``. With ``scan_en`` high that gate opens on every cycle, so ``li_entry`` no
+  longer holds the open line's entry. The chan 92 proof with ``scan_en`` free ended DIFFERENT
+  at frame 9 in 0.33 s. The write-rule top now holds scan shift off, as the partition's
+  equivalence proof does, and the proof passes. The free-input row also ends DIFFERENT with
+  ``scan_en`` held at 0 (``MUTANT_CONSTANTS='scan_en: 0'``), so the write rule is still what
+  makes the mutant equivalent.
+
+The two long rows of 1.1 (1,573 and 2,202 s) now prove in minutes. To rule out gated registers
+that never load in the miter, we edited the loads of ``li_entry`` and of the reducer's
+``repeat_q``, both behind gates. Both edits end DIFFERENT.
+
+Chan 103
+~~~~~~~~
+
+The mutant changes the load of ``look_id`` alone. ``look_id`` then also loads from
+``fab_rd_id`` when the gate opens for a tag update, and ``look_addr`` and ``look_tags`` load as
+before. Only the read path reads ``look_id``. It loads ``res_id`` in the lookup cycle of a
+read, and a miss pushes it into the miss queue in the cycle after. No fabric ready is high in
+the cycle after a read is accepted, so the gate stays shut between the two and both designs
+hold the read's id. The mutant is equivalent, and no port can show it.
+
+Row ``fab_in_read_id_any_port`` edits the fabric input so that ``look_id`` loads whenever the
+gate opens, while ``look_addr`` and ``look_tags`` keep their conditions. Its top,
+``tests/mutant_tops/tlc_fab_in_read_id.sv``, shows ``look_id`` only in those two cycles of a
+read and holds scan shift off. The step from that top to the read path is a written argument,
+as for cluster 95 in 1.1. The partner row never loads ``look_id`` and ends DIFFERENT.
+
+The sign-off's own mutated netlist agrees. With ``+signoff_mutant=103`` it passes the
+directed bench below in both runs, while mutants 12 and 105 fail it.
+
+We first took the mutant to load the whole lookup stage from the read port, which the ports
+do show. ``tests/directed/tag_update_address_tb.sv`` drives ``tlc_chan`` through these steps:
+
+1. A read of a line never written, which leaves its address on the read bus.
+2. A write of a second line, a tag update of it while the read bus still holds the first
+   address, and a read of it.
+3. A second tag update of the same line, now with the read bus on that line, and a read.
+
+Each response must carry the written data, the latest tags and poison 0, by the rules for
+requests that meet on one line. The bench's channel keeps the beats it is given and returns
+them unchanged. The run ``buffer`` holds the channel writes off, so the line stays in the
+buffer. The run ``drained`` lets the line reach DRAM before the first update, which the bench
+checks, so the update takes the RMW path. ``make tag-update-address`` (or ``make
+mutant-tests``) runs both on the RTL and on a copy of ``tlc_fab_in.sv`` in which a sed
+replaces ``if (fab_rd_ready) begin`` by ``if (1'b1) begin``. The sed must change exactly one
+line, and the target passes only when the RTL passes and the copy fails.
+
+=======  ======  ======================================================================
+Run      RTL     Whole-stage mutant
+=======  ======  ======================================================================
+buffer   PASS    FAIL, tags 0101 after the first update (1010 expected) and ``xxxx``
+                 after the second (0110 expected)
+drained  PASS    FAIL, the same two misses
+=======  ======  ======================================================================
+
+List run
+~~~~~~~~
+
+The list run of all 13 rows is ``scripts/mutant_proofs.sh tests/mutant_proofs.tsv
+build/proofs/final``, with the Makefile's ``RTL_FILES`` and ``LIB_FILES`` and one thread, on
+the RTL of 180372b. It passed 13 of 13 in 15 minutes 41 seconds.
+
+======================================  =================================  ===========
+Row                                     Verdict                            Time
+======================================  =================================  ===========
+``reset_sync_mode_n_low``               EQUIVALENT, checker
+``reset_sync_mode_n_high``              DIFFERENT, checker
+``reducer_code_valid_high``             EQUIVALENT, pdr                    35.77 s
+``fab_in_code_valid_low``               DIFFERENT, pdr                     3.76 s
+``rmw_read_done_any_phase``             EQUIVALENT, pdr                    502.25 s
+``rmw_copy_after_one_word``             DIFFERENT, pdr                     84.11 s
+``decoder_out_data_any_cycle``          EQUIVALENT, pdr                    181.10 s
+``decoder_out_data_early``              DIFFERENT, pdr                     0.49 s
+``fab_in_beat1_any_entry``              EQUIVALENT, pdr                    9.44 s
+``fab_in_beat1_no_entry``               DIFFERENT, pdr                     0.36 s
+``fab_in_beat1_any_entry_free_inputs``  DIFFERENT, checker
+``fab_in_read_id_any_port``             EQUIVALENT, pdr                    44.11 s
+``fab_in_read_id_never``                DIFFERENT, pdr                     1.46 s
+======================================  =================================  ===========
+
+Summary
+~~~~~~~
+
+==========  ================================  =====================================  ==========
+Mutant      Verdict                           Test or proof                          Run
+==========  ================================  =====================================  ==========
+chan 9      timing only, open                 none (drain pick one cycle early)      1.1 note
+chan 92     equivalent under the fabric       ``fab_in_beat1_any_entry``, pdr,       list run
+            write rule, scan shift off        9.44 s
+chan 97     equivalent (two-way miter)        ``rmw_read_done_any_phase``, pdr,      list run
+                                              502.25 s
+chan 103    equivalent (fabric input, read    ``fab_in_read_id_any_port``, pdr,      list run
+            path's two reads of the id)       44.11 s
+==========  ================================  =====================================  ==========
+
+Still open
+~~~~~~~~~~
+
+- Chan 9 is chan 10 of 1.1, and its line and logic did not change. It moves only the drain's
+  pick, for which the Interface document gives no bound.
+- The proofs do not enter the sign-off's draw, so its figures still count chan 92, 97 and
+  103 as survivors.
+- The cluster's draw of 1.2 was still running, and its survivors are not covered here.
+- The directed bench ran only in the project's four-state simulator. Its second miss on the
+  whole-stage mutant comes from the unknown ``look_tags``. A two-state run still catches the
+  first, which comes from the address.
