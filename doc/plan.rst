@@ -870,21 +870,21 @@ and counts the cycles in which each register group loads. The rates below are
 over the whole run, which is the window of sign-off's power, and the cluster's
 bench gives the same within two points.
 
-=====================================================  =====  ==========  ========
-Group (enable)                                         Flops  Load rate   1.1, mW
-=====================================================  =====  ==========  ========
-bank address rows (``alloc && tail == i``), 2 banks     1,056  1.5%        1.344
-bank entry states (any update of entry ``i``)           96     9.3%        0.132
-encoder spare half line                                 256    0%          0.330
-encoder line state (``take_first``)                     178    47%         0.293
-decoder held payload (``fix_valid && !fix_last``)       166    47%         0.252
-fabric lookup, assembly, reducer and line info          261    47 to 52%   0.424
-read FIFO entries (``push && fifo_wr == i``)            172    12%         0.221
-drain line info entries                                 164    12%         0.210
-RMW slot fields and tag update registers                186    0%          0.240
-decoder syndrome, correction and output stages          841    94%         1.622
-encoder beat and output stages                          622    94%         1.294
-=====================================================  =====  ==========  ========
+=======================================================  =====  ==========  ========
+Group (enable)                                           Flops  Load rate   1.1, mW
+=======================================================  =====  ==========  ========
+bank address rows (``alloc && tail == i``), 2 banks      1,056  1.5%        1.344
+bank entry states (any update of entry ``i``)            96     9.3%        0.132
+encoder spare half line                                  256    0%          0.330
+encoder line state (``take_first``)                      178    47%         0.293
+decoder held payload (``fix_valid && !fix_last``)        166    47%         0.252
+fabric lookup, assembly, reducer and line info           261    47 to 52%   0.424
+read FIFO entries (``push && fifo_wr == i``)             172    12%         0.221
+drain line info entries                                  164    12%         0.210
+RMW slot fields and tag update registers                 186    0%          0.240
+decoder syndrome, correction and output stages           841    94%         1.622
+encoder beat and output stages                           622    94%         1.294
+=======================================================  =====  ==========  ========
 
 Clock gating
 ------------
@@ -947,6 +947,38 @@ Clock and hold
   budget by +7.3 ps and more without any). runs/rel12-02.rst gives the
   split and the attempts. Shift paths into ``scan_in`` are still repaired at
   both levels.
+
+Power and cells in 1.2
+----------------------
+
+The partition's record run of release 1.2 (``signoff run signoff/tlc_chan.toml
+--record`` on the builds of 0e9f0fa) read 55.91 mW, of which 21.37 mW are
+standard cells (target 21.8 mW), split by ``make power-breakdown
+LEVEL=tlc_chan``. The rows add up to sign-off's total, macro, clock,
+sequential and combinational figures within 0.1%.
+
+======================================  =========  ========  =========  ========
+Kind, partition (``tlc_chan``)          1.1 cells  1.1 mW    1.2 cells  1.2 mW
+======================================  =========  ========  =========  ========
+flops with an enable                    4,370      6.895     1,834      3.472
+flops behind a clock gate               3,612      2.937     6,148      3.744
+flops with a free clock                 453        0.996     453        0.962
+clock gates                             14         0.082     391        1.099
+clock tree                              490        3.969     158        3.306
+hold buffers                            3,937      0.960     1,624      0.257
+port buffers                            1,416      0.776     1,415      0.776
+repair buffers and rebuilt logic        3,377      2.533     2,757      1.771
+other logic                             26,733     5.636     23,669     5.987
+SRAMs (Liberty and the limits' 22 mW)   4          34.552    4          34.533
+total                                              59.334               55.906
+======================================  =========  ========  =========  ========
+
+The gates save 3.4 mW on the registers that load on few cycles and cost 1.0
+mW themselves, the clock tree 0.7 mW less, and hold repair 0.7 mW less. The
+391 gate cells are the 97 gates of synthesis and the copies that the tree
+builder makes of them in the clusters of their registers.
+
+@@CLUSTER_POWER@@
 
 Risks
 =====

@@ -31,3 +31,17 @@ load-rates:
 	  > $(LOAD_RATES_DIR)/sim.log 2>&1 || status=$$?; \
 	python3 scripts/load_rates.py --log $(LOAD_RATES_DIR)/sim.log --status $$status --power $(LOAD_RATES_POWER) \
 	  --window $(LOAD_RATES_WINDOW) --out $(LOAD_RATES_DIR)/load_rates.txt
+
+# POWER BREAKDOWN
+# Sign-off's per-instance power of a level split by cell kind and by unit, from that level's
+# sign-off run folder. The cluster counts each partition with the power of the partition's run.
+POWER_RUN_DIR ?= build/signoff/$(LEVEL)
+POWER_OUT     ?= build/power/$(LEVEL).rst
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_OUT))
+	python3 scripts/power_breakdown.py --power $(POWER_RUN_DIR)/power/instances.tsv --report $(POWER_RUN_DIR)/report.json \
+	  --def $(BUILD_DIR)/6_final.def --netlist $(BUILD_DIR)/6_final.v --ladder $(BUILD_DIR)/stages/ladder.txt \
+	  --lef $(CELL_LEFS) $(LEF_DIR)/fakeram7_64x256.lef $(LEF_DIR)/fakeram_32x46.lef $(if $(filter tlc_cluster,$(LEVEL)),$(MACRO_LEFS)) \
+	  --limits signoff/$(LEVEL).limits.toml \
+	  $(if $(filter tlc_cluster,$(LEVEL)),--block tlc_chan=build/signoff/tlc_chan/report.json) --out $(POWER_OUT)
