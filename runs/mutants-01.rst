@@ -373,3 +373,126 @@ Still open
 - The directed bench ran only in the project's four-state simulator. Its second miss on the
   whole-stage mutant comes from the unknown ``look_tags``. A two-state run still catches the
   first, which comes from the address.
+
+Cluster draw of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's record run of release 1.2 caught 26 of 30 mutants in the draw of all units and
+18 of 20 in the control draw. Four of its six survivors are the cluster survivors of 1.1 at
+their 1.2 lines, and two are new.
+
+==========  =========================  ================================================================
+Draw, no.   Place                      Change
+==========  =========================  ================================================================
+all 12      ``tlc_reducer.sv:93``      register ``code_valid`` of ``u_chan7`` stuck at 1 (cluster 12
+                                       of 1.1)
+all 22      ``tlc_reset_sync.sv:24``   ``test_mode`` of ``u_chan0`` stuck at 0 at input A of
+                                       ``u_rst_apb.u_mode_n`` (cluster 22 of 1.1)
+all 28      ``tlc_rmw.sv:157``         bit 1 of ``src[0]`` of ``u_chan6`` stuck at 1 in
+                                       ``src[copier]``, in the logic of ``hold_entry`` alone
+all 29      ``tlc_read_path.sv:330``   ``res_bank`` of ``u_chan4`` stuck at 1 in ``hit_first &&
+                                       res_bank`` (cluster 28 of 1.1)
+control 92  ``tlc_pend_bank.sv:228``   ``head == ENTRY_W'(i)`` stuck at 0 in ``set_empty`` of entry 0,
+                                       bank 0 of ``u_chan1``
+control 96  ``tlc_decoder.sv:189``     ``fix_valid`` of ``u_chan2`` stuck at 1 as the load enable of
+                                       ``out_data`` alone (cluster 95 of 1.1)
+==========  =========================  ================================================================
+
+The list names the RMW bit as ``src[6]``, which is bit 1 of slot 0's field in the flattened
+array. The mutated netlist agrees, since the stuck bit enters the input of the ``hold_entry``
+mux that is taken while slot 1 is not in COPY. Both new mutants can be seen at the ports, so
+each has a directed bench and no proof row. The benches drive ``tlc_chan``, and the sed copy
+carries the edit in every instance of its unit. This is the RTL of the mutated partition,
+because the benches send all their traffic to bank 0.
+
+Control 92
+^^^^^^^^^^
+
+The mutant keeps the state gate of entry 0 shut when that entry is freed, so the entry stays
+DONE instead of EMPTY. Lookups and tag updates treat the two states alike. The difference shows
+when the head comes round to entry 0 with the bank empty, that is, head and tail both at 0
+after a whole number of turns of the 16-entry bank. The head's state is then the stale DONE,
+so the bank frees entry 0 a second time, ``used`` wraps from 0 to 63 and ``room1`` stays low.
+From then on the fabric write port is never ready again.
+
+``tests/directed/queue_wrap_tb.sv`` writes 16 lines to bank 0 with the channel always ready,
+waits for ``bist_idle``, and checks that every line reached DRAM. It then checks that the banks
+are still empty 8 cycles later, writes a 17th line and reads back the 17th and the first line.
+``make queue-wrap`` runs it on the RTL and on a copy of ``tlc_pend_bank.sv`` in which a sed
+turns ``free && head`` into ``free && i != 0 && head`` on line 228.
+
+All 28
+^^^^^^
+
+While slot 1 is not copying, the mutant sets bit 1 of ``hold_entry``. A copy in slot 0 from an
+entry whose bit 1 is 0 then holds the wrong entry (entry 2 for a source at entry 0). The hold
+matters only when the source reaches the head and is taken by the channel during the copy,
+and the copy still has a word to read.
+
+``tests/directed/copy_source_tb.sv`` builds that case in bank 0:
+
+1. A line is written to entry 0 with the channel writes held off, so the drain picks it and it
+   waits in DRAIN.
+2. A tag update of that line takes the copy path into slot 0, with entry 1 as the target. In
+   the same cycles 16 lines are offered back to back to bank 0. Their beats take the data port
+   ahead of the refill slot, so the copy reads word 0 and the tag word and then waits for
+   word 1.
+3. The channel becomes ready 2 cycles (run ``early``) or 12 cycles (run ``late``) after the
+   update is offered. It takes the source line, which becomes DONE at the head.
+4. The copied line is read back with the update's tags, and so is the last line written.
+
+In the RTL entry 0 stays held, the bank is full after 14 more lines, the copy reads word 1
+in the first idle cycle, and the 15th line goes to entry 0 only after the copy. In the mutant
+entry 0 is freed at once, the 15th line is written into it, and the copy then reads that
+line's beat 1 as its word 1. The bench also checks that the channel saw no read while the
+update ran and that the channel took the source line. With the channel ready at once, the
+update finds the source DONE and reads the line from the channel instead, which the first
+check reports on the RTL. Between 2 and 20 cycles of delay the RTL passes and the mutant fails.
+``make copy-source`` uses a sed to turn line 157 into
+``hold_entry = copier ? src[1] : (src[0] | 5'b00010)``.
+
+===============  =========  ======  ==========================================================
+Target           Run        RTL     Mutant
+===============  =========  ======  ==========================================================
+``queue-wrap``   ``wrap``   PASS    FAIL, 6 misses. The banks are no longer empty 8 cycles
+                                    after the turn, neither beat of the 17th line is taken
+                                    within 2,000 cycles, and its read returns wrong data and
+                                    tags 0000
+``copy-source``  ``early``  PASS    FAIL, the copied line reads back with wrong data
+``copy-source``  ``late``   PASS    FAIL, the same miss
+===============  =========  ======  ==========================================================
+
+``make mutant-tests`` runs the three benches in the simulator (``tag-update-address``,
+``queue-wrap``, ``copy-source``) on the RTL of 180372b, and all three passed.
+
+Summary
+^^^^^^^
+
+==========  ================================  =====================================  ==========
+Mutant      Verdict                           Test or proof                          Run
+==========  ================================  =====================================  ==========
+all 12      equivalent (two-way miter)        ``reducer_code_valid_high``, pdr,      list run
+                                              35.77 s
+all 22      equivalent (``tlc_reset_sync``)   ``reset_sync_mode_n_low``, checker     list run
+all 28      caught                            ``tests/directed/copy_source_tb.sv``,  directed
+                                              runs ``early`` and ``late``
+all 29      timing only, open                 none (bank 1 tag port one cycle late)  1.1 note
+control 92  caught                            ``tests/directed/queue_wrap_tb.sv``    directed
+control 96  equivalent (decoder, valid data)  ``decoder_out_data_any_cycle``, pdr,   list run
+                                              181.10 s
+==========  ================================  =====================================  ==========
+
+Still open
+^^^^^^^^^^
+
+- All 29 is cluster 28 of 1.1. Its line and logic did not change, and it moves only the timing
+  of bank 1's tag port, for which the Interface document gives no bound.
+- The two new benches are not part of the locked bench, so the sign-off's figures still count
+  all 28 and control 92 as survivors.
+- The new benches were not run on the sign-off's own mutated netlist. That netlist is the flat
+  cluster, and the benches drive ``tlc_chan``.
+- Neither new bench checks the mutated instance alone. The sed copies change every pending bank
+  entry 0 and every RMW unit of the partition.
+- The benches ran only in the project's four-state simulator.
+- The proof rows of all 12, all 22 and control 96 were not run again. The list run above is on
+  the same RTL.

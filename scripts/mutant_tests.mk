@@ -61,5 +61,34 @@ tag-update-address:
 	$(call mutant_files,$(subst rtl/tlc_fab_in.sv,$(TAG_UPDATE_DIR)/mutant/tlc_fab_in.sv,$(RTL_FILES)),tests/directed/tag_update_address_tb.sv,$(TAG_UPDATE_DIR)/mutant.f)
 	$(call mutant_bench,tag_update_address_tb,$(TAG_UPDATE_DIR),$(TAG_UPDATE_RUNS),tag_update_address)
 
+# QUEUE WRAP
+# One full turn of a pending bank, drained until the bank is empty with its head and tail back
+# at entry 0, then one more line. The mutant leaves entry 0 done when it is freed, so the
+# empty bank frees it a second time and stops taking writes.
+QUEUE_WRAP_DIR  = $(MUTANT_TESTS_DIR)/queue-wrap
+QUEUE_WRAP_RUNS ?= wrap
+
+.PHONY: queue-wrap
+queue-wrap:
+	$(call mutant_copy,rtl/tlc_pend_bank.sv,s/set_empty = free && head/set_empty = free \&\& i != 0 \&\& head/,$(QUEUE_WRAP_DIR)/mutant/tlc_pend_bank.sv)
+	$(call mutant_files,$(RTL_FILES),tests/directed/queue_wrap_tb.sv,$(QUEUE_WRAP_DIR)/rtl.f)
+	$(call mutant_files,$(subst rtl/tlc_pend_bank.sv,$(QUEUE_WRAP_DIR)/mutant/tlc_pend_bank.sv,$(RTL_FILES)),tests/directed/queue_wrap_tb.sv,$(QUEUE_WRAP_DIR)/mutant.f)
+	$(call mutant_bench,queue_wrap_tb,$(QUEUE_WRAP_DIR),$(QUEUE_WRAP_RUNS),queue_wrap)
+
+# COPY SOURCE
+# A tag update copies a line that the drain has picked, while back-to-back writes fill the
+# bank and hold off the copy's second word. The channel takes the source line during the copy.
+# The mutant holds entry 2 in place of entry 0, so the source is freed and taken by the 15th
+# write before the copy reads it. The runs differ in when the channel becomes ready.
+COPY_SOURCE_DIR  = $(MUTANT_TESTS_DIR)/copy-source
+COPY_SOURCE_RUNS ?= early:+release_delay=2 late:+release_delay=12
+
+.PHONY: copy-source
+copy-source:
+	$(call mutant_copy,rtl/tlc_rmw.sv,s/hold_entry = src\[copier\];/hold_entry = copier ? src[1] : (src[0] | 5'\''b00010);/,$(COPY_SOURCE_DIR)/mutant/tlc_rmw.sv)
+	$(call mutant_files,$(RTL_FILES),tests/directed/copy_source_tb.sv,$(COPY_SOURCE_DIR)/rtl.f)
+	$(call mutant_files,$(subst rtl/tlc_rmw.sv,$(COPY_SOURCE_DIR)/mutant/tlc_rmw.sv,$(RTL_FILES)),tests/directed/copy_source_tb.sv,$(COPY_SOURCE_DIR)/mutant.f)
+	$(call mutant_bench,copy_source_tb,$(COPY_SOURCE_DIR),$(COPY_SOURCE_RUNS),copy_source)
+
 .PHONY: mutant-tests
-mutant-tests: tag-update-address
+mutant-tests: tag-update-address queue-wrap copy-source
