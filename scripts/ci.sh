@@ -43,6 +43,9 @@ step tlc_cluster.bench signoff run signoff/tlc_cluster.toml --only lock,design,b
 # The directed bench of erratum E1 and its sweep of clock phases and reset lengths.
 step tlc_cluster.directed make directed
 
+# Directed benches for mutants that the locked benches let survive, on the RTL and on each mutant.
+step tlc_chan.mutant_tests make mutant-tests LEVEL=tlc_chan
+
 # PARTITION THROUGH PLACEMENT
 step tlc_chan.place make place LEVEL=tlc_chan
 step tlc_chan.constraints make check-constraints LEVEL=tlc_chan
