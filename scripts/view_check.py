@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 GROUPS = ("fabric_in", "fabric_out", "channel_in", "ready_in", "channel_out", "test_bist")
@@ -12,6 +13,10 @@ GROUPS = ("fabric_in", "fabric_out", "channel_in", "ready_in", "channel_out", "t
 # in their start.
 BY_ARRIVAL = ("fabric_out", "channel_out")
 FROM_PORTS = ("fabric_in", "channel_in", "ready_in")
+# The test and BIST group mixes inputs and outputs. Its paths that end on a partition's pin in the
+# views' session (a scan_in from the cluster's port, a relay's output) are inputs, and are netted
+# of the start as well: on the 1.2 layouts the start alone read 8.2 ps apart on u_chan0's scan_in.
+PARTITION_PIN = re.compile(r"u_chan\d+/[^/]+$")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 SOURCES = ("views", "flat")
@@ -90,7 +95,7 @@ def main():
                                 worst[source] = value[0]
                         if group not in BY_ARRIVAL:
                             difference = pair[0][0] - pair[1][0]
-                            if group in FROM_PORTS:
+                            if group in FROM_PORTS or PARTITION_PIN.fullmatch(pair[0][3]):
                                 later_start = pair[1][2] - pair[0][2]
                                 difference += -later_start if check == "setup" else later_start
                         elif check == "setup":
