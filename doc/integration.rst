@@ -11,67 +11,64 @@ core clock ``clk`` runs at 941 ps and the APB clock ``pclk`` at 10 ns,
 asynchronous to it.
 
 The ports, registers and handshakes are specified in the Interface document
-and the test modes in the BIST and scan note. Figures below name the run or
-report they come from. Both layouts are built on the RTL of 486341d. The
-partition's is run chan-11, first built at commit ba87291 and rebuilt
-unchanged at d7a620f. The cluster's is run top-08, the layout of commit d7a620f.
-
-Release 1.1 hands off top-08 with ECO e1, built by ``make handoff`` into
-``build/handoff/release-1.1``; release 1.0 handed off top-08 itself (``make
-handoff LEVEL=tlc_cluster``). The partition is chan-11 in both. Figures in
-these notes are of top-08 unless they name ECO e1, and the section below says
-which of them hold for both.
+and the test modes in the BIST and scan note. These notes describe the
+layouts of release 1.2, the builds of commit 0e9f0fa in ``build/tlc_chan``
+and ``build/tlc_cluster``. Figures below name the run or report they come
+from. Releases 1.0 and 1.1 are rebuilt from their own commits (ba93a30 and
+1f63c41).
 
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
 
-ECO e1 (``runs/eco-e1.rst``) fixes erratum E1 of release 1.0 with one
-register and three gates in the APB clock domain, placed and routed on
-top-08 without moving a cell.
+Release 1.2 has the function, ports and modes of release 1.1. Its partitions
+gained clock gates, and both levels were laid out again with new clock trees
+and hold repair (Specification, section Power). The chip must take again:
 
-What changed:
-
-* Interrupt behaviour. The ``rst_n`` that returns the cluster from BIST mode
-  no longer sets ``IRQ.bist_done`` a second time or reloads
-  ``BIST_RESULT``. On release 1.0, software had to clear ``IRQ.bist_done``
-  again once ``STATUS.core_reset`` read 0 after that reset (BIST and scan
-  description, step 7 and Restrictions); release 1.1 needs that second clear
-  no more, and it does no harm there. Every other register and interrupt
-  behaves as in 1.0, which sign-off's equivalence of the ECO's netlist to the
-  patched RTL and the unchanged benches show.
-* Views. The cluster's GDS, netlist, SPEF and Liberty views are the ECO's,
-  written from its own layout. The Liberty views differ from 1.0's in table
-  values and template indices; a chip that takes the ECO's GDS takes its
-  views with it, and no view of 1.0's cluster with it. They pass the same
-  check against the ECO's flat timing and layout (``make check-views``: views
-  between 9.98 ps worse and 4.39 ps better than flat timing on every judged
-  port, as for top-08, against limits of 20 ps worse and 5 ps better).
-* One more flop in the cluster, ``u_xing_result.apb_block_q``, which is not on
-  a scan chain (the chains are those of 1.0).
+* Outline. The bounding box is 1,588.956 by 189.5 um (1.1: 1,616.604 by
+  191.12 um), and the notch starts at (198.666, 124.5) um instead of
+  (202.122, 126.12) um. The partition is 186.624 by 94.5 um (1.1: 190.08 by
+  96.12 um).
+* Pin places. No pin changed side, layer or order, but the pins moved with
+  the outline (``doc/pins``, section Changes since commit 1f63c41). The
+  channel and fabric pins on the south and notch edges moved by up to
+  27.6 um, ``clk`` by 13.8 um, the pins on the arm's east edge by 3.5 um and
+  the scan and APB pins on the west edge by up to 1.5 um. Only ``rst_n``,
+  ``test_mode`` and ``mbist_mode`` kept their places. The chip's pin
+  assignment must be read again from ``doc/pins/tlc_cluster.csv``.
+* Insertion delay. The mean ``clk`` arrival at the top's own registers, from
+  which the port budgets count, is 526.7, 427.2 and 375.8 ps (SS, TT, FF)
+  against 640.5, 496.1 and 411.3 ps in 1.1. The neighbours' port registers
+  must be clocked at the new arrival (see Clocks).
+* Hold at the partitions' pins. Each fabric and channel input now has its
+  hold repaired at one level. The partition repairs most of them against a
+  minimum input delay of -51 ps, and the top repairs six handshake inputs
+  (see Port budgets). This matters wherever the partition's views are used
+  without this top.
+* Views. The GDS, netlists, SPEF, Liberty views, abstracts and mode
+  constraints of both levels are new. No view of release 1.1 may be mixed
+  with those of 1.2.
+* Power. At TT with the sign-off workload the cluster takes
+  458.28 mW against 489.44 mW in 1.1, and a partition
+  55.91 mW against 59.33 mW (see Supplies).
 
 What did not change:
 
-* Ports, pins and pin order (``doc/pins``: the generator compares the ECO's
-  11,169 signal pins with top-08's and finds none moved), outline, notch,
-  abstract (``tlc_cluster.lef`` is byte for byte 1.0's) and the three mode
-  constraints (byte for byte 1.0's).
-* Clocks and insertion delays: no clock tree cell was added or moved; the new
-  register hangs on an existing ``pclk`` leaf. Flat timing gives the same
-  arrivals at the partitions' clock pins and port registers and at the top's
-  own ``clk`` registers as in the tables below, within 0.01 ps
-  (``build/flat_timing_e1`` against ``build/flat_timing``), and the same
-  worst paths (+1.52 ps setup, +11.09 ps hold).
-* Power and IR drop: 489.44 mW at TT, and static drop of 1.11% on VDD and
-  1.08% on VSS at the same places, in the ECO's sign-off as in top-08's
-  (``runs/eco-e1.rst``). The clock arrivals that sign-off gives (table
-  below) are equal within 0.1 ps.
-* The partition and its views, which are release 1.0's.
+* Ports, their directions and widths, and the protocol at every interface
+  (Interface document).
+* The cluster's port budgets. The maximum and minimum delays at its pins and
+  the three modes (func, mbist, shift) are those of 1.1.
+* Clock entry. ``clk`` still enters on the south edge on M5, alone in the gap
+  under the channel between partitions 3 and 4 (x = 794.508 um), and
+  ``pclk`` on the arm's west edge.
+* Registers and interrupts. Erratum E1 stays fixed, now in the RTL instead
+  of an ECO, so software needs no second clear of ``IRQ.bist_done`` (BIST and
+  scan description, Restrictions).
 
 Outline
 =======
 
-The block's database is the L's bounding box, 1,616.604 by 191.12 um, with
+The block's database is the L's bounding box, 1,588.956 by 189.5 um, with
 the notch blocked for placement and on every routing and cut layer. All
 coordinates below are in um from the box's south-west corner and are read
 from ``build/tlc_cluster/6_final.def``.
@@ -83,30 +80,33 @@ corridor        y = 0 to 25.008, full width                   channel port buffe
                                                               clock trunk and tree,
                                                               relays, east-west top
                                                               nets
-partition row   y = 25.008 to 121.128, partition ``k`` at     ``u_chan0`` to
-                x = 6.048 + 202.068k                          ``u_chan7``, all in R0
-strip           y = 121.128 to 126.12, over partitions 1 to   fabric port buffers
+partition row   y = 25.008 to 119.508, partition ``k`` at     ``u_chan0`` to
+                x = 6.048 + 198.612k                          ``u_chan7``, all in R0
+strip           y = 119.508 to 124.5, over partitions 1 to    fabric port buffers
                 7
-arm             x = 0 to 202.122, y = 121.128 to 191.12       BIST controller, register
+arm             x = 0 to 198.666, y = 119.508 to 189.5        BIST controller, register
                                                               file, counters
-notch           x = 202.122 to 1,616.604,                     the home agent (outside
-                y = 126.12 to 191.12                          the block)
+notch           x = 198.666 to 1,588.956,                     the home agent (outside
+                y = 124.5 to 189.5                            the block)
 ==============  ============================================  =========================
 
-A band at the foot of the arm, y = 122.12 to 127.12, is kept free of cells
+A band at the foot of the arm, y = 120.5 to 125.5, is kept free of cells
 for the wires from the arm's east edge down to partition 0's fabric pins.
 
-A partition is 190.08 by 96.12 um (``build/tlc_chan/tlc_chan.lef``), with a
-core of 187.92 by 93.96 um, and neighbouring partitions are 11.988 um apart,
-a pitch of 202.068 um. The L covers
+A partition is 186.624 by 94.5 um (``build/tlc_chan/tlc_chan.lef``), with a
+core of 184.464 by 92.34 um, and neighbouring partitions are 11.988 um apart,
+a pitch of 198.612 um. The placed origins lie up to 0.036 um east of
+6.048 + 198.612k (x = 6.048, 204.672, 403.296, 601.92, 800.496, 999.12,
+1,197.744 and 1,396.368), so the channels are 12.000 um wide, and 11.952 um
+between partitions 3 and 4 (``make targets``). The L covers
 
 .. math::
 
-   1616.604 \times 126.12 + 202.122 \times 65
-   = 203{,}886 + 13{,}138 = 217{,}024\ \mu m^2 ,
+   1588.956 \times 124.5 + 198.666 \times 65
+   = 197{,}825 + 12{,}913 = 210{,}738\ \mu m^2 ,
 
 the row with its corridor and strip plus the arm above the notch edge. The
-bounding box is 308,965 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
+bounding box is 301,107 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
 ``signoff/tlc_cluster.limits.toml`` allows.
 
 
@@ -123,31 +123,31 @@ blockage.
 Edge                         Ports                            Layer  Order
 ===========================  ===============================  =====  =================================
 south, y = 0                 ``ch<k>_*`` (670 per partition,  M5     under partition ``k``, west to
-                             x = 7.260 to 1,609.452)                 east: read data, read command,
+                             x = 7.260 to 1,581.804)                 east: read data, read command,
                                                                      write
-south, x = 808.332           ``clk``                          M5     alone in the gap under the
+south, x = 794.508           ``clk``                          M5     alone in the gap under the
                                                                      channel between partitions 3
                                                                      and 4
-notch edge, y = 125.524      ``fab<k>_*`` for ``k`` = 1 to 7  M5     over partition ``k``, west to
+notch edge, y = 123.904      ``fab<k>_*`` for ``k`` = 1 to 7  M5     over partition ``k``, west to
                              (649 each)                              east: write, tag update, read,
                                                                      response
 arm's east edge,             ``fab0_*`` (649,                 M6     top to bottom in the partition's
-x = 201.494                  y = 127.248 to 190.096)                 west-to-east order
+x = 198.038                  y = 125.584 to 188.496)                 west-to-east order
 west, y = 1.020 to 23.964    ``rst_n``, ``test_mode``,        M4,    south to north in that order,
                              ``mbist_mode``, ``scan_en``,     M6     then ``scan_in`` and
                              ``scan_in`` and ``scan_out``            ``scan_out`` in ascending order
                              32 to 263
-west, y = 60.972 to 67.020   ``scan_in`` and ``scan_out``     M4     inputs then outputs, ascending
+west, y = 59.724 to 65.772   ``scan_in`` and ``scan_out``     M4     inputs then outputs, ascending
                              0 to 31
-west, y = 122.124 to         ``pclk``, ``presetn``,           M4     south to north: ``pclk``,
-130.092                      ``apb_*``                               ``presetn``, select, enable,
+west, y = 120.588 to         ``pclk``, ``presetn``,           M4     south to north: ``pclk``,
+128.556                      ``apb_*``                               ``presetn``, select, enable,
                                                                      write, address, write data, read
                                                                      data, ready, error, interrupt
 ===========================  ===============================  =====  =================================
 
 The cluster has 11,169 signal pins. Each is listed with its side, layer,
 centre and order in ``doc/pins/tlc_cluster.csv``, generated from the final
-DEF of commit d7a620f by ``make pin-order``. The partition's 1,422 pins are
+DEF of commit 0e9f0fa by ``make pin-order``. The partition's 1,422 pins are
 in ``doc/pins/tlc_chan.csv``.
 
 Layers
@@ -155,9 +155,10 @@ Layers
 
 * The partitions route on M1 to M6, and their abstract blocks M1 to M6 over
   the whole partition.
-* The top routes signals on M2 to M7, with its clock trunk on M6 and M7. M7 is
-  vertical in ASAP7, so the top crosses a partition only from north to south.
-  Every east-west net of the top runs in the corridor.
+* The top routes signals on M2 to M7, with its clock trunk on 0.16 um wide
+  M6 and M7 wires. M7 is vertical in ASAP7, so the top crosses a partition
+  only from north to south. Every east-west net of the top runs in the
+  corridor.
 * M8 and M9 carry the top's supply mesh and no signals.
 
 No layer over the L is free for the chip's signals. Each pin is reached from
@@ -170,10 +171,10 @@ Clocks
 Clock entry
 -----------
 
-``clk`` enters on the south edge on M5, at x = 808.332 um, the M5 track
-nearest the middle of the channel between partitions 3 and 4 (x = 802.332 to
-814.32). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
-end at x = 801.18 and those of partition 4 begin at x = 815.532, so the
+``clk`` enters on the south edge on M5, at x = 794.508 um, the M5 track
+nearest the middle of the channel between partitions 3 and 4 (x = 788.544 to
+800.496). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
+end at x = 787.356 and those of partition 4 begin at x = 801.708, so the
 clock pin stands alone in a 14.4 um gap of the south edge.
 
 The schedulers of channels 3 and 4 abut the south edge under their
@@ -182,69 +183,87 @@ clock route reaches the pin there from the south, on M5.
 
 Inside the block the pin drives one trunk repeater beside it. The trunk runs
 half a pitch west at y = 12.5 um to the root of a balanced binary tree at
-x = 709.7 um, the middle of the eight taps. Each tap rises in the channel
-west of its partition to the partition's clock pin, and partition 0's in
-the middle of the 6.048 um margin. The top's own registers hang on a second
-branch beside each tap, behind delay buffers that bring their mean arrival
-to that of the partitions' registers at the slow corner. ``pclk`` enters on
-the arm's west edge at y = 122.124 um and clocks only the APB domain, which
-lies in the arm.
+x = 698.2 um, the middle of the eight taps. Its cells are SLVT. Each tap
+rises in the channel west of its partition to the partition's clock pin, and
+partition 0's in the middle of the 6.048 um margin. The top's own registers
+hang on a second branch beside each tap, behind delay cells that bring their
+mean arrival to that of the partitions' port registers at both the slow and
+the fast corner. ``pclk`` enters on the arm's west edge at y = 120.588 um
+and clocks only the APB domain, which lies in the arm.
 
 Should the chip not give the gap, the flow can put ``clk`` back at the west
-end of the corridor (``clock_entry`` west). That build (run top-07w) added
-about 275 ps of insertion at the slow corner, and with the present margins
-it missed setup by 30.7 ps and hold by 2.7 ps in flat timing
-(runs/top-07.rst, Clock entry).
+end of the corridor (``clock_entry`` west). Run top-07w, built that way
+before release 1.0, added about 275 ps of insertion at the slow corner and
+missed setup by 30.7 ps and hold by 2.7 ps in flat timing (runs/top-07.rst,
+Clock entry).
 
 Insertion delay
 ---------------
 
 The figures below are flat timing of the final layouts in the functional
-mode (``build/flat_timing/func.insertion`` and ``func.arrival``, chan-11 and
-top-08 at d7a620f), from the ``clk`` pin to each clock pin, as the
-mean of its early and late arrival. The range over the sinks is in
-parentheses.
+mode (``build/flat_timing/func.insertion`` and ``func.arrival``), from the
+``clk`` pin to each clock pin, as the mean of its early and late arrival.
+The range over the sinks is in parentheses. The 1.1 column is the same
+measure on chan-11 and top-08 at d7a620f.
 
-==================================  ======  ========================  ========================  ========================
-Sinks                               Count   SS, ps                    TT, ps                    FF, ps
-==================================  ======  ========================  ========================  ========================
-partitions' clock pins              8       408.3 (393.0 to 420.7)    327.3 (314.4 to 337.8)    279.5 (268.0 to 288.9)
-partitions' port registers          19,568  642.9 (623.1 to 660.3)    504.2 (486.6 to 519.6)    423.3 (406.3 to 437.5)
-top's own registers on ``clk``      1,411   640.5 (617.1 to 655.2)    496.1 (476.4 to 509.1)    411.3 (393.5 to 424.9)
-==================================  ======  ========================  ========================  ========================
+==================================  ======  ======  ========================  ========================
+Sinks                               Corner  Count   Release 1.2, ps           Release 1.1, ps
+==================================  ======  ======  ========================  ========================
+partitions' clock pins              SS      8       344.5 (334.7 to 355.6)    408.3 (393.0 to 420.7)
+partitions' clock pins              TT      8       285.2 (276.3 to 295.5)    327.3 (314.4 to 337.8)
+partitions' clock pins              FF      8       254.6 (246.3 to 264.3)    279.5 (268.0 to 288.9)
+partitions' port registers          SS      15,296  522.8 (503.7 to 546.5)    642.9 (623.1 to 660.3)
+partitions' port registers          TT      15,296  425.3 (408.4 to 447.8)    504.2 (486.6 to 519.6)
+partitions' port registers          FF      15,296  374.9 (357.8 to 397.0)    423.3 (406.3 to 437.5)
+top's own registers on ``clk``      SS      1,411   526.7 (516.2 to 537.6)    640.5 (617.1 to 655.2)
+top's own registers on ``clk``      TT      1,411   427.2 (418.7 to 437.8)    496.1 (476.4 to 509.1)
+top's own registers on ``clk``      FF      1,411   375.8 (368.7 to 386.6)    411.3 (393.5 to 424.9)
+==================================  ======  ======  ========================  ========================
+
+Flat timing finds 1,912 port registers in each partition of 1.2, against
+2,446 in 1.1.
 
 The mean arrival at the top's own registers is the reference of the port
 budgets. The final stage of the layout reports the same figures
-(``build/tlc_cluster/6_final.latency``, 640.5 ps slow and 411.3 ps fast).
+(``build/tlc_cluster/6_final.latency``, 526.7 ps slow and 375.8 ps fast).
 Its wires are extracted as sign-off extracts them (runs/top-07.rst,
-Extraction). The port registers of the eight partitions lie within 19.9 ps
-of their mean at every corner, inside the 30 ps that the plan allows.
+Extraction). The own registers are 3.9 ps later than the port registers at
+SS and 0.9 ps later at FF, within the 10 ps that the targets allow. The port
+registers of the eight partitions lie within 23.7 ps of their mean at every
+corner (+23.7 and -19.0 ps at SS), inside the 30 ps that the plan allows.
+The partitions' means run from 512.5 ps (``u_chan7``) to 534.0 ps
+(``u_chan1``) at SS (``make targets`` on the final layouts).
 
-Inside a partition the clock takes a further 240.3, 179.9 and 145.3 ps (SS,
-TT, FF) from its pin to the mean register, and the partition's port
-registers lie within 5.5 ps of that mean at every corner. These are the
-figures of the partition's sign-off run of chan-11 at d7a620f
+Inside a partition the clock takes a further 188.2 ps (SS) and 123.1 ps (FF)
+from its pin to the mean register, and 176.8 and 119.3 ps to the mean port
+register. These are the final stage's figures
+(``build/tlc_chan/6_final.latency`` and ``6_final.port_latency``). The
+partition's sign-off record run on this layout (verdict PASS) gives 188.2,
+145.5 and 123.1 ps (SS, TT, FF) to the mean register, and its port
+registers lie within 14.0 ps of that mean at every corner
 (``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
-``build/signoff/tlc_chan/report.json``, verdict PASS).
+``build/signoff/tlc_chan/report.json``). Release 1.1 had 240.3, 179.9 and
+145.3 ps, within 5.5 ps.
 
-The cluster's sign-off run of top-08 (``make signoff`` at d7a620f, verdict
-PASS) gives the mean arrival at the registers that each clock reaches, and
-the skew of ``clk`` (``clock_arrival_*`` and ``clock_skew_ns`` in
-``build/signoff/tlc_cluster/report.json``). Sign-off reads the partitions
-through their timing views, so its ``clk`` registers are the top's own and
-the partitions' clock pins carry the views' insertion.
+The cluster's sign-off run gives the mean arrival at the registers that each
+clock reaches, and the skew of ``clk`` (``clock_arrival_*`` and
+``clock_skew_ns`` in ``report.json``). Sign-off reads the partitions through
+their timing views, so its ``clk`` registers are the top's own and the
+partitions' clock pins carry the views' insertion. The 1.1 column is the
+sign-off run of top-08 at d7a620f.
 
-===================================  ======  ======================
-Figure                               Corner  Cluster sign-off, ps
-===================================  ======  ======================
-``clk``, mean arrival at registers   SS      640.3
-``clk``, mean arrival at registers   TT      496.0
-``clk``, mean arrival at registers   FF      411.3
-``pclk``, mean arrival at registers  SS      515.2
-``pclk``, mean arrival at registers  TT      413.1
-``pclk``, mean arrival at registers  FF      352.1
-``clk`` skew                         SS      44.6
-===================================  ======  ======================
+===================================  ======  =====================================  ============
+Figure                               Corner  Release 1.2, ps                        Release 1.1,
+                                                                                    ps
+===================================  ======  =====================================  ============
+``clk``, mean arrival at registers   SS      526.6                                  640.3
+``clk``, mean arrival at registers   TT      427.2                                  496.0
+``clk``, mean arrival at registers   FF      375.8                                  411.3
+``pclk``, mean arrival at registers  SS      418.3                                  515.2
+``pclk``, mean arrival at registers  TT      341.0                                  413.1
+``pclk``, mean arrival at registers  FF      300.4                                  352.1
+``clk`` skew                         SS      21.3                                   44.6
+===================================  ======  =====================================  ============
 
 Flat timing does not report ``pclk``, so its insertion delay comes from
 sign-off alone.
@@ -257,8 +276,8 @@ The neighbours must meet the budgets below at the cluster's pins. Every delay
 counts from the clock edge at the mean arrival of the top's registers in the
 built tree, at each corner, which the constraints take by
 ``at_mean_arrival``. The register whose latency is nearest the mean at every
-corner serves as reference pin. On ``clk`` this arrival is 640.5, 496.1 and
-411.3 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
+corner serves as reference pin. On ``clk`` this arrival is 526.7, 427.2 and
+375.8 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
 must clock the home agent's and the schedulers' port registers at that
 arrival, or the difference comes out of the budget.
 
@@ -289,24 +308,78 @@ The budgets are set in ``constraints/tlc_cluster.ports.sdc``. The
 partitions' own budgets (370 ps fabric, 415 ps channel) add 40 ps for the
 top's port buffer and wire, as the Specification, section Budgets, derives.
 
+Hold at the partitions' pins
+----------------------------
+
+Each fabric and channel input of a partition has its hold repaired at one
+level only, so that no path is padded twice. The minimum input delays below
+count from the partition's own reference and are set in
+``constraints/tlc_chan.ports.sdc``, which sign-off reads.
+
+=============================================  ===============  ==========================
+Partition inputs                               Minimum delay    Hold repaired by
+=============================================  ===============  ==========================
+``fab_wr_addr``, ``fab_wr_data``,              -51 ps           the partition
+``fab_wr_tag``, ``fab_wr_poison``,
+``fab_rd_addr``, ``fab_rd_id``,
+``fab_tu_addr``, ``fab_tu_tag``, ``ch_rx_*``
+``fab_wr_valid``, ``fab_wr_last``,             0 ps             the top, against the
+``fab_rd_valid``, ``fab_tu_valid``,                             views' hold arcs
+``ch_wr_ready``, ``ch_rd_ready``
+``scan_in``                                    0 ps             both levels
+=============================================  ===============  ==========================
+
+The other inputs of the partition keep the 0 ps of release 1.1.
+
+An input that the partition repairs against 0 ps is still short at the top.
+At the fast corner the top delivers its inputs a median of 16.6 ps and at
+worst 40.9 ps earlier than that budget, over 5,127 partition pins. The top's
+reference register is clocked up to 27 ps earlier than the partition
+assumes, the top pays about 30 ps of clock derates where the partition pays
+6, and its port wire adds 13 to 17 ps. The top also repairs to 15 ps where
+the partition repairs to 5. The -51 ps is the worst delivery plus the 10 ps
+between the two margins, so the top finds nothing left to repair on these
+inputs (runs/rel12-02.rst).
+
+The six handshake inputs are the exception. Padding them inside the
+partition lands on their deep branches into the ready and encoder registers,
+and four of them (``ch_wr_ready``, ``ch_rd_ready``, ``fab_wr_valid``,
+``fab_wr_last``) have under 100 ps of setup at the top in some placements.
+Without hold cells they meet their 0 ps budget by +7.3 ps (``ch_wr_ready``)
+and more. The partition's layout flow times them from 100 ps
+(``handshake_min_delay`` in ``flow/tlc_chan/settings.tcl``), so that it adds
+no hold cells on them, and the top repairs them.
+
+Note that the -51 ps was derived from one cluster layout, and no check
+guards it. A change to the top's clock tree or to its reference register
+moves it. A design that places the partition without this top must deliver
+these inputs no earlier than the budgets above and must repair the six
+handshake inputs itself.
+
+Flat timing
+-----------
+
 Flat timing of the final layouts across both levels meets the top's budgets
-in every mode (``build/flat_timing/*.results``, chan-11 and top-08 at
-d7a620f).
+in every mode (``build/flat_timing/*.results``, builds of 0e9f0fa).
 
-=====  ===========  ==========  ===============================================
+=====  ===========  ==========  ===================================================
 Mode   Setup, SS    Hold, FF    Worst setup path
-=====  ===========  ==========  ===============================================
-func   +1.52 ps     +11.09 ps   ``ch6_wr_ready`` into partition 6's encoder
-mbist  +1.52 ps     +11.09 ps   ``ch6_wr_ready`` into partition 6's encoder
-shift  +209.20 ps   +11.09 ps   ``rst_n`` into relay 0
-=====  ===========  ==========  ===============================================
+=====  ===========  ==========  ===================================================
+func   +13.25 ps    +2.18 ps    BIST relay 0 into the controller's ``result``
+mbist  +13.25 ps    +1.40 ps    BIST relay 0 into the controller's ``result``
+shift  +168.25 ps   +1.40 ps    ``rst_n`` into the error counters (``u_count``)
+=====  ===========  ==========  ===================================================
 
-In func and mbist the worst setup path crosses a partition's edge. The five
-worst start at ``ch6_wr_ready`` or ``ch7_wr_ready`` and end in that
-partition's encoder (1.52 to 2.92 ps), so the cluster keeps only about 1.5 ps over the channel
-ready budgets. The worst hold path in every mode is a scan path inside a
-partition's fabric input (``in_data[211]`` to ``in_data[210]``), with the
-slack that it has in the partition alone.
+In func and mbist the worst setup path lies in the top, from
+``g_relay[0].u_up.stage_q[1][19]`` to ``u_mbist.result[0]``. The worst
+setup paths across a partition's edge start at ``ch1_wr_ready`` and end in
+partition 1's encoder (``beat_data``), at +17.00 ps in func and +15.61 ps in
+mbist. The worst hold path in every mode also crosses an edge. It starts at
+``ch7_rd_ready``, a handshake input that the top repairs, and ends at
+partition 7's ``u_read_path.ch_rd_valid``. The next are ``scan_in[27]`` into
+a scan input of partition 0's fabric input and ``fab7_wr_valid`` into
+partition 7's, within 0.5 ps of it. Release 1.1 met flat timing by +1.52 ps of setup and
++11.09 ps of hold.
 
 
 Resets and mode pins
@@ -332,11 +405,9 @@ The mode pins are static. The functional setting is ``test_mode``,
 ``scan_en`` and ``mbist_mode`` all at 0.
 
 * ``mbist_mode`` changes only while ``rst_n`` is asserted.
-* The ``rst_n`` that ends BIST mode can set ``IRQ.bist_done`` a second time
-  (erratum in the BIST and scan description, Restrictions). Software clears
-  the bit again once ``STATUS.core_reset`` reads 0. In the directed runs no
-  second interrupt was seen where that reset lasted 5 ``pclk`` cycles or
-  more, which was sampled at three clock ratios and is not a proven bound.
+* The ``rst_n`` that ends BIST mode sets no second ``IRQ.bist_done``.
+  Release 1.0 did (erratum E1 in the BIST and scan description,
+  Restrictions), and release 1.2 has the fix in its RTL.
 * ``test_mode`` and ``scan_en`` change only with the clocks stopped. Their
   paths are not timed in any mode.
 * After scan, both resets are asserted before the block is used again,
@@ -349,11 +420,11 @@ the ports.
 Supplies
 ========
 
-The supply pins are the M9 straps of the top's mesh, 149 of ``VDD`` and 150
+The supply pins are the M9 straps of the top's mesh, 147 of ``VDD`` and 147
 of ``VSS``, each 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are
-centred at x = 4.0 + 10.8i um (i = 0 to 149) and ``VDD`` straps at
-x = 7.2 + 10.8i um (i = 0 to 148). Over the row they run from the south edge
-to y = 125.12 um, and over the arm (x up to 198.4 um) to y = 190.90 um. The
+centred at x = 4.0 + 10.8i um and ``VDD`` straps at x = 7.2 + 10.8i um
+(i = 0 to 146). Over the row they run from the south edge to y = 123.5 um,
+and over the arm (x up to 191.6 um) to y = 189.28 um. The
 pin lists in ``build/tlc_cluster/6_final.def`` also hold the ends of the M1,
 M2 and M8 straps at the west die edge, which take no bump. The abstract
 keeps the M9 straps alone.
@@ -362,37 +433,38 @@ The mesh runs down through M8 and M7 straps (M7 at 2.7 um over each
 partition) to the partitions' M6 supply pins and the top's rails. The M8
 straps run east to west, 0.96 um wide, ``VSS`` at y = 4.0 + 10.8j um and
 ``VDD`` 1.56 um above it, so that both supplies cross the 5 um strip above
-the partitions (runs/signoff-01.rst). A
-partition's supply pins are 35 horizontal M6 shapes of each supply, 0.288 um
-wide and 2.7 um apart, from x = 1.08 to 189.0 um. Sign-off models no bumps.
+the partitions (runs/signoff-01.rst). A partition's supply pins are
+horizontal M6 shapes, 34 of ``VDD`` and 35 of ``VSS``, 0.288 um wide and
+2.7 um apart, from x = 1.08 to 185.544 um. Sign-off models no bumps.
 
 The specification allows 3% of static drop per rail. Drops at the two levels
 add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
 
-===========  =====  ======================  ======================  ======================================
-Level        Share  ``VDD``                 ``VSS``                 Run
-===========  =====  ======================  ======================  ======================================
-top          2.4%   1.11% (7.80 mV)         1.08% (7.56 mV)         cluster sign-off, layout of d7a620f
-partition    0.6%   0.49% (3.46 mV)         0.42% (2.96 mV)         partition sign-off, layout of d7a620f
-===========  =====  ======================  ======================  ======================================
+===========  =====  ===============================  ===============================  ===============
+Level        Share  ``VDD``                          ``VSS``                          1.1, VDD / VSS
+===========  =====  ===============================  ===============================  ===============
+top          2.4%   1.15% (8.06 mV)                  1.45% (10.2 mV)                  1.11% / 1.08%
+partition    0.6%   0.49% (3.41 mV)                  0.52% (3.66 mV)                  0.49% / 0.42%
+===========  =====  ===============================  ===============================  ===============
+
+The 1.2 figures are of the sign-off record runs of both levels on the
+layouts of 0e9f0fa, and the 1.1 figures of the sign-off runs of chan-11 and
+top-08 at d7a620f.
 
 The percentages are of 0.7 V at the typical corner, with the sign-off
 workload's power.
 
-===========  =====================  ======================================
-Level        Power, TT workload     Run
-===========  =====================  ======================================
-cluster      489.44 mW              cluster sign-off, layout of d7a620f
-partition    59.33 mW               partition sign-off, layout of d7a620f
-===========  =====================  ======================================
+===========  ================================  ============
+Level        Power, TT workload                1.1
+===========  ================================  ============
+cluster      458.28 mW         489.44 mW
+partition    55.91 mW                          59.33 mW
+===========  ================================  ============
 
-The partition's figures are those of ``build/signoff/tlc_chan/report.json``
-(chan-11). Its worst ``VDD`` drop lies at a port buffer near the west edge
-(``input688``) and its worst ``VSS`` drop at the bank 1 tag macro. The
-cluster's worst drops lie over partitions 4 (``VDD``, at 909.4, 72.9 um) and
-5 (``VSS``, at 1111.4, 72.5 um), in the strip's supply path between the M9
-straps and the partitions' M6 pins. Of the cluster's 489.44 mW, 474.67 mW is
-the eight partitions at the 59.33 mW of the partition's own run.
+The partition's figures are those of ``build/signoff/tlc_chan/report.json``.
+Its worst drops lie at two leaf buffers of its clock tree, ``VDD`` at
+``clkbuf_leaf_24_clk`` (137.8, 33.8 um) and ``VSS`` at ``clkbuf_leaf_12_clk``
+(63.6, 84.2 um). The top's worst drop on both rails lies at the root buffer of the own registers' tree beside the clock pin (797.9, 36.3 um), in the channel between partitions 3 and 4.
 Both analyses are static with ideal supplies at the pins, the M9 pins at the
 top and the M6 pins of the partition. Drop in the bumps, the chip's grid
 above M9 and the package is in neither figure, and the two shares already
@@ -403,26 +475,23 @@ Abstracts and hand-off
 ======================
 
 ``make handoff LEVEL=tlc_chan`` and ``make handoff LEVEL=tlc_cluster`` write
-the views of a level into its build folder, and ``make eco-cluster`` those of
-ECO e1 into ``build/tlc_cluster_e1``. ``make handoff`` alone builds release
-1.1: both levels, ECO e1 and the check of its views, then copies the
-partition's views from ``build/tlc_chan`` and the cluster's from
-``build/tlc_cluster_e1`` into ``build/handoff/release-1.1/tlc_chan`` and
+the views of a level into its build folder. ``make handoff`` alone builds
+release 1.2. It builds both levels and checks the cluster's views, then
+copies each level's views into ``build/handoff/release-1.2/tlc_chan`` and
 ``tlc_cluster``, named after the level (``tlc_cluster.gds``,
 ``tlc_cluster.v``, ``tlc_cluster.spef``, ``tlc_cluster.sdc`` in place of the
-``6_final`` names below), with ``MANIFEST.sha256``. The partition's files
-are those of release 1.0.
+``6_final`` names below), with ``MANIFEST.sha256``.
 
 ================================  ===========================================================
 File                              Content
 ================================  ===========================================================
-``tlc_chan.lef``                  partition abstract, 190.08 by 96.12 um, class BLOCK, 1,422
+``tlc_chan.lef``                  partition abstract, 186.624 by 94.5 um, class BLOCK, 1,422
                                   signal pins (M5 north and south, M4 west), ``VDD`` and
-                                  ``VSS`` on M6 (35 horizontal shapes each, 2.7 um apart)
+                                  ``VSS`` on M6 (34 and 35 horizontal shapes, 2.7 um apart)
 ``tlc_chan_slow.lib``,            partition timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 ``_typical.lib``, ``_fast.lib``   and FF (0.77 V, 0 C)
 ``tlc_cluster.lef``               cluster abstract, class BLOCK, sized to the bounding box
-                                  (1,616.604 by 191.12 um), with the L as two ``OVERLAP``
+                                  (1,588.956 by 189.5 um), with the L as two ``OVERLAP``
                                   rectangles, 11,169 signal pins, and ``VDD`` and ``VSS`` on
                                   the M9 straps alone
 ``tlc_cluster_slow.lib``,         cluster timing at the same three corners
@@ -469,10 +538,11 @@ mode pin (``constraints/tlc_cluster.views.sdc``), so every arc is kept.
 through the views in a wrapper and flat with both levels' netlists and
 parasitics, and checks the abstract against the routed DEF (size, outline,
 pins, and that every routed wire lies under an obstruction of its layer). On
-the final layouts it passed with the views between 10.0 ps worse and 4.4 ps
-better than flat timing on every judged port, against limits of 20 ps worse
-and 5 ps better (``build/check_views``). It failed on a spoiled copy of the
-views and abstract (one arc scaled by 0.8 and one pin moved), given by
+the final layouts of 1.2 it reads every judged port between 11.78 ps worse
+and 3.26 ps better than flat timing, against limits of
+20 ps worse and 5 ps better than flat timing on every judged port
+(``build/check_views``). It was seen failing on a spoiled copy of the views
+and abstract (one arc scaled by 0.8 and one pin moved), given by
 ``CHECK_VIEW_DIR`` and ``CHECK_LEF``. The mode pins and the resets are
 reported but not judged. The mode pins are untimed in every mode, and the
 reset bounds ignore clock latency, which a Liberty check arc holds inside.
@@ -482,8 +552,8 @@ Mode constraints
 
 Each mode's SDC is the cluster's own constraints with every port budget
 resolved to a ``-reference_pin`` option. On ``clk`` that pin is
-``u_mbist.cmd_inv$_DFF_P_/CLK``, on ``pclk`` it is
-``u_regs.snap_q[170]$_SDFFE_PP0P_/CLK``, both inside the cluster. The mode
+``u_count.snap[329]$_DFFE_PP_/CLK``, on ``pclk`` it is
+``u_regs.snap_q[240]$_SDFFE_PP0P_/CLK``, both inside the cluster. The mode
 SDCs therefore serve with the cluster's netlist and parasitics, and not
 against the Liberty cell alone, where those pins do not exist. At the chip,
 with the cluster as a Liberty cell, the chip's own constraints time the paths
@@ -500,11 +570,10 @@ Partition views
 * The setup and hold arcs of each view come from the partition timed with
   the 5% derates, and its delay arcs from the partition at nominal delay,
   since the reader derates those as its own cells (``scripts/merge_views.py``).
-  On the final layouts (chan-11 and top-08) ``make view-check`` found every
-  port group within 4 ps of flat timing, apart from partition 0's scan
-  inputs at FF hold and the ready inputs at SS setup, which the views read
-  8.2 and 7.2 ps worse. No group read more than 5.0 ps better
-  (``build/view_check``).
+  On the final layouts of 1.2 ``make view-check`` gives
+  no port group read more than 2.6 ps better than flat timing, net of the
+  two sessions' reference registers (``build/view_check``). It fails where a port
+  group reads more than 5.0 ps better than flat timing.
 * The kit has no layout for its SRAMs, so their cells stand empty in both
   GDS files. The SRAMs are present as LEF abstracts and Liberty views only.
 
@@ -515,8 +584,8 @@ Estimates
 The SRAM models are abstract and typical-only, with one Liberty view that
 serves every corner. Every figure that rests on them is an estimate:
 
-* the timing of every path to or from an SRAM pin (at least 81.4 ps of setup
-  slack in the functional mode on the final partition layout, chan-11, ``make
+* the timing of every path to or from an SRAM pin (at least 79.4 ps of setup
+  slack in the functional mode on the final partition layout, ``make
   targets``), for which the partition's constraints derate the SRAMs by 10%
   instead of 5%
 * the partition's and the cluster's power

@@ -978,7 +978,13 @@ mW themselves, the clock tree 0.7 mW less, and hold repair 0.7 mW less. The
 391 gate cells are the 97 gates of synthesis and the copies that the tree
 builder makes of them in the clusters of their registers.
 
-@@CLUSTER_POWER@@
+The cluster's record run (every check but drc and lvs) read 458.28 mW
+(target 465 mW, 1.1: 489.44): eight partitions at their own run's 55.91 mW
+and 11.03 mW of top cells, against 14.77 mW in 1.1 (``make power-breakdown
+LEVEL=tlc_cluster POWER_RUN_DIR=build/so_rec/cluster``). The top's port
+buffers take 5.17 mW (1.1: 4.58), its clock tree 3.10 mW (1.95), its flops
+1.89 mW (1.88) and its 1,173 hold buffers 0.15 mW (18,944 and 5.73 mW). Its
+placed cells fell from 44,270 to 26,433.
 
 Risks
 =====

@@ -52,8 +52,8 @@ asserted. ``test_mode`` and ``scan_en`` stay at 0.
    ``BIST_RESULT`` holds the first failure.
 7. Clear ``IRQ.bist_done``, then assert ``rst_n``, set ``mbist_mode`` to 0 and
    release ``rst_n``. On release 1.0 only, clear ``IRQ.bist_done`` again once
-   ``STATUS.core_reset`` reads 0 (see Restrictions); release 1.1 does not set
-   it again, and the second clear does no harm there.
+   ``STATUS.core_reset`` reads 0 (see Restrictions). Releases 1.1 and 1.2 do
+   not set it again, and the second clear does no harm there.
 
 A refused start sets ``STATUS.bist_refused``, sends no command and sets no
 interrupt. ``STATUS`` then reads 0x10. After a passing session it reads 0x0C,
@@ -203,41 +203,30 @@ Restrictions
 * The ``rst_n`` that enters and leaves BIST mode clears the error counters
   and empties the pending buffers. Take a snapshot before it if the counts
   are wanted.
-* The core reset that returns the cluster to functional mode sets
-  ``IRQ.bist_done`` again, and reloads ``BIST_RESULT`` with the same word,
-  when that reset is shorter than the handshake of the result crossing. The
-  reset clears the result toggle about one ``clk`` cycle before it releases
-  the core side of the handshake, and both changes usually reach the APB side
-  at the same ``pclk`` edge, so the clear is taken for a result. This is an
-  erratum against the Interface document (Register map, ``IRQ``), which sets
-  the bit only when a session finishes. The directed testbench
-  (``make bist-irq-reset``) shows a second ``apb_irq`` at 941 ps and 10 ns
-  with resets of 4 and 40 ``clk`` cycles (at 2,948 ns, 27 ns after the
-  release of the 40-cycle reset) and at 2 ns and 13.3 ns with 4 cycles.
-  Resets of 52 cycles and more showed none at 941 ps and 10 ns. The cluster
-  of release 1.0 has this erratum, and on it software must clear
-  ``IRQ.bist_done`` after that reset, as step 7 says. ECO e1, the cluster of
-  release 1.1, removes it, so that release needs no second clear. The
-  APB side keeps its block for one more ``pclk`` cycle (``apb_block_q`` in
+* Erratum E1. In release 1.0 the core reset that returns the cluster to
+  functional mode sets ``IRQ.bist_done`` again, and reloads ``BIST_RESULT``
+  with the same word, when that reset is shorter than the handshake of the
+  result crossing. The reset clears the result toggle about one ``clk`` cycle
+  before it releases the core side of the handshake, and both changes
+  usually reach the APB side at the same ``pclk`` edge, so the clear is taken
+  for a result. The Interface document (Register map, ``IRQ``) sets the bit
+  only when a session finishes. Release 1.1 fixed it with ECO e1 on 1.0's
+  routed database. Release 1.2 has the fix in ``rtl/``: the APB side keeps
+  its block for one more ``pclk`` cycle (``apb_block_q`` in
   ``tlc_xing_result``), so that the cleared toggle is taken while the result
-  strobe is still held off. On the frozen RTL ``make bist-irq-reset`` fails 3
-  of 3 runs and ``make bist-irq-sweep`` (seven ``pclk`` phases, resets of 4 to
-  52 cycles, two delays) fails 56 of 70, every run with a reset under 52
-  cycles. On the RTL of ECO e1 both pass, 3 of 3 and 70 of 70
-  (``make eco-checks``), and sign-off runs the bench on it as an extra
-  bench.
+  strobe is still held off. The register is a scan flop like every other, on
+  the top's ``pclk`` chain 262. ``make directed`` runs the erratum's bench
+  (resets of 4 and 40 ``clk`` cycles at 941 ps and 10 ns, and 4 cycles at 2
+  ns and 13.3 ns) and its sweep (seven ``pclk`` phases, resets of 4 to 52
+  cycles, two delays). On the RTL of 1.2 they pass 3 of 3 and 70 of 70, and
+  sign-off runs the bench as an extra bench of the cluster. On release 1.0's
+  RTL they failed 3 of 3 and 56 of 70.
 
-What changed for test between release 1.0 and 1.1: only the interrupt after
-the exit reset, above. The BIST session, its cycle count (2,635), the result
-decoding, the scan chains and their order, the test modes and the shift
-procedure are those of release 1.0. The one register that ECO e1 adds
-(``u_xing_result.apb_block_q``) is a plain flop on no chain, so scan neither
-loads nor captures it. Its output reaches scan flops through the result
-strobe, but a fault on its D pin is not seen by a test with one capture
-cycle; the directed bench and the sign-off's equivalence cover its function. On
-the final netlist of ECO e1 the scan shift (264 of 264 chains), the reset
-check and the BIST session (4 of 4 runs) pass as on release 1.0 (``make
-eco-checks``).
+What changed for test between releases 1.1 and 1.2: the clock gates (below),
+the E1 register on a chain, and the chains themselves, which the layout
+stitches again on the new placement. The BIST session, its cycle count
+(2,635), the result decoding, the test modes and the shift procedure are
+those of 1.1.
 
 Functional traffic
 ------------------
@@ -262,8 +251,8 @@ Every flop apart from the four of the two reset synchronizers is a scan flop
 stitches the chains by location after the first global placement. The chain
 list of a level is ``5_2_stitch.chains`` in its build folder, and the
 cluster's list holds the partitions' chains as well as its own. The figures
-below are read from the lists of the final layouts, chan-11 and top-08
-(``make signoff`` at d7a620f).
+below are read from the lists of the final layouts of release 1.2, the
+builds of commit 0e9f0fa.
 
 =======================  =====  ==========================  ======================  ========
 Chains                   Count  Ports                       Flops a chain           Clock
@@ -276,13 +265,15 @@ partition ``k`` in the   32     bits ``32k`` to ``32k+31``  as ``tlc_chan``     
 cluster
 top, core domain         6      bits 256 to 261             235, except 234 in      ``clk``
                                                             chain 259
-top, APB domain          2      bits 262 and 263            232                     ``pclk``
+top, APB domain          2      bits 262 and 263            233 in chain 262, 232   ``pclk``
+                                                            in chain 263
 =======================  =====  ==========================  ======================  ========
 
-A partition has 8,435 scan flops and 14 clock gates. The top has 1,873 scan
-flops (1,409 on ``clk``, 464 on ``pclk``) and no clock gate. The cluster holds
-69,353 scan flops in 264 chains, the longest of 264 flops. Every chain is in
-one clock domain.
+A partition has 8,435 scan flops and 97 clock gates, which the tree stage
+copies into 391 gate cells (``build/tlc_chan/6_final.v``). The top has 1,874
+scan flops (1,409 on ``clk``, 465 on ``pclk``) and no clock gate. The
+cluster holds 69,354 scan flops in 264 chains, the longest of 264 flops.
+Every chain is in one clock domain.
 
 Each scan flop drives the next one's scan input from its ``QN`` output, so a
 chain inverts. ``scan_out`` repeats ``scan_in`` after as many shift cycles as
@@ -303,7 +294,7 @@ Port           Width  Function
 =============  =====  ===============================================================
 
 All scan ports are on the cluster's west edge. The positions below are from
-``doc/pins/tlc_cluster.csv``, generated from the final DEF of commit d7a620f.
+``doc/pins/tlc_cluster.csv``, generated from the final DEF of commit 0e9f0fa.
 
 ==========================================  ======  ==================
 Ports                                       Layer   y, um
@@ -311,31 +302,32 @@ Ports                                       Layer   y, um
 ``scan_en``                                 M6      1.168
 ``scan_in[263:32]``, ascending              M4, M6  1.232 to 12.560
 ``scan_out[263:32]``, ascending             M4, M6  12.624 to 23.964
-``scan_in[31:0]``, ascending                M4      60.972 to 63.948
-``scan_out[31:0]``, ascending               M4      64.044 to 67.020
+``scan_in[31:0]``, ascending                M4      59.724 to 62.700
+``scan_out[31:0]``, ascending               M4      62.796 to 65.772
 ==========================================  ======  ==================
 
 The ports of chains 32 to 263 enter at the corridor, above ``rst_n``,
 ``test_mode`` and ``mbist_mode``, and those of partition 0 beside it. In a
 partition the scan ports are on the west edge on M4, ``scan_en`` at
-y = 31.548 um, ``scan_in`` from 31.788 to 38.844 um and ``scan_out`` from
-39.084 to 46.140 um (``doc/pins/tlc_chan.csv``).
+y = 30.684 um, ``scan_in`` from 30.924 to 37.596 um and ``scan_out`` from
+37.836 to 44.508 um (``doc/pins/tlc_chan.csv``).
 
 Test mode
 ---------
 
 * Clock gates. Each of the 97 clock gates of a partition is the kit's
-  integrated gate (``ICGx1`` from synthesis, resized by the layout's repair),
-  with its test enable taken from ``scan_en`` through buffers or pairs of
-  inverters. In shift every gated clock runs. In capture, with ``scan_en`` at
-  0 and ``test_mode`` at 1, each gate follows its own enable, so a fault on
-  the enable logic reaches the gated registers and is observed in the next
-  unload. The layout flow checks the connection at the stitch, and
-  ``make check-gates`` checks it on the final netlist, together with an
-  enable driven by logic rather than a tie cell (seen failing on a netlist
-  with one gate's test enable on ``test_mode`` and on one with an enable tied
-  high). Releases 1.0 and 1.1 took the test enable from ``test_mode``, which
-  held every gate open in capture and hid its enable logic from scan test.
+  integrated gate (``ICGx1`` from synthesis, copied by the tree stage and
+  resized by the layout's repair), with its test enable taken from ``scan_en``
+  through buffers or pairs of inverters. In shift every gated clock runs. In
+  capture, with ``scan_en`` at 0 and ``test_mode`` at 1, each gate follows its
+  own enable, so a fault on the enable logic reaches the gated registers and
+  is observed in the next unload. The layout flow checks the connection at the
+  stitch, and ``make check-gates`` checks it on the final netlist, together
+  with an enable driven by logic rather than a tie cell (seen failing on a
+  netlist with one gate's test enable on ``test_mode`` and on one with an
+  enable tied high). It passes on all 391 gate cells of the 1.2 partition.
+  Releases 1.0 and 1.1 took the test enable from ``test_mode``, which held
+  every gate open in capture and hid its enable logic from scan test.
 * Resets. With ``test_mode`` at 1 each reset synchronizer passes its port
   straight through one ``AO22`` gate, so the tester drives ``rst_n`` and
   ``presetn`` directly. No scan flop has an asynchronous reset, so a reset
@@ -385,46 +377,45 @@ Results on the final netlists
 
 The checks are described in ``tb/gl/README.rst``. They simulate the routed
 netlists in four states from an all-X start, without timing. The results
-below are those of the own checks in ``make signoff SIGNOFF_FLAGS=--record``
-from a clean checkout of commit d7a620f, on the RTL of 486341d, the
-partition's final layout (run chan-11) and the cluster's (run top-08), with
-chan-11's netlist in every ``u_chan<k>``.
+below are those of the own checks on the final netlists of the builds of
+commit 0e9f0fa, with the partition's netlist in every ``u_chan<k>``
+(``make gate-sim`` at both levels and ``make gate-bist``, run on those builds
+before the record runs).
 
-===========  ======================  ======  ==============================================
-Level        Check                   Result  Detail
-===========  ======================  ======  ==============================================
-tlc_chan     ``make scan-shift``     pass    32 of 32 chains shifted intact, 263 and 264
-                                             flops, polarity as listed, 520 shift cycles
-tlc_chan     ``make reset-x``        pass    15 control outputs known in the 17 ``clk``
-                                             cycles after the release
-tlc_cluster  ``make scan-shift``     pass    264 of 264 chains shifted intact, 232 to 264
-                                             flops, 520 shift cycles
-tlc_cluster  ``make reset-x``        pass    83 control outputs known in the 171 ``clk``
-                                             cycles after the release
-tlc_cluster  ``make gate-bist``      pass    4 of 4 runs, each with a session of 2,635
-                                             cycles by the bench's count
-===========  ======================  ======  ==============================================
+===========  ======================  ========================  ==============================================
+Level        Check                   Result                    Detail
+===========  ======================  ========================  ==============================================
+tlc_chan     ``make scan-shift``     pass                      32 chains of 263 and 264 flops,
+                                                               32 of 32 shifted intact, 520 shift cycles
+tlc_chan     ``make reset-x``        pass                      15 control outputs known in the 17 ``clk``
+                                                               cycles after the release
+tlc_cluster  ``make scan-shift``     pass                      264 chains of 232 to 264 flops,
+                                                               264 of 264 shifted intact, 520 shift cycles
+tlc_cluster  ``make reset-x``        pass                      83 control outputs known in the 171 ``clk``
+                                                               cycles after the release
+tlc_cluster  ``make gate-bist``      pass                      4 of 4 runs, each with a session of 2,635
+                                                               cycles by the bench's count
+===========  ======================  ========================  ==============================================
 
-=============================================  ======  ========================================
-BIST run (``make gate-bist``)                  Result  ``BIST_RESULT`` as the bench expected
-=============================================  ======  ========================================
-``bist_pass``                                  pass    no failure, ``STATUS.bist_pass`` set
-``bist_fault-u_chan5.u_tag0-17-33-1``          pass    partition 5, macro 1, word 17, bit 33
-``bist_fault-u_chan2.u_data1-45-200-0``        pass    partition 2, macro 2, word 45, bit 200
-``bist_fault-u_chan7.u_data1-50-187-0``        pass    partition 7, macro 2, word 50, bit 187
-=============================================  ======  ========================================
+=============================================  ========================  ========================================
+BIST run (``make gate-bist``)                  Result                    ``BIST_RESULT`` as the bench expects
+=============================================  ========================  ========================================
+``bist_pass``                                  pass                      no failure, ``STATUS.bist_pass`` set
+``bist_fault-u_chan5.u_tag0-17-33-1``          pass                      partition 5, macro 1, word 17, bit 33
+``bist_fault-u_chan2.u_data1-45-200-0``        pass                      partition 2, macro 2, word 45, bit 200
+``bist_fault-u_chan7.u_data1-50-187-0``        pass                      partition 7, macro 2, word 50, bit 187
+=============================================  ========================  ========================================
 
 The logs are ``build/LEVEL/gate_sim/CHECK/sim.log`` and
 ``build/tlc_cluster/gate_sim/gate-bist/summary.txt``, with one log per BIST
-run beside it. The partition's sign-off run of chan-11 on the same layout
-ran all 12 runs of the partition's bench on the synthesized and the final
+run beside it. The partition's sign-off record run on the same layout ran
+all 12 runs of the partition's bench on the synthesized and the final
 netlist, three of them BIST sessions (two with a planted fault), and passed
 24 of 24 from four start states (``build/signoff/tlc_chan/report.json``,
-check gatesim, verdict PASS). The cluster's sign-off run of top-08
-(``make signoff`` at d7a620f) ran the 12 runs of the cluster bench, five of
-them BIST sessions (four with planted faults), on the synthesized and the
-final netlist, each from four start states, and passed 24 of 24
-(``build/signoff/tlc_cluster/report.json``, check gatesim, verdict PASS).
+check gatesim, verdict PASS). The cluster's
+sign-off record run did the same with the cluster bench and gave
+24 of 24 passing (check gatesim of the cluster's
+``report.json``).
 
 Not run
 -------

@@ -27,16 +27,16 @@ tlc_cluster,bench_read_beats_per_cycle,1
 tlc_cluster,bench_window_end_ns,1450.1
 tlc_cluster,bench_window_start_ns,509.1
 tlc_cluster,bench_write_beats_per_cycle,1
-tlc_cluster,cell_area_um2,4152.25
-tlc_cluster,core_area_um2,307719
-tlc_cluster,die_area_um2,308965
-tlc_cluster,excepted_endpoints,6012
+tlc_cluster,cell_area_um2,2645.44
+tlc_cluster,core_area_um2,299883
+tlc_cluster,die_area_um2,301107
+tlc_cluster,excepted_endpoints,6014
 tlc_cluster,exceptions,21
-tlc_cluster,hold_slack_ns,0.007778
+tlc_cluster,hold_slack_ns,0.006222
 tlc_cluster,max_delays_ns,10.941
 tlc_cluster,period_ns,0.941
-tlc_cluster,power_mw,489.442
-tlc_cluster,setup_slack_ns,0.00412
-tlc_cluster,synth_cells,6258
-tlc_cluster,timed_endpoints,44822
-tlc_cluster,wire_length_um,849657
+tlc_cluster,power_mw,458.281
+tlc_cluster,setup_slack_ns,0.013596
+tlc_cluster,synth_cells,6242
+tlc_cluster,timed_endpoints,44828
+tlc_cluster,wire_length_um,829371
