@@ -36,6 +36,7 @@ The records below explain the runs that changed the flow.
   layouts.
 - ``rel12-02.rst``: release 1.2's hold repair at one level, the first final builds that
   missed flat timing, and the hold count against the margin.
+- ``signoff-04.rst``: the release run of release 1.2.
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared

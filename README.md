@@ -28,8 +28,17 @@ the record runs of sign-off at both levels on the layouts of commit 0e9f0fa
 (`runs/signoff/tlc_chan.release-1.2-record.txt`,
 `runs/signoff/tlc_cluster.release-1.2-record.txt`) and from the own checks on
 the same builds.
-The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout) of this commit had not finished when it was committed.
+
+Release 1.2 is commit 20a87d0. A clean checkout of it passed `make signoff
+SIGNOFF_FLAGS=--release` (exit 0, 163 minutes, `runs/signoff-04.rst`):
+SIGNOFF PASS for `tlc_chan` (30 checks) and `tlc_cluster` (30 checks), the
+lock and both records compared (24 and 21 figures), and every own check on
+the final netlists (scan shift through every chain, the four-state reset
+check, the BIST session, flat timing in every mode at both corners, 27 of 27
+targets, both view checks, and the erratum's directed bench and sweep). CI
+passed 13 of 13 on that commit. Later commits change only documents and
+records: this README, `runs/signoff-04.rst`, `runs/signoff/*release-1.2.txt`
+and `doc/timing.rst` (generated from the release run's sign-off folders).
 
 What changed (doc/plan.rst, Power; runs/rel12-01.rst and runs/rel12-02.rst):
 
@@ -43,8 +52,8 @@ What changed (doc/plan.rst, Power; runs/rel12-01.rst and runs/rel12-02.rst):
   SLVT on 0.16 um M6 and M7 wires, and the top's own registers are balanced
   to the partitions' port registers at SS and at FF.
 - Hold. Hold repair uses the kit's hold cells and repairs missed ends only.
-  Each input path into a partition is repaired at one level: the partition
-  repairs its fabric and channel inputs against -51 ps, what the top
+  Each fabric and channel input path into a partition is repaired at one
+  level: the partition repairs those inputs against -51 ps, what the top
   delivers at worst, and the top repairs six handshake inputs, whose deep
   branches a partition's padding would slow (`constraints/tlc_chan.ports.sdc`).
 - Outline. The partition is 186.624 by 94.5 um (1.1: 190.08 by 96.12), and
@@ -66,7 +75,7 @@ What changed (doc/plan.rst, Power; runs/rel12-01.rst and runs/rel12-02.rst):
 | flat timing hold at FF, at least 0 | +11.09 ps | +1.40 ps | yes (the margin is smaller) | same |
 | each input path's hold repaired at one level | no | fabric and channel inputs yes; `scan_in` shift paths at both | no | `runs/rel12-02.rst` |
 | hold cells within 10% for margins 5 ps apart | 10,724 and 18,944 (top) | 672 and 1,169 (+74%) on the 1.2 partition flow; 527 and 568 (+7.8%) with chains ordered on the tree, not taken | no | same |
-| both levels SIGNOFF PASS with lock and records | yes | partition 29 checks; cluster 27 checks in the record run (drc and lvs in the release run) | yes (partition); cluster in the release run | record runs |
+| both levels SIGNOFF PASS with lock and records | yes | partition 30 checks, cluster 30 checks, records 24 and 21 of their figures | yes | release run of 20a87d0 |
 | own targets of 1.1 (21) and 1.2 | 21 of 21 | 27 of 27 | yes | `make targets` |
 
 Open in 1.2 (signoff/pending lists each):
