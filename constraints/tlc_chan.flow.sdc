@@ -29,3 +29,10 @@ set_output_delay {*}[at_mean_arrival clk] -max [expr {370 + $output_margin}] \
   [get_ports {fab_wr_ready fab_rd_ready fab_tu_ready fab_rsp_*}]
 set_output_delay {*}[at_mean_arrival clk] -max [expr {415 + $output_margin}] \
   [get_ports {ch_wr_valid ch_wr_addr[*] ch_wr_chop ch_wr_last ch_wr_data[*] ch_rd_valid ch_rd_addr[*] ch_rd_id[*]}]
+
+# RESET
+# With the output margins above, a port gate's path from rst_n (300 ps) to a channel output
+# would keep 108 ps. The flow times rst_n 100 ps earlier, so that those paths keep the 198 ps of
+# the sign-off budget. The cluster's flat timing checks the whole path, from the relay register
+# to the cluster's port.
+set_input_delay {*}[at_mean_arrival clk] -max 200 [get_ports rst_n]

@@ -58,7 +58,7 @@ set_input_delay {*}$outside -min $handshake_min [get_ports {fab_wr_valid fab_wr_
 
 # Test, BIST, error and configuration ports are registered at both ends
 set test_budget [expr {0.5 * $clock_period}]
-set test_inputs [get_ports {rst_n test_mode scan_en bist_mode bist_cmd_* cfg_compress_en}]
+set test_inputs [get_ports {test_mode scan_en bist_mode bist_cmd_* cfg_compress_en}]
 set test_outputs [get_ports {bist_idle bist_fail bist_rec_* err_*}]
 set_input_delay {*}$outside -max $test_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
@@ -71,3 +71,11 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Reset: rst_n comes from the cluster's last relay register, and besides the registers it
+# reaches the six handshake outputs through their port gates (fab_wr_ready, fab_rd_ready,
+# fab_tu_ready, fab_rsp_valid, ch_wr_valid, ch_rd_valid), within the output budgets above.
+# Its 300 ps leave 941 - 300 - 415 - 28 = 198 ps for a gate path to a channel output.
+set reset_budget [expr {$clock_period > 5000 ? 0.55 * $clock_period : 300}]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -41,6 +41,7 @@ module tlc_apb_regs #(
   logic        cmd_setup;
   logic        cmd_error;
   logic        cmd_several;
+  logic        cmd_busy;
   logic        irq_en_q;
   logic        bist_busy_q;
   logic        bist_done_q;
@@ -50,6 +51,20 @@ module tlc_apb_regs #(
   logic        start_done;
   logic        snap_done;
 
+  // more than one bit set, as a tree of (any, several) pairs
+  function automatic logic several_set(input logic [31:0] value);
+    logic [31:0] any;
+    logic [31:0] several;
+    any = value;
+    several = '0;
+    for (int width = 16; width >= 1; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        several[i] = several[2*i] || several[2*i+1] || (any[2*i] && any[2*i+1]);
+        any[i] = any[2*i] || any[2*i+1];
+      end
+    return several[0];
+  endfunction
+
   // ACCESS DECODE
   // Read data, pready and pslverr are registered in the setup phase, because the APB input and
   // output budgets leave no time for a path from port to port. A command is taken in the setup
@@ -57,11 +72,17 @@ module tlc_apb_regs #(
   assign setup = psel && !penable;
   assign write = psel && penable && pwrite && pready && !pslverr;
 
+  // A write to CMD is refused when more than one of its 32 bits is set, or when it carries a
+  // command while the last one is busy. Bits 31 to 3 alone start nothing.
   assign cmd_setup = setup && pwrite && (paddr[11:2] == 10'h002);
   assign cmd_code = pwdata[2:0];
-  assign cmd_several = (cmd_code[0] && cmd_code[1]) || (cmd_code[0] && cmd_code[2]) || (cmd_code[1] && cmd_code[2]);
-  assign cmd_error = (cmd_code != 3'b000) && (cmd_several || !cmd_ready);
+  assign cmd_several = several_set(pwdata);
+  assign cmd_error = cmd_several || ((cmd_code != 3'b000) && cmd_busy);
   assign cmd_send = rst_n && cmd_setup && !cmd_error && (cmd_code != 3'b000);
+
+  // cmd_busy also covers the cycle in which the handshake completes, since the command's outcome
+  // (bist_refused, bist_busy, the snapshot) loads at the end of that cycle.
+  assign cmd_busy = !cmd_ready || cmd_done;
 
   // The handshake flops have no reset, so an access during the reset or its release still
   // completes without wait states, refused with pslverr and without side effect.
@@ -162,7 +183,7 @@ module tlc_apb_regs #(
       10'h001:
         read_data[1:0] = {irq_en_q, compress_en};
       10'h003:
-        read_data[5:0] = {core_reset, bist_refused_q, bist_done_q && !result[19], bist_done_q, bist_busy_q, !cmd_ready};
+        read_data[5:0] = {core_reset, bist_refused_q, bist_done_q && !result[19], bist_done_q, bist_busy_q, cmd_busy};
       10'h004:
         read_data = {result[19], 12'd0, result[7:0], result[13:8], result[15:14], result[18:16]};
       10'h005:

@@ -86,6 +86,15 @@ module tlc_chan
   logic               bist;
   logic               compress_en;
 
+  // HANDSHAKE REGISTERS
+  // The registers behind the three readies and the three valids of the ports (PORT GATES).
+  logic               wr_ready_q;
+  logic               rd_ready_q;
+  logic               tu_ready_q;
+  logic               rsp_valid_q;
+  logic               ch_wr_valid_q;
+  logic               ch_rd_valid_q;
+
   // FABRIC INPUT
   logic               in_valid;
   logic               in_first;
@@ -236,6 +245,18 @@ module tlc_chan
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // PORT GATES
+  // rst_n takes the readies and valids low in every cycle in which it is low, so that no
+  // transfer is made with logic that is being reset. The registers behind them are reset by
+  // the same edge and keep them low in the cycle after. Inside, the registers are used, since
+  // all that reads them is reset too.
+  assign fab_wr_ready = wr_ready_q && rst_n;
+  assign fab_rd_ready = rd_ready_q && rst_n;
+  assign fab_tu_ready = tu_ready_q && rst_n;
+  assign fab_rsp_valid = rsp_valid_q && rst_n;
+  assign ch_wr_valid = ch_wr_valid_q && rst_n;
+  assign ch_rd_valid = ch_rd_valid_q && rst_n;
+
   // FABRIC INPUT
   assign in_bank = in_addr[0];
 
@@ -245,18 +266,18 @@ module tlc_chan
     .scan_en          (scan_en),
     .bist             (bist),
     .fab_wr_valid     (fab_wr_valid),
-    .fab_wr_ready     (fab_wr_ready),
+    .fab_wr_ready     (wr_ready_q),
     .fab_wr_addr      (fab_wr_addr),
     .fab_wr_data      (fab_wr_data),
     .fab_wr_tag       (fab_wr_tag),
     .fab_wr_poison    (fab_wr_poison),
     .fab_wr_last      (fab_wr_last),
     .fab_rd_valid     (fab_rd_valid),
-    .fab_rd_ready     (fab_rd_ready),
+    .fab_rd_ready     (rd_ready_q),
     .fab_rd_addr      (fab_rd_addr),
     .fab_rd_id        (fab_rd_id),
     .fab_tu_valid     (fab_tu_valid),
-    .fab_tu_ready     (fab_tu_ready),
+    .fab_tu_ready     (tu_ready_q),
     .fab_tu_addr      (fab_tu_addr),
     .fab_tu_tag       (fab_tu_tag),
     .in_valid         (in_valid),
@@ -423,7 +444,7 @@ module tlc_chan
     .starving      (|starving),
     .read_path_ok  (read_path_ok),
     .read_idle     (read_idle),
-    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_valid (rsp_valid_q),
     .fab_rsp_id    (fab_rsp_id),
     .fab_rsp_data  (fab_rsp_data),
     .fab_rsp_tag   (fab_rsp_tag),
@@ -432,7 +453,7 @@ module tlc_chan
     .err_corr      (err_corr),
     .err_uncorr    (err_uncorr),
     .err_poison    (err_poison),
-    .ch_rd_valid   (ch_rd_valid),
+    .ch_rd_valid   (ch_rd_valid_q),
     .ch_rd_ready   (ch_rd_ready),
     .ch_rd_addr    (ch_rd_addr),
     .ch_rd_id      (ch_rd_id)
@@ -551,7 +572,7 @@ module tlc_chan
     .enc_code        (enc_code),
     .enc_compress_en (enc_compress_en),
     .enc_ready       (enc_ready),
-    .ch_wr_valid     (ch_wr_valid),
+    .ch_wr_valid     (ch_wr_valid_q),
     .ch_wr_ready     (ch_wr_ready),
     .ch_wr_last      (ch_wr_last),
     .accept          (accept)
@@ -571,7 +592,7 @@ module tlc_chan
     .in_code        (enc_code),
     .in_compress_en (enc_compress_en),
     .in_ready       (enc_ready),
-    .ch_wr_valid    (ch_wr_valid),
+    .ch_wr_valid    (ch_wr_valid_q),
     .ch_wr_addr     (ch_wr_addr),
     .ch_wr_chop     (ch_wr_chop),
     .ch_wr_last     (ch_wr_last),

@@ -256,6 +256,24 @@ module tlc_fab_in
     end
   end
 
+  // READ WAIT
+  // A read that has waited RD_WAIT_MAX cycles stops the port from taking new tag updates, and a
+  // waiting update no longer holds it off, so a stream of updates holds off a read for at most
+  // that long and the update then in progress.
+  localparam logic [4:0] RD_WAIT_MAX = 5'd16;
+
+  logic [4:0]         rd_wait;         // cycles the presented read has waited
+  logic               rd_due;
+
+  assign rd_due = rd_wait == RD_WAIT_MAX;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fab_rd_valid || rd_accept)
+      rd_wait <= '0;
+    else if (!rd_due)
+      rd_wait <= rd_wait + 5'd1;
+  end
+
   // READIES
   // The port valids are used here so that the readies fall in the cycle after a first beat,
   // a read or a tag update is accepted. Everything else comes from registers.
@@ -264,9 +282,9 @@ module tlc_fab_in
   assign tu_want = fab_tu_valid && !tu_accept;
   assign space = (wr_accept && !fab_wr_last) ? &room2 : &room1;
 
-  assign tu_ready_d = !bist && tu_want && !half_next && tu_idle_next && !rd_accept &&
+  assign tu_ready_d = !bist && tu_want && !rd_due && !half_next && tu_idle_next && !rd_accept &&
                       !(|read_last) && !read_parked;
-  assign rd_ready_d = !bist && !tu_want && !tu_accept && !half_next && !rd_accept &&
+  assign rd_ready_d = !bist && (!tu_want || rd_due) && !tu_accept && !half_next && !rd_accept &&
                       tu_idle_next && read_path_ok && !(|wpend_busy_next) && !stall_next;
   assign wr_ready_d = !bist && !tu_ready_d && !tu_accept && !tu_prealloc_next &&
                       !(|wpend_busy_next) && !stall_next && (half_next || space);

@@ -31,7 +31,9 @@ sdc = ["constraints/tlc_chan.shift.sdc"]
 # PORT BUDGETS
 # The cluster's 330 ps fabric and 375 ps channel budgets plus about 40 ps for the
 # top's port buffer and wire. Test, BIST, error and configuration ports are
-# registered at both ends and get half the period.
+# registered at both ends and get half the period. rst_n, which comes from the
+# cluster's last relay register, gets 300 ps, since it also passes the port gates
+# of the six handshake outputs into their output budgets.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
@@ -40,10 +42,15 @@ output_pct = [0.0, 55.0]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["fab_*", "ch_*", "test_mode", "scan_*", "bist_*", "err_*", "cfg_*"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = ["ch_*"]

@@ -83,16 +83,11 @@ what = "constant_output"
 names = ["ch*_wr_data[286]", "ch*_wr_data[287]"]
 reason = "the two top bits of the 288-bit channel beat carry no part of the line format and are driven 0"
 
-# Registers are word aligned, and no writable field lies above bit 2.
+# Registers are word aligned.
 [[allow]]
 what = "unread_input"
-names = [
-  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
-  "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
-  "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
-  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
-]
-reason = "registers are 32-bit words at word-aligned addresses, and the writable fields (CTRL, CMD, IRQ) use only bits 2 to 0"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits select nothing"
 
 # SCAN
 [[inserted]]
