@@ -18,7 +18,10 @@ Partition ports
 ===============
 
 The table lists the ports of ``tlc_chan``. Every output is driven from a
-flop.
+flop, apart from ``fab_wr_ready``, ``fab_rd_ready``, ``fab_tu_ready``,
+``fab_rsp_valid``, ``ch_wr_valid`` and ``ch_rd_valid``. Each of these six is a
+flop ANDed with ``rst_n``, so it is low in every cycle in which ``rst_n`` is
+low.
 
 .. csv-table::
    :header: Name, Dir, Width, Clock, Side, Meaning
@@ -166,8 +169,8 @@ Handshakes
 A transfer takes place in a cycle in which valid and ready are both high at
 the rising edge of ``clk``. The sender keeps valid and the payload stable
 until the transfer, and never waits for ready before raising valid. The
-partition's readies are driven from flops and do not depend on the same
-cycle's valid.
+partition's readies are flops ANDed with ``rst_n`` (Partition ports), and
+none depends on the same cycle's valid.
 
 Fabric write
 ------------
@@ -191,9 +194,10 @@ the end of the cycle before, all of these held:
 * the partition was out of reset and out of BIST mode
 * no read was accepted in that cycle, so at most one read is accepted every
   two cycles
-* no write line was half accepted, counting from the cycle after its beat 0
-  is accepted up to and including the cycle in which its beat 1 is accepted
-* no tag update was waiting (``fab_tu_valid`` high), accepted or in progress
+* no write line was half accepted (its beat 0 taken and its beat 1 not)
+* no tag update was accepted or in progress, and none was waiting
+  (``fab_tu_valid`` high) unless a read had been presented and not accepted
+  in each of the 16 cycles before that one
 * no write beat was waiting inside the partition
 * no read was parked on an RMW entry or being replayed from there
 * no bank's drain or refill had lost that bank's data-macro port in 16
@@ -214,7 +218,9 @@ cycle in which ``fab_wr_ready`` or ``fab_rd_ready`` is high. A waiting update
 takes the next free cycle, at a line boundary for writes. ``fab_tu_ready`` is
 low while the partition is in reset or BIST mode, while a write line is half
 accepted, while another update is in progress, while a read accepted in the
-three cycles before is still being looked up, and while a read is parked.
+three cycles before is still being looked up, while a read is parked, and
+once a read has been presented and not accepted in 16 consecutive cycles,
+from the second cycle after them until the read is accepted.
 
 Fabric response
 ---------------
@@ -266,7 +272,8 @@ poison follow from where the line was found.
    * - any codeword uncorrectable
      - 1
      - as stored
-     - as read, with single errors corrected in the other codewords
+     - as read, with single errors corrected in the other codewords (a
+       compressed line's payload so taken, expanded by its format)
    * - format POISON, from the buffer or DRAM
      - 1
      - zero
@@ -280,9 +287,8 @@ A read that hits the buffer returns the youngest matching entry, with any
 tag update merged into it, and never errors.
 
 Each line read from the channel counts once in the partition's error
-pulses. A fabric line pulses with response beat 0. An RMW line pulses when
-it leaves the decoder, or one cycle later when that cycle already carries a
-fabric line's pulse, and it counts even when its data is dropped.
+pulses. A fabric line pulses with response beat 0. An RMW line pulses at
+R+6, with R as under Latencies, and it counts even when its data is dropped.
 
 * ``err_corr`` pulses when at least one header or codeword of the line was
   corrected. A header that corrects to a reserved format counts only as
@@ -324,8 +330,8 @@ the APB ports have no path from input to output. A write to ``CMD`` is also
 taken at the end of its setup phase, and writes to ``CTRL`` and ``IRQ`` take
 effect at the end of the access phase. Unmapped addresses read 0 without
 error, and writes to read-only registers are ignored without error.
-An access whose setup phase falls while ``presetn`` is asserted or in its
-release also completes without wait states, with ``apb_pslverr`` and no
+An access whose setup phase falls while ``presetn`` is asserted or ends at
+one of the first two ``pclk`` edges after it rises also completes without wait states, with ``apb_pslverr`` and no
 effect, since the handshake flops have no reset.
 
 .. list-table::
@@ -474,13 +480,14 @@ effect, since the handshake flops have no reset.
      - poisoned-response count, from the last snapshot
      - 0
 
-Bits not listed read 0. ``apb_irq`` is ``CTRL.irq_en`` and the OR of the
-``IRQ`` bits.
+Bits not listed, and ``CMD``, read 0. ``apb_irq`` is ``CTRL.irq_en`` and the
+OR of the ``IRQ`` bits. An event in the same ``pclk`` cycle as the write that
+clears its bit leaves the bit set.
 
 A write to ``CMD`` carries one command. A write with more than one bit set,
 or one made while ``STATUS.cmd_busy`` is 1, completes with ``apb_pslverr``
 and is dropped. A write while the core domain is in reset does the same. A
-write of zero does nothing.
+write of zero, or of a single bit above bit 2, does nothing.
 
 The counters are 16 bits wide and saturate at 0xFFFF. They are cleared by
 ``cnt_clear`` and by ``rst_n``. A snapshot copies all 24 counters in one
@@ -683,9 +690,11 @@ No command runs twice, and none runs without a write to ``CMD``.
 Configuration and counters against traffic
 ------------------------------------------
 
-A write to ``CTRL.compress_en`` reaches the partitions a few cycles later,
-through a synchronizer and the relays, and applies to the lines that drain
-after it arrives. Which lines are already past that point is free. An error
+A write to ``CTRL.compress_en`` reaches the partitions within five ``clk``
+cycles of the end of the access phase, through a synchronizer and the relays,
+and applies to the lines that drain after it arrives. At most two lines whose
+first beat is offered on ``ch_wr`` after ``cfg_compress_en`` changes keep the
+old value. An error
 pulse that is still in the relays when a snapshot or a clear is taken is
 counted after it.
 
@@ -717,12 +726,12 @@ drain until the refill arrives. With writes alternating banks at one beat
 per cycle, a bank takes a line every four cycles, so with ``PEND_DEPTH``
 entries and a DRAM read of L cycles the write stream stops for about
 L - 4(``PEND_DEPTH`` - 1) cycles. At 16 entries and a loaded read of about
-150 cycles, the bank fills after 60 cycles and writes stop for about 90. The
-partition's sign-off bench, with its own DRAM model, measured 111 stalled
-cycles in its RMW run (``bench_rmw_stall_cycles``, ``make signoff`` at
-d7a620f).
-This is accepted, and the throughput figure is measured without tag-update
-misses in flight.
+150 cycles, the bank fills after 60 cycles and writes stop for about 90. That
+figure is an estimate and not a bound, because the RMW read, the refill and
+the drain add fixed cycles of their own: the partition's sign-off bench, with
+its own DRAM model, measured 111 stalled cycles where the estimate gives 90
+(``bench_rmw_stall_cycles``, ``make signoff`` at d7a620f). This is accepted,
+and the throughput figure is measured without tag-update misses in flight.
 
 A read that meets an RMW entry stalls the fabric side in the same way.
 While it is parked, the partition accepts no read and no tag update, so
@@ -747,7 +756,10 @@ nor ``fab_rsp_valid``. Its buffer contents are lost.
   The APB registers return to their reset values, so ``CTRL.compress_en``
   becomes 1 and the counter copies and ``BIST_RESULT`` read zero. Traffic in
   the partitions continues. ``STATUS.cmd_busy`` reads 1 until both sides of
-  the handshake are clear again.
+  the handshake are clear again. ``STATUS.bist_busy`` is cleared. A session
+  in progress runs on, and its result sets ``bist_done`` and
+  ``IRQ.bist_done`` if it reaches the APB side after the handshake is armed
+  again.
 
 Both
   Each domain leaves reset on its own release, and commands are accepted

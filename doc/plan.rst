@@ -35,7 +35,8 @@ Clock       Period                                Domain
 
 ``clk`` and ``pclk`` are asynchronous. Every crossing is in the top, between
 the register file and the core-domain logic. A partition has one clock and no
-crossing.
+crossing. ``pclk`` may stop while ``clk`` runs. Traffic and counting go on,
+and a command completes once ``pclk`` runs again.
 
 The three mode pins are static inputs on the west edge of the top, and the
 constraints hold them by case analysis.
@@ -57,7 +58,8 @@ Both resets are active low, asserted asynchronously and released
 synchronously. ``rst_n`` is synchronized once in the top and reaches every
 partition through the same number of pipeline stages, so all eight
 partitions leave reset in the same cycle. Inside a partition ``rst_n`` is a
-synchronous input. ``presetn`` resets the APB domain alone. The ASAP7 scan
+synchronous input, and it also gates the three readies and three valids of
+the handshake ports (Channel partition). ``presetn`` resets the APB domain alone. The ASAP7 scan
 flops have no reset pin, so every flop uses a synchronous reset, and only the
 two reset synchronizers use asynchronous flops.
 
@@ -205,9 +207,14 @@ one ``fakeram_32x46``. The tag word holds the address in bits 33:0, the tags
 in 37:34, the reduction code in 39:38 and poison in bit 40, with bits 45:41
 zero. Valid bits, entry states and the address CAM are flops. Entries free in
 allocation order, one cycle after the channel accepts their last beat, so
-the youngest hit is the matching entry nearest the tail.
+the youngest hit is the matching entry nearest the tail. After a reset each
+bank allocates from entry 0.
 
-Every partition output is driven from a flop. Every input is registered
+Every partition output is driven from a flop, apart from ``fab_wr_ready``,
+``fab_rd_ready``, ``fab_tu_ready``, ``fab_rsp_valid``, ``ch_wr_valid`` and
+``ch_rd_valid``. Each of these is a flop ANDed with ``rst_n``, so that no
+port takes or offers a transfer in a cycle in which the logic behind it is
+reset. Every input is registered
 before use, apart from ``clk``, ``rst_n``, the static test pins, the two
 channel readies and the fabric valids. The valids (with ``fab_wr_last``)
 reach the D inputs of the three ready flops through two or three gates,
@@ -697,9 +704,12 @@ the top's budgets (330 + 40 = 370 ps and 375 + 40 = 415 ps). The flat timing
 across both levels checks the sum.
 
 Every partition port is registered inside, so a port path holds one flop and
-the buffer. The fabric valids are the exception, since they pass two or
+the buffer. The fabric valids are one exception, since they pass two or
 three gates into the ready flops, well inside the 941 - 370 - 28 = 543 ps
-that the budget leaves. The BIST, configuration and error ports are
+that the budget leaves. ``rst_n`` is the other, since it passes the AND gate
+of each of the six handshake outputs. It comes from the top's last relay
+register, so the partition gives it 300 ps, which leaves 941 - 300 - 415 -
+28 = 198 ps for the gate and its wires to a channel output. The BIST, configuration and error ports are
 registered at both ends and carry no budget of their own. The APB outputs
 are flops loaded at the end of the setup phase, because 5 ns in and 5 ns
 out of a 10 ns period leave nothing for a path from port to port.

@@ -57,7 +57,8 @@ asserted. ``test_mode`` and ``scan_en`` stay at 0.
 
 A refused start sets ``STATUS.bist_refused``, sends no command and sets no
 interrupt. ``STATUS`` then reads 0x10. After a passing session it reads 0x0C,
-after a failing one 0x04.
+after a failing one 0x04, with bit 4 also set when a start was refused during
+the session.
 
 March elements and backgrounds
 ------------------------------
