@@ -53,3 +53,34 @@ bist-irq-sweep:
 
 .PHONY: directed
 directed: bist-irq-reset bist-irq-sweep
+
+# CMD DECODE AND CMD_BUSY
+# directed_runs: top, folder, runs, bench name. A run is a name and its plusargs, joined by
+# colons, and each prints one result line.
+define directed_runs
+	@failed=0; \
+	for run in $(3); do \
+	  name=$${run%%:*}; plusargs=$$(echo $$run | cut -s -d: -f2- | tr : ' '); \
+	  status=0; timeout $(DIRECTED_TIMEOUT) \
+	    $(call gate_simulation_run,$(2)/files.f,$(1),$$plusargs) \
+	    > $(2)/$$name.log 2>&1 || status=$$?; \
+	  result=$$(grep -h -m1 '^$(4): \(PASS\|FAIL\)' $(2)/$$name.log); \
+	  case "$$status $$result" in \
+	    "0 $(4): PASS"*) ;; \
+	    *) failed=$$((failed + 1)); result=$${result:-"$(4): FAIL, no result, exit $$status"} ;; \
+	  esac; \
+	  echo "$$name: $$result"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(4): PASS"; \
+	else echo "$(4): FAIL, $$failed of $(words $(3)) runs"; exit 1; fi
+endef
+
+# Writes to CMD with several bits set, some of them above bit 2, must be refused and dropped,
+# and a write of zero or of bits above 2 alone does nothing. The runs take two pclk periods.
+CMD_DECODE_DIR  = $(DIRECTED_DIR)/cmd-decode
+CMD_DECODE_RUNS ?= pclk10 pclk3:+pclk_ns=3.0:+phase_ns=1.1
+
+.PHONY: cmd-decode
+cmd-decode:
+	$(call directed_files,tb/directed/cmd_decode_tb.sv,$(CMD_DECODE_DIR)/files.f)
+	$(call directed_runs,cmd_decode_tb,$(CMD_DECODE_DIR),$(CMD_DECODE_RUNS),cmd_decode)
