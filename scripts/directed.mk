@@ -84,3 +84,19 @@ CMD_DECODE_RUNS ?= pclk10 pclk3:+pclk_ns=3.0:+phase_ns=1.1
 cmd-decode:
 	$(call directed_files,tb/directed/cmd_decode_tb.sv,$(CMD_DECODE_DIR)/files.f)
 	$(call directed_runs,cmd_decode_tb,$(CMD_DECODE_DIR),$(CMD_DECODE_RUNS),cmd_decode)
+
+# STATUS after a start is read back to back from the CMD write on, in functional mode (the
+# start is refused) and in BIST mode (it is accepted). The first read with cmd_busy at 0 must
+# show the outcome, and a start written in the cycle where the handshake completes must be
+# refused. Which read meets that cycle depends on the phase of pclk against clk and on the
+# gap before the first read, so the runs sweep both at pclk 3 ns and 10 ns, 12 runs.
+CMD_BUSY_DIR  = $(DIRECTED_DIR)/cmd-busy
+CMD_BUSY_RUNS ?= $(foreach phase,0.3 1.1 2.45,$(foreach gap,0 1,\
+                   p3-ph$(phase)-g$(gap):+pclk_ns=3:+phase_ns=$(phase):+gap=$(gap))) \
+                 $(foreach phase,0.3 3.217 7.77,$(foreach gap,0 1,\
+                   p10-ph$(phase)-g$(gap):+pclk_ns=10:+phase_ns=$(phase):+gap=$(gap)))
+
+.PHONY: cmd-busy
+cmd-busy:
+	$(call directed_files,tb/directed/cmd_busy_tb.sv,$(CMD_BUSY_DIR)/files.f)
+	$(call directed_runs,cmd_busy_tb,$(CMD_BUSY_DIR),$(CMD_BUSY_RUNS),cmd_busy)

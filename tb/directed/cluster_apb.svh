@@ -1,12 +1,10 @@
   // REGISTERS
-  localparam logic [11:0] A_CTRL   = 12'h004;
   localparam logic [11:0] A_CMD    = 12'h008;
   localparam logic [11:0] A_STATUS = 12'h00C;
   localparam logic [11:0] A_IRQ    = 12'h014;
   localparam logic [11:0] A_CORR0  = 12'h100;
 
   localparam int ST_CMD_BUSY     = 0;
-  localparam int ST_BIST_BUSY    = 1;
   localparam int ST_BIST_REFUSED = 4;
   localparam int ST_CORE_RESET   = 5;
 
