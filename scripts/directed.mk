@@ -53,3 +53,35 @@ bist-irq-sweep:
 
 .PHONY: directed
 directed: bist-irq-reset bist-irq-sweep
+
+# HANDSHAKES IN RESET
+# No port of a partition may take or offer a transfer at an edge at which the partition's rst_n
+# is low, nor at the first edge after it rises. A run is a bench and a slash, then a name and
+# the run's simulator words joined by colons (-G sets a parameter of the bench). The partition
+# bench runs at both buffer depths, the cluster bench with three lengths of the port reset and
+# with either beat of a response at the port when the partitions' reset falls.
+RESET_HANDSHAKE_DIR  = $(DIRECTED_DIR)/reset-handshake
+RESET_HANDSHAKE_RUNS ?= chan/depth32 chan/depth16:-GDEPTH=16 \
+                        cluster/reset1:+reset_cycles=1 cluster/reset4:+lead=4 cluster/reset12:+reset_cycles=12
+
+.PHONY: reset-handshake
+reset-handshake:
+	$(call directed_files,tb/directed/reset_handshake_chan_tb.sv,$(RESET_HANDSHAKE_DIR)/chan.f)
+	$(call directed_files,tb/directed/reset_handshake_cluster_tb.sv,$(RESET_HANDSHAKE_DIR)/cluster.f)
+	@failed=0; \
+	for run in $(RESET_HANDSHAKE_RUNS); do \
+	  bench=$${run%%/*}; run=$${run#*/}; \
+	  name=$${run%%:*}; words=$$(echo $$run | cut -s -d: -f2- | tr : ' '); \
+	  log=$(RESET_HANDSHAKE_DIR)/$$bench-$$name.log; \
+	  status=0; timeout $(DIRECTED_TIMEOUT) \
+	    $(call gate_simulation_run,$(RESET_HANDSHAKE_DIR)/$$bench.f,reset_handshake_$${bench}_tb,$$words) \
+	    > $$log 2>&1 || status=$$?; \
+	  result=$$(grep -h -m1 "^reset_handshake_$$bench: \(PASS\|FAIL\)" $$log); \
+	  case "$$status $$result" in \
+	    "0 reset_handshake_$$bench: PASS"*) ;; \
+	    *) failed=$$((failed + 1)); result=$${result:-"no result, exit $$status"} ;; \
+	  esac; \
+	  echo "$$bench $$name: $$result ($$(grep -h -m1 -o 'step time [0-9.]* s' $$log))"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "reset-handshake: PASS"; \
+	else echo "reset-handshake: FAIL, $$failed of $(words $(RESET_HANDSHAKE_RUNS)) runs"; exit 1; fi
