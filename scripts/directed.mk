@@ -52,7 +52,7 @@ bist-irq-sweep:
 
 
 .PHONY: directed
-directed: bist-irq-reset bist-irq-sweep
+directed: bist-irq-reset bist-irq-sweep cmd-decode cmd-busy reset-handshake
 
 # CMD DECODE AND CMD_BUSY
 # directed_runs: top, folder, runs, bench name. A run is a name and its plusargs, joined by
