@@ -1,7 +1,20 @@
+  // SIZES
+  // A bench can set the depth, the round trip and its run time by defining these macros.
+`ifndef CHAN_DEPTH
+  `define CHAN_DEPTH 16
+`endif
+`ifndef CHAN_ROUND_TRIP
+  `define CHAN_ROUND_TRIP 20
+`endif
+`ifndef CHAN_CYCLE_LIMIT
+  `define CHAN_CYCLE_LIMIT 20000
+`endif
+
   localparam int PERIOD_PS = 941;
-  localparam int ROUND_TRIP = 20;          // channel read command to beat 0
-  localparam int WAIT_LIMIT = 2000;        // cycles for any handshake or response
-  localparam int DEPTH = 16;               // PEND_DEPTH of tlc_chan
+  localparam int ROUND_TRIP = `CHAN_ROUND_TRIP;    // channel read command to beat 0
+  localparam int WAIT_LIMIT = 2000;                // cycles for any handshake or response
+  localparam int DEPTH = `CHAN_DEPTH;              // PEND_DEPTH of tlc_chan
+  localparam int CYCLE_LIMIT = `CHAN_CYCLE_LIMIT;  // cycles of a whole session
 
   // PORTS
   logic clk;
@@ -51,7 +64,9 @@
   logic bist_idle;
 
   // Scan and BIST stay idle and compression stays on, so those ports are tied here.
-  tlc_chan dut (
+  tlc_chan #(
+    .PEND_DEPTH (DEPTH)
+  ) dut (
     .test_mode(1'b0), .scan_en(1'b0), .scan_in('0), .scan_out(),
     .bist_mode(1'b0), .bist_cmd_valid(1'b0), .bist_cmd_write(1'b0), .bist_cmd_read(1'b0),
     .bist_cmd_addr(6'd0), .bist_cmd_bg(2'd0), .bist_cmd_inv(1'b0),
@@ -278,8 +293,8 @@
   endtask
 
   initial begin
-    #(longint'(PERIOD_PS) * 20000);
-    miss("time limit of 20,000 cycles");
+    #(longint'(PERIOD_PS) * CYCLE_LIMIT);
+    miss($sformatf("time limit of %0d cycles", CYCLE_LIMIT));
     $display("%s: FAIL, time limit", BENCH);
     $finish;
   end
