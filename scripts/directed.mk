@@ -53,3 +53,34 @@ bist-irq-sweep:
 
 .PHONY: directed
 directed: bist-irq-reset bist-irq-sweep
+
+# READ WAIT
+# A read presented while the home agent keeps a tag update waiting at all times. The first
+# run is a stream of RMW updates at a depth of 32 and a DRAM read of 64 cycles, the others
+# change one of those or the stream: updates that hit lines held in the buffer, every other
+# update to the line that is read, or a read that rises while another is parked. A run is a
+# name and its options, joined by colons.
+READ_WAIT_DIR  = $(DIRECTED_DIR)/read-wait
+READ_WAIT_RUNS ?= fault depth16:+define+CHAN_DEPTH=16 latency20:+define+CHAN_ROUND_TRIP=20 \
+                  latency150:+define+CHAN_ROUND_TRIP=150 hit:+stream=hit same:+stream=same \
+                  park:+stream=park park20:+stream=park:+define+CHAN_ROUND_TRIP=20 \
+                  park150:+stream=park:+define+CHAN_ROUND_TRIP=150
+
+.PHONY: read-wait
+read-wait:
+	$(call directed_files,tb/directed/read_wait_tb.sv,$(READ_WAIT_DIR)/files.f)
+	@failed=0; \
+	for run in $(READ_WAIT_RUNS); do \
+	  name=$${run%%:*}; options=$$(echo $$run | cut -s -d: -f2- | tr : ' '); \
+	  status=0; timeout $(DIRECTED_TIMEOUT) \
+	    $(call gate_simulation_run,$(READ_WAIT_DIR)/files.f,read_wait_tb,+incdir+tests/directed $$options) \
+	    > $(READ_WAIT_DIR)/$$name.log 2>&1 || status=$$?; \
+	  result=$$(grep -h -m1 '^read_wait: \(PASS\|FAIL\)' $(READ_WAIT_DIR)/$$name.log); \
+	  case "$$status $$result" in \
+	    "0 read_wait: PASS"*) ;; \
+	    *) failed=$$((failed + 1)); result=$${result:-"no result, exit $$status"} ;; \
+	  esac; \
+	  echo "$$name: $$result"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "read-wait: PASS"; \
+	else echo "read-wait: FAIL, $$failed of $(words $(READ_WAIT_RUNS)) runs"; exit 1; fi
