@@ -208,6 +208,15 @@ the end of the cycle before, all of these held:
 With read misses only and no tag updates, a read is accepted every second
 cycle for any channel round trip. That is the read throughput.
 
+Tag updates hold a presented read off for at most 16 cycles, and then for
+the update in progress. With L the channel's read latency from command to
+beat 0, and a channel that takes commands and writes at once, a read that
+meets only tag updates is therefore accepted within L + 22 cycles, or within
+L + 30 when the update in progress copies a line. Writes accepted during a
+copy can stretch it by two cycles for each free entry of its bank. The other
+conditions above add their own cycles, each bounded by the home agent's
+second beat or by the channel.
+
 Tag update
 ----------
 
@@ -220,7 +229,8 @@ low while the partition is in reset or BIST mode, while a write line is half
 accepted, while another update is in progress, while a read accepted in the
 three cycles before is still being looked up, while a read is parked, and
 once a read has been presented and not accepted in 16 consecutive cycles,
-from the second cycle after them until the read is accepted.
+from the second cycle after them until the read is accepted. A stream of
+updates therefore holds a read off for no longer than Fabric read gives.
 
 Fabric response
 ---------------

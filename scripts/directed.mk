@@ -133,7 +133,6 @@ reset-handshake:
 	if [ $$failed -eq 0 ]; then echo "reset-handshake: PASS"; \
 	else echo "reset-handshake: FAIL, $$failed of $(words $(RESET_HANDSHAKE_RUNS)) runs"; exit 1; fi
 
-
 # READ WAIT
 # A read presented while the home agent keeps a tag update waiting at all times. The first
 # run is a stream of RMW updates at a depth of 32 and a DRAM read of 64 cycles, the others
