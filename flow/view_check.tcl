@@ -86,13 +86,15 @@ proc group_pins {instance direction patterns} {
 
 # The arrival where a path crosses the partition's edge. Flat paths hold only leaf pins, and a
 # view's arc takes the wire as a lumped load, so a path that leaves is taken at the output of
-# the first cell outside, and one that enters at the first pin inside.
+# the first cell outside, and one that enters at the first pin inside. A path from rst_n
+# through a port gate enters and leaves, and is taken where it leaves.
 proc edge_arrival {end instance} {
   set inside {}
   foreach point [get_property $end points] {
     lappend inside [string match $instance/* [get_full_name [get_property $point pin]]]
   }
   set points [get_property $end points]
+  set entry {}
   for {set i 1} {$i < [llength $points]} {incr i} {
     set before [lindex $inside [expr {$i - 1}]]
     set now [lindex $inside $i]
@@ -100,32 +102,42 @@ proc edge_arrival {end instance} {
       set after [lindex $points [expr {min($i + 1, [llength $points] - 1)}]]
       return [format %.2f [get_property $after arrival]]
     }
-    if {!$before && $now} {
-      return [format %.2f [get_property [lindex $points $i] arrival]]
+    if {!$before && $now && $entry eq {}} {
+      set entry [format %.2f [get_property [lindex $points $i] arrival]]
     }
+  }
+  if {$entry ne {}} {
+    return $entry
   }
   error "the path to [get_full_name [get_property $end endpoint]] does not cross the edge of $instance"
 }
 
-# The outputs end at the cluster's ports. The flat session times the port that the views
-# found worst, so that both sessions compare the same path.
+# The outputs end at the cluster's ports, and so do the test group's paths through the port
+# gates. The flat session times the port that the views found worst, so that both sessions
+# compare the same path.
 set view_ends [dict create]
 if {$source eq "flat"} {
   set channel [open $out/views.$mode.results]
   foreach line [split [read $channel] \n] {
     set fields [split $line \t]
-    if {[llength $fields] == 8 && [lindex $fields 1] in {fabric_out channel_out}} {
-      dict set view_ends [join [lrange $fields 0 3] /] [lindex $fields 7]
+    if {[llength $fields] != 8} {
+      continue
+    }
+    set group [lindex $fields 1]
+    set endpoint [lindex $fields 7]
+    if {$group in {fabric_out channel_out} || ($group eq "test_bist" && [string first / $endpoint] < 0 &&
+                                                  $endpoint ne "none")} {
+      dict set view_ends [join [lrange $fields 0 3] /] $endpoint
     }
   }
   close $channel
 }
 
 proc same_port {instance group corner check} {
-  if {$::source ne "flat" || $group ni {fabric_out channel_out}} {
+  set key $instance/$group/$corner/$check
+  if {$::source ne "flat" || ($group ni {fabric_out channel_out} && ![dict exists $::view_ends $key])} {
     return {}
   }
-  set key $instance/$group/$corner/$check
   if {![dict exists $::view_ends $key]} {
     error "the views session has no path for $key"
   }

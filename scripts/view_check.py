@@ -16,7 +16,11 @@ FROM_PORTS = ("fabric_in", "channel_in", "ready_in")
 # The test and BIST group mixes inputs and outputs. Its paths that end on a partition's pin in the
 # views' session (a scan_in from the cluster's port, a relay's output) are inputs, and are netted
 # of the start as well: on the 1.2 layouts the start alone read 8.2 ps apart on u_chan0's scan_in.
+# Its paths from rst_n through a port gate to a cluster port end at the port's budget, which
+# counts from a different register in each session, so they are compared by their arrival
+# where they leave the partition, like the outputs.
 PARTITION_PIN = re.compile(r"u_chan\d+/[^/]+$")
+CLUSTER_PORT = re.compile(r"[^/]+$")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 SOURCES = ("views", "flat")
@@ -93,7 +97,9 @@ def main():
                         for source, value in zip(SOURCES, pair):
                             if source not in worst or value[0] < worst[source]:
                                 worst[source] = value[0]
-                        if group not in BY_ARRIVAL:
+                        by_arrival = group in BY_ARRIVAL or (group == "test_bist" and
+                                                             CLUSTER_PORT.fullmatch(pair[0][3]))
+                        if not by_arrival:
                             difference = pair[0][0] - pair[1][0]
                             if group in FROM_PORTS or PARTITION_PIN.fullmatch(pair[0][3]):
                                 later_start = pair[1][2] - pair[0][2]

@@ -1,9 +1,8 @@
 # FLOORPLAN
-# Placed cells with scan (5,941 um2 at PEND_DEPTH 16 with the clock gates of release 1.2)
-# plus 3,248 um2 of SRAMs at 54%, as a 2:1 rectangle of whole sites (0.054 um) and rows
-# (0.27 um): 3,416 sites by 342 rows.
+# Placed cells with scan (6,037 um2 at PEND_DEPTH 16) plus 3,248 um2 of SRAMs at 54%, as a
+# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,416 sites by 346 rows.
 set core_width   184.464
-set core_height  92.34
+set core_height  93.42
 set core_margin  1.08
 set site         asap7sc7p5t
 set macro_halo   2.0
