@@ -112,6 +112,21 @@ proc edge_arrival {end instance} {
   error "the path to [get_full_name [get_property $end endpoint]] does not cross the edge of $instance"
 }
 
+# Paths to one cluster port can start inside the partition or pass through a port gate from
+# the relay register, and which of them has the least slack depends on how much of its clock
+# path it shares with the port's reference register, which differs between the sessions. Both
+# sessions therefore take the latest arrival at the edge among the port's paths for setup,
+# and the earliest for hold.
+proc extreme_arrival {side corner instance pins port} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -through $pins -to [get_ports $port] \
+    -group_path_count 20 -endpoint_path_count 20]
+  set arrivals [lmap end $ends {edge_arrival $end $instance}]
+  if {$side eq "max"} {
+    return [tcl::mathfunc::max {*}$arrivals]
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
 # The outputs end at the cluster's ports, and so do the test group's paths through the port
 # gates. The flat session times the port that the views found worst, so that both sessions
 # compare the same path.
@@ -159,8 +174,11 @@ foreach instance $instances {
           set end [lindex $ends 0]
           set worst [format %.2f [get_property $end slack]]
           set arrival [edge_arrival $end $instance]
-          set start [format %.2f [get_property [lindex [get_property $end points] 0] arrival]]
           set endpoint [get_full_name [get_property $end endpoint]]
+          if {[string first / $endpoint] < 0} {
+            set arrival [extreme_arrival $side $corner $instance $pins $endpoint]
+          }
+          set start [format %.2f [get_property [lindex [get_property $end points] 0] arrival]]
         } else {
           set worst none
           set arrival none

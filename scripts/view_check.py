@@ -9,8 +9,8 @@ import sys
 GROUPS = ("fabric_in", "fabric_out", "channel_in", "ready_in", "channel_out", "test_bist")
 # The cluster's port budgets count from a register at the mean clock arrival, and that
 # register differs between the two sessions. The outputs are therefore compared by their
-# arrival just past the partition's edge, and the paths from input ports net of the difference
-# in their start.
+# arrival just past the partition's edge (the latest of the port's paths for setup, the
+# earliest for hold), and the paths from input ports net of the difference in their start.
 BY_ARRIVAL = ("fabric_out", "channel_out")
 FROM_PORTS = ("fabric_in", "channel_in", "ready_in")
 # The test and BIST group mixes inputs and outputs. Its paths that end on a partition's pin in the
