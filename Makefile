@@ -250,7 +250,7 @@ check-views-sessions:
 # Without LEVEL, the hand-off of the release: both levels, once the cluster's views pass their
 # check against its flat timing and layout, copied into one folder with their checksums.
 HANDOFF_VIEWS := views $(if $(filter tlc_cluster,$(LEVEL)),$(MODE_SDCS))
-RELEASE       := 1.2
+RELEASE       := 1.3
 RELEASE_DIR   := build/handoff/release-$(RELEASE)
 .PHONY: release-handoff
 ifeq ($(origin LEVEL),file)
@@ -376,8 +376,8 @@ model:
 LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
 SIGNOFF_COMMIT ?= $(LAYOUT_COMMIT)
 .PHONY: pin-order timing-results cell-census
-# The lists are compared with those of release 1.1, for what the chip must take again.
-PINS_SINCE ?= 1f63c41
+# The lists are compared with those of release 1.2, for what the chip must take again.
+PINS_SINCE ?= 20a87d0
 pin-order:
 	python3 scripts/pin_order.py --def build/tlc_chan/6_final.def $(LAYOUT_COMMIT) \
 	  --def build/tlc_cluster/6_final.def $(LAYOUT_COMMIT) --since $(PINS_SINCE) --out-dir doc/pins

@@ -16,9 +16,9 @@ set_clock_uncertainty -setup [expr {28 + $sram_margin}] $sram_captures
 # partition shares only the tree above its tap with them. The 5% derates on the rest of the
 # clock path take about 80 ps from every input path across the partition's edge at the slow
 # corner (flat timing of the cluster with and without derates). The ready inputs have the
-# deepest logic behind their pins, and the cluster's hold cells on ch_wr_ready take up to 130 ps
-# of its setup, so the flow keeps their paths 120 ps shorter than the budget.
-set ready_margin 120
+# deepest logic behind their pins, and the cluster's hold cells on them take up to 130 ps of
+# their setup, so the flow keeps their paths 135 ps shorter than the budget.
+set ready_margin 135
 set_input_delay {*}[at_mean_arrival clk] -max [expr {415 + $ready_margin}] [get_ports {ch_wr_ready ch_rd_ready}]
 
 # OUTPUTS

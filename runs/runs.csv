@@ -20,3 +20,5 @@ top-07a,tlc_cluster,final,"RTL of 486341d, flow of 078c4a5 with the clock pin on
 chan-11,tlc_chan,final,"RTL of 486341d, flow of ba87291",0.00,0.00,11.09,0,9960,56,44402,35812,"core 187.92 x 93.96 um, 53.91% at placement; ready and output margins 100 and 90 ps",0
 top-07,tlc_cluster,final,"RTL of 486341d, flow of ba87291",0.00,0.00,6.51,0,149976,49,36019,6266,"final: partition chan-11, clk on the south edge; flat timing +11.6 ps setup, +6.5 ps hold; views within 4 ps of flat",0
 top-08,tlc_cluster,final,"RTL of 486341d, flow of d7a620f",0.00,0.00,6.30,0,150647,49,44266,6266,"final: partition chan-11, M8 straps 0.96 um at 0.6 um spacing so that both supplies cross the strip above the partitions",0
+chan-12,tlc_chan,final,RTL of b8e5098,0.00,0.00,5.15,0,9602,56,39512,34124,"final: port gates and read wait; core 185.328 x 92.34 um, 54.17% at placement; ready inputs 135 ps short",0
+top-09,tlc_cluster,final,RTL of b8e5098,0.00,0.00,15.13,0,144650,48,25457,6336,"final: partition chan-12; flat timing +24.30 ps setup, +5.31 ps hold",0

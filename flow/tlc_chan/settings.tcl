@@ -1,8 +1,11 @@
 # FLOORPLAN
 # Placed cells with scan (6,037 um2 at PEND_DEPTH 16) plus 3,248 um2 of SRAMs at 54%, as a
-# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,416 sites by 346 rows.
-set core_width   184.464
-set core_height  93.42
+# 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): 3,432 sites by 342 rows. Rows
+# are added in pairs, and 344 rows put the data macros' halo edge across an M6 strap. The
+# width grows in steps of 0.432 um (8 sites, 9 M5 tracks), so that the cluster places every
+# partition's pins on its tracks with the same rounding.
+set core_width   185.328
+set core_height  92.34
 set core_margin  1.08
 set site         asap7sc7p5t
 set macro_halo   2.0
