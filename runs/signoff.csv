@@ -9,18 +9,18 @@ tlc_chan,bench_steady_end_ns,1234.6
 tlc_chan,bench_steady_start_ns,293.6
 tlc_chan,bench_write_beats_per_cycle,1
 tlc_chan,bench_write_beats_per_cycle_after_rmw,1
-tlc_chan,cell_area_um2,6242.65
-tlc_chan,core_area_um2,17033.4
-tlc_chan,die_area_um2,17636
+tlc_chan,cell_area_um2,6306.78
+tlc_chan,core_area_um2,17113.2
+tlc_chan,die_area_um2,17717.6
 tlc_chan,excepted_endpoints,0
 tlc_chan,exceptions,9
-tlc_chan,hold_slack_ns,0.005043
+tlc_chan,hold_slack_ns,0.004943
 tlc_chan,period_ns,0.941
-tlc_chan,power_mw,55.9063
-tlc_chan,setup_slack_ns,0.024602
-tlc_chan,synth_cells,32557
-tlc_chan,timed_endpoints,55743
-tlc_chan,wire_length_um,356685
+tlc_chan,power_mw,56.1837
+tlc_chan,setup_slack_ns,0.040055
+tlc_chan,synth_cells,34120
+tlc_chan,timed_endpoints,55941
+tlc_chan,wire_length_um,358393
 tlc_cluster,bench_bist_cycles,2635
 tlc_cluster,bench_cycles,1564
 tlc_cluster,bench_read_beats_per_cycle,1
