@@ -496,3 +496,61 @@ Still open
 - The benches ran only in the project's four-state simulator.
 - The proof rows of all 12, all 22 and control 96 were not run again. The list run above is on
   the same RTL.
+
+Release 1.3, control 109
+------------------------
+
+The sign-off's mutant check on the partition RTL of 876e155 left a control mutant at
+``tlc_pend_bank.sv:386``. It holds ``g_tag_slot`` at 1 in ``t_ce`` of bank 0, so the tag macro is
+enabled in every cycle. ``t_we`` is unchanged, and a write still implies a grant, so the extra
+accesses are reads of the word at ``t_addr``, which is the drain's ``pick`` entry when no port
+holds a grant. The macro's array never changes, and only its read data register is loaded in
+cycles where the RTL holds it.
+
+No reader sees that register in such a cycle. Each one loads it in the cycle after its own read
+of the same bank is granted:
+
+- the read path's ``meta_tags`` and ``meta_poison`` on ``seq[0]``, which follows ``hit_new``,
+  and ``hit_new`` implies the hit's tag request, which always wins the port
+- the tag update's ``word`` in MWAIT, which is entered only from a granted MREAD, with ``bank``
+  held, since a new update is taken only in IDLE
+- a refill slot's ``code`` and ``poison`` on ``cap_tag``, set by a granted tag read in COPY
+- the drain's line info on ``info_cap``, set by a pick grant in ``info_cap_bank``
+
+Line info only writes. With ``mbist_mode`` set the collar drives the macro from its own command
+stage and ignores ``t_ce``, and its compare reads only in the cycle after its own read. The
+mutant is therefore equivalent in the functional setting. With ``scan_en`` high the gates of
+the tag update's word and of the line info open on every cycle, they load the read data after
+an idle cycle, and the mutant differs. That happens only in scan shift, where the flops take
+``scan_in`` instead.
+
+Row ``pend_tag_ce_idle_read`` makes the same edit on the shared module. Its top,
+``tests/mutant_tops/tlc_pend_tag_read.sv``, is one 16-entry bank with every input free and scan
+shift held off. It keeps the macro's read register as the model has it and compares the grants,
+the drain candidate, ``t_we``, ``t_addr``, ``t_wd`` and the read data in the cycle after any read
+grant. The array is left out, and a read returns a free word shared by both designs. That
+stands for any content, since both designs write the same words to the same addresses. The
+partner row ``pend_tag_ce_no_slot`` holds ``g_tag_slot`` at 0 and ends DIFFERENT.
+
+Before the rows were kept we checked that the proof sees the hazard. On the same mutant a view
+two cycles after the grant, or the read data with no view at all, ends DIFFERENT in frame 1,
+and ``t_ce`` with ``g_pick`` or ``g_tag_hit`` at 0 ends DIFFERENT in frame 3 and 1. A first top
+with the whole 32-word array and every bank output (10,126 latches) was still at frame 2 after
+30 minutes and was stopped.
+
+The reader step was also checked in simulation. A monitor bound into ``tlc_chan`` flagged every
+load by the four readers that did not follow a read grant of its bank in the cycle before. Over
+the 12 runs of the partition bench on the RTL it counted 1,359 loads by the read path, 386 by
+the tag update, 81 by the refill slots and 6,874 by the drain, with no miss. The same monitor
+with the grant taken one cycle earlier flagged 482 of the 613 loads of ``test=ordering``. All 12
+runs pass on the mutated copy, as in the sign-off. The monitor was not added to the project.
+
+==============================  ==========  ==================
+Row                             Verdict     Time
+==============================  ==========  ==================
+``pend_tag_ce_idle_read``       EQUIVALENT  182.11 s (pdr)
+``pend_tag_ce_no_slot``         DIFFERENT   frame 1, 0.03 s
+==============================  ==========  ==================
+
+The step from the top to the four readers is a written argument, checked in simulation but not
+proved. The other rows of the list were not run again.
