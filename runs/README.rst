@@ -37,6 +37,8 @@ The records below explain the runs that changed the flow.
 - ``rel12-02.rst``: release 1.2's hold repair at one level, the first final builds that
   missed flat timing, and the hold count against the margin.
 - ``signoff-04.rst``: the release run of release 1.2.
+- ``rel13-01.rst``: release 1.3's four mends at the ports and registers, their directed
+  benches, the new layouts and the cluster bench's reset test after the read wait.
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared

@@ -27,16 +27,16 @@ tlc_cluster,bench_read_beats_per_cycle,1
 tlc_cluster,bench_window_end_ns,1450.1
 tlc_cluster,bench_window_start_ns,509.1
 tlc_cluster,bench_write_beats_per_cycle,1
-tlc_cluster,cell_area_um2,2645.44
-tlc_cluster,core_area_um2,299883
-tlc_cluster,die_area_um2,301107
+tlc_cluster,cell_area_um2,2586.4
+tlc_cluster,core_area_um2,301187
+tlc_cluster,die_area_um2,302417
 tlc_cluster,excepted_endpoints,6014
 tlc_cluster,exceptions,21
-tlc_cluster,hold_slack_ns,0.006222
+tlc_cluster,hold_slack_ns,0.015124
 tlc_cluster,max_delays_ns,10.941
 tlc_cluster,period_ns,0.941
-tlc_cluster,power_mw,458.281
-tlc_cluster,setup_slack_ns,0.013596
-tlc_cluster,synth_cells,6242
+tlc_cluster,power_mw,460.173
+tlc_cluster,setup_slack_ns,0.026241
+tlc_cluster,synth_cells,6328
 tlc_cluster,timed_endpoints,44828
-tlc_cluster,wire_length_um,829371
+tlc_cluster,wire_length_um,837042
