@@ -12,63 +12,68 @@ asynchronous to it.
 
 The ports, registers and handshakes are specified in the Interface document
 and the test modes in the BIST and scan note. These notes describe the
-layouts of release 1.2, the builds of commit 0e9f0fa in ``build/tlc_chan``
+layouts of release 1.3, the builds of commit 876e155 in ``build/tlc_chan``
 and ``build/tlc_cluster``. Figures below name the run or report they come
-from. Releases 1.0 and 1.1 are rebuilt from their own commits (ba93a30 and
-1f63c41).
+from. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (ba93a30,
+1f63c41 and 20a87d0).
 
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
 
-Release 1.2 has the function, ports and modes of release 1.1. Its partitions
-gained clock gates, and both levels were laid out again with new clock trees
-and hold repair (Specification, section Power). The chip must take again:
+Release 1.3 mends four faults at the ports and registers of release 1.2
+(Interface document, Partition ports, Handshakes, Register map and
+Resets), and both levels were laid out again with the mends. The chip must
+take again:
 
-* Outline. The bounding box is 1,588.956 by 189.5 um (1.1: 1,616.604 by
-  191.12 um), and the notch starts at (198.666, 124.5) um instead of
-  (202.122, 126.12) um. The partition is 186.624 by 94.5 um (1.1: 190.08 by
-  96.12 um).
+* Ports in reset. Each partition's three readies and its ``fab_rsp_valid``,
+  ``ch_wr_valid`` and ``ch_rd_valid`` are low in every cycle in which the
+  partition's ``rst_n`` is low, and in the cycle after. In 1.2 they fell one
+  cycle late, so a fabric port of the cluster could take a beat or a read
+  at the edge at which the partition resets (edge e+3 after the ``rst_n``
+  pin falls at e).
+* Reads against tag updates. A read that has waited 16 cycles stops the
+  port from taking new tag updates, so a stream of updates holds a read off
+  for a bounded time (Interface, Handshakes).
+* Registers. A write to ``CMD`` with more than one of its 32 bits set
+  completes with ``apb_pslverr`` and is dropped, and ``STATUS.cmd_busy``
+  stays 1 until the command's outcome is in ``STATUS``. Software that wrote
+  a command bit together with higher bits gets an error now.
+* Outline. The bounding box is 1,595.868 by 189.5 um (1.2: 1,588.956 by
+  189.5 um), and the notch starts at (199.53, 124.5) um instead of
+  (198.666, 124.5) um. The partition is 187.488 by 94.5 um (1.2: 186.624 by
+  94.5 um).
 * Pin places. No pin changed side, layer or order, but the pins moved with
-  the outline (``doc/pins``, section Changes since commit 1f63c41). The
-  channel and fabric pins on the south and notch edges moved by up to
-  27.6 um, ``clk`` by 13.8 um, the pins on the arm's east edge by 3.5 um and
-  the scan and APB pins on the west edge by up to 1.5 um. Only ``rst_n``,
-  ``test_mode`` and ``mbist_mode`` kept their places. The chip's pin
-  assignment must be read again from ``doc/pins/tlc_cluster.csv``.
+  the outline (``doc/pins``, section Changes since commit 20a87d0): the
+  fabric pins on the notch edge and the channel pins by up to 6.9 um,
+  ``clk`` by 3.5 um and the fabric pins on the arm's east edge by 0.9 um.
+  The scan, APB, reset and mode pins on the west edge kept their places.
 * Insertion delay. The mean ``clk`` arrival at the top's own registers, from
-  which the port budgets count, is 526.7, 427.2 and 375.8 ps (SS, TT, FF)
-  against 640.5, 496.1 and 411.3 ps in 1.1. The neighbours' port registers
-  must be clocked at the new arrival (see Clocks).
-* Hold at the partitions' pins. Each fabric and channel input now has its
-  hold repaired at one level. The partition repairs most of them against a
-  minimum input delay of -51 ps, and the top repairs six handshake inputs
-  (see Port budgets). This matters wherever the partition's views are used
-  without this top.
+  which the port budgets count, is 512.7, 417.0 and 367.7 ps (SS, TT, FF)
+  against 526.7, 427.2 and 375.8 ps in 1.2 (see Clocks).
 * Views. The GDS, netlists, SPEF, Liberty views, abstracts and mode
-  constraints of both levels are new. No view of release 1.1 may be mixed
-  with those of 1.2.
+  constraints of both levels are new. A partition's Liberty views now hold
+  combinational arcs from ``rst_n`` to the six handshake outputs. No view of
+  release 1.2 may be mixed with those of 1.3.
 * Power. At TT with the sign-off workload the cluster takes
-  458.28 mW against 489.44 mW in 1.1, and a partition
-  55.91 mW against 59.33 mW (see Supplies).
+  460.17 mW against 458.28 mW in 1.2, and a partition 56.18 mW against
+  55.91 mW (see Supplies).
 
 What did not change:
 
-* Ports, their directions and widths, and the protocol at every interface
-  (Interface document).
-* The cluster's port budgets. The maximum and minimum delays at its pins and
-  the three modes (func, mbist, shift) are those of 1.1.
+* Ports, their directions and widths, the modes and the port budgets of the
+  cluster.
 * Clock entry. ``clk`` still enters on the south edge on M5, alone in the gap
-  under the channel between partitions 3 and 4 (x = 794.508 um), and
-  ``pclk`` on the arm's west edge.
-* Registers and interrupts. Erratum E1 stays fixed, now in the RTL instead
-  of an ECO, so software needs no second clear of ``IRQ.bist_done`` (BIST and
-  scan description, Restrictions).
+  under the channel between partitions 3 and 4, and ``pclk`` on the arm's
+  west edge.
+* Hold at the partitions' pins is repaired at one level as in 1.2: the
+  partition repairs the fabric and channel inputs against -51 ps, and the
+  top repairs the six handshake inputs.
 
 Outline
 =======
 
-The block's database is the L's bounding box, 1,588.956 by 189.5 um, with
+The block's database is the L's bounding box, 1,595.868 by 189.5 um, with
 the notch blocked for placement and on every routing and cut layer. All
 coordinates below are in um from the box's south-west corner and are read
 from ``build/tlc_cluster/6_final.def``.
@@ -81,32 +86,32 @@ corridor        y = 0 to 25.008, full width                   channel port buffe
                                                               relays, east-west top
                                                               nets
 partition row   y = 25.008 to 119.508, partition ``k`` at     ``u_chan0`` to
-                x = 6.048 + 198.612k                          ``u_chan7``, all in R0
+                x = 6.048 + 199.476k                          ``u_chan7``, all in R0
 strip           y = 119.508 to 124.5, over partitions 1 to    fabric port buffers
                 7
-arm             x = 0 to 198.666, y = 119.508 to 189.5        BIST controller, register
+arm             x = 0 to 199.53, y = 119.508 to 189.5         BIST controller, register
                                                               file, counters
-notch           x = 198.666 to 1,588.956,                     the home agent (outside
+notch           x = 199.53 to 1,595.868,                      the home agent (outside
                 y = 124.5 to 189.5                            the block)
 ==============  ============================================  =========================
 
 A band at the foot of the arm, y = 120.5 to 125.5, is kept free of cells
 for the wires from the arm's east edge down to partition 0's fabric pins.
 
-A partition is 186.624 by 94.5 um (``build/tlc_chan/tlc_chan.lef``), with a
-core of 184.464 by 92.34 um, and neighbouring partitions are 11.988 um apart,
-a pitch of 198.612 um. The placed origins lie up to 0.036 um east of
-6.048 + 198.612k (x = 6.048, 204.672, 403.296, 601.92, 800.496, 999.12,
-1,197.744 and 1,396.368), so the channels are 12.000 um wide, and 11.952 um
+A partition is 187.488 by 94.5 um (``build/tlc_chan/tlc_chan.lef``), with a
+core of 185.328 by 92.34 um, and neighbouring partitions are 11.988 um apart,
+a pitch of 199.476 um. The placed origins lie up to 0.036 um east of
+6.048 + 199.476k (x = 6.048, 205.536, 405.024, 604.512, 803.952, 1,003.44,
+1,202.928 and 1,402.416), so the channels are 12.000 um wide, and 11.952 um
 between partitions 3 and 4 (``make targets``). The L covers
 
 .. math::
 
-   1588.956 \times 124.5 + 198.666 \times 65
-   = 197{,}825 + 12{,}913 = 210{,}738\ \mu m^2 ,
+   1595.868 \times 124.5 + 199.53 \times 65
+   = 198{,}686 + 12{,}969 = 211{,}655\ \mu m^2 ,
 
 the row with its corridor and strip plus the arm above the notch edge. The
-bounding box is 301,107 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
+bounding box is 302,417 um\ :sup:`2`, within the 325,600 um\ :sup:`2` that
 ``signoff/tlc_cluster.limits.toml`` allows.
 
 
@@ -147,7 +152,7 @@ west, y = 120.588 to         ``pclk``, ``presetn``,           M4     south to no
 
 The cluster has 11,169 signal pins. Each is listed with its side, layer,
 centre and order in ``doc/pins/tlc_cluster.csv``, generated from the final
-DEF of commit 0e9f0fa by ``make pin-order``. The partition's 1,422 pins are
+DEF of commit 876e155 by ``make pin-order``. The partition's 1,422 pins are
 in ``doc/pins/tlc_chan.csv``.
 
 Layers
@@ -171,10 +176,10 @@ Clocks
 Clock entry
 -----------
 
-``clk`` enters on the south edge on M5, at x = 794.508 um, the M5 track
-nearest the middle of the channel between partitions 3 and 4 (x = 788.544 to
-800.496). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
-end at x = 787.356 and those of partition 4 begin at x = 801.708, so the
+``clk`` enters on the south edge on M5, at x = 797.964 um, the M5 track
+nearest the middle of the channel between partitions 3 and 4 (x = 792.0 to
+803.952). The pin shape is 0.024 by 0.192 um. The channel ports of partition 3
+end at x = 790.812 and those of partition 4 begin at x = 805.164, so the
 clock pin stands alone in a 14.4 um gap of the south edge.
 
 The schedulers of channels 3 and 4 abut the south edge under their
@@ -183,7 +188,7 @@ clock route reaches the pin there from the south, on M5.
 
 Inside the block the pin drives one trunk repeater beside it. The trunk runs
 half a pitch west at y = 12.5 um to the root of a balanced binary tree at
-x = 698.2 um, the middle of the eight taps. Its cells are SLVT. Each tap
+x = 700.6 um, the middle of the eight taps. Its cells are SLVT. Each tap
 rises in the channel west of its partition to the partition's clock pin, and
 partition 0's in the middle of the 6.048 um margin. The top's own registers
 hang on a second branch beside each tap, behind delay cells that bring their
@@ -203,67 +208,66 @@ Insertion delay
 The figures below are flat timing of the final layouts in the functional
 mode (``build/flat_timing/func.insertion`` and ``func.arrival``), from the
 ``clk`` pin to each clock pin, as the mean of its early and late arrival.
-The range over the sinks is in parentheses. The 1.1 column is the same
-measure on chan-11 and top-08 at d7a620f.
+The range over the sinks is in parentheses. The 1.2 column is the same
+measure on the final layouts of release 1.2 (0e9f0fa).
 
 ==================================  ======  ======  ========================  ========================
-Sinks                               Corner  Count   Release 1.2, ps           Release 1.1, ps
+Sinks                               Corner  Count   Release 1.3, ps           Release 1.2, ps
 ==================================  ======  ======  ========================  ========================
-partitions' clock pins              SS      8       344.5 (334.7 to 355.6)    408.3 (393.0 to 420.7)
-partitions' clock pins              TT      8       285.2 (276.3 to 295.5)    327.3 (314.4 to 337.8)
-partitions' clock pins              FF      8       254.6 (246.3 to 264.3)    279.5 (268.0 to 288.9)
-partitions' port registers          SS      15,296  522.8 (503.7 to 546.5)    642.9 (623.1 to 660.3)
-partitions' port registers          TT      15,296  425.3 (408.4 to 447.8)    504.2 (486.6 to 519.6)
-partitions' port registers          FF      15,296  374.9 (357.8 to 397.0)    423.3 (406.3 to 437.5)
-top's own registers on ``clk``      SS      1,411   526.7 (516.2 to 537.6)    640.5 (617.1 to 655.2)
-top's own registers on ``clk``      TT      1,411   427.2 (418.7 to 437.8)    496.1 (476.4 to 509.1)
-top's own registers on ``clk``      FF      1,411   375.8 (368.7 to 386.6)    411.3 (393.5 to 424.9)
+partitions' clock pins              SS      8       342.0 (328.9 to 355.1)    344.5 (334.7 to 355.6)
+partitions' clock pins              TT      8       283.4 (271.3 to 295.5)    285.2 (276.3 to 295.5)
+partitions' clock pins              FF      8       253.1 (241.7 to 264.6)    254.6 (246.3 to 264.3)
+partitions' port registers          SS      15,336  511.0 (488.0 to 533.6)    522.8 (503.7 to 546.5)
+partitions' port registers          TT      15,336  417.1 (397.0 to 436.2)    425.3 (408.4 to 447.8)
+partitions' port registers          FF      15,336  368.8 (350.3 to 386.9)    374.9 (357.8 to 397.0)
+top's own registers on ``clk``      SS      1,411   512.7 (498.2 to 528.1)    526.7 (516.2 to 537.6)
+top's own registers on ``clk``      TT      1,411   417.0 (401.7 to 431.6)    427.2 (418.7 to 437.8)
+top's own registers on ``clk``      FF      1,411   367.7 (350.6 to 381.6)    375.8 (368.7 to 386.6)
 ==================================  ======  ======  ========================  ========================
 
-Flat timing finds 1,912 port registers in each partition of 1.2, against
-2,446 in 1.1.
+Flat timing finds 1,917 port registers in each partition of 1.3, against
+1,912 in 1.2.
 
 The mean arrival at the top's own registers is the reference of the port
 budgets. The final stage of the layout reports the same figures
-(``build/tlc_cluster/6_final.latency``, 526.7 ps slow and 375.8 ps fast).
+(``build/tlc_cluster/6_final.latency``, 512.7 ps slow and 367.7 ps fast).
 Its wires are extracted as sign-off extracts them (runs/top-07.rst,
-Extraction). The own registers are 3.9 ps later than the port registers at
-SS and 0.9 ps later at FF, within the 10 ps that the targets allow. The port
-registers of the eight partitions lie within 23.7 ps of their mean at every
-corner (+23.7 and -19.0 ps at SS), inside the 30 ps that the plan allows.
-The partitions' means run from 512.5 ps (``u_chan7``) to 534.0 ps
+Extraction). The own registers are 1.7 ps later than the port registers at
+SS and 1.1 ps earlier at FF, within the 10 ps that the targets allow. The
+port registers of the eight partitions lie within 22.9 ps of their mean at
+every corner (+22.6 and -22.9 ps at SS), inside the 30 ps that the plan
+allows. The partitions' means run from 497.6 ps (``u_chan6``) to 524.3 ps
 (``u_chan1``) at SS (``make targets`` on the final layouts).
 
-Inside a partition the clock takes a further 188.2 ps (SS) and 123.1 ps (FF)
-from its pin to the mean register, and 176.8 and 119.3 ps to the mean port
+Inside a partition the clock takes a further 178.0 ps (SS) and 117.7 ps (FF)
+from its pin to the mean register, and 167.3 and 114.5 ps to the mean port
 register. These are the final stage's figures
 (``build/tlc_chan/6_final.latency`` and ``6_final.port_latency``). The
-partition's sign-off record run on this layout (verdict PASS) gives 188.2,
-145.5 and 123.1 ps (SS, TT, FF) to the mean register, and its port
-registers lie within 14.0 ps of that mean at every corner
+partition's sign-off record run on this layout (verdict PASS) gives 178.0,
+138.3 and 117.6 ps (SS, TT, FF) to the mean register, and its port
+registers lie within 9.7 ps of that mean at every corner
 (``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
-``build/signoff/tlc_chan/report.json``). Release 1.1 had 240.3, 179.9 and
-145.3 ps, within 5.5 ps.
+``build/signoff/tlc_chan/report.json``). Release 1.2 had 188.2, 145.5 and
+123.1 ps, within 14.0 ps.
 
 The cluster's sign-off run gives the mean arrival at the registers that each
 clock reaches, and the skew of ``clk`` (``clock_arrival_*`` and
 ``clock_skew_ns`` in ``report.json``). Sign-off reads the partitions through
 their timing views, so its ``clk`` registers are the top's own and the
-partitions' clock pins carry the views' insertion. The 1.1 column is the
-sign-off run of top-08 at d7a620f.
+partitions' clock pins carry the views' insertion. The 1.3 column is the
+record run of the layouts of 876e155, the 1.2 column that of 0e9f0fa.
 
-===================================  ======  =====================================  ============
-Figure                               Corner  Release 1.2, ps                        Release 1.1,
-                                                                                    ps
-===================================  ======  =====================================  ============
-``clk``, mean arrival at registers   SS      526.6                                  640.3
-``clk``, mean arrival at registers   TT      427.2                                  496.0
-``clk``, mean arrival at registers   FF      375.8                                  411.3
-``pclk``, mean arrival at registers  SS      418.3                                  515.2
-``pclk``, mean arrival at registers  TT      341.0                                  413.1
-``pclk``, mean arrival at registers  FF      300.4                                  352.1
-``clk`` skew                         SS      21.3                                   44.6
-===================================  ======  =====================================  ============
+===================================  ======  ================  ================
+Figure                               Corner  Release 1.3, ps   Release 1.2, ps
+===================================  ======  ================  ================
+``clk``, mean arrival at registers   SS      512.6             526.6
+``clk``, mean arrival at registers   TT      417.0             427.2
+``clk``, mean arrival at registers   FF      367.7             375.8
+``pclk``, mean arrival at registers  SS      476.7             418.3
+``pclk``, mean arrival at registers  TT      386.8             341.0
+``pclk``, mean arrival at registers  FF      339.3             300.4
+``clk`` skew                         SS      30.9              21.3
+===================================  ======  ================  ================
 
 Flat timing does not report ``pclk``, so its insertion delay comes from
 sign-off alone.
@@ -276,8 +280,8 @@ The neighbours must meet the budgets below at the cluster's pins. Every delay
 counts from the clock edge at the mean arrival of the top's registers in the
 built tree, at each corner, which the constraints take by
 ``at_mean_arrival``. The register whose latency is nearest the mean at every
-corner serves as reference pin. On ``clk`` this arrival is 526.7, 427.2 and
-375.8 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
+corner serves as reference pin. On ``clk`` this arrival is 512.7, 417.0 and
+367.7 ps (SS, TT, FF) in flat timing of the final layouts. The chip's tree
 must clock the home agent's and the schedulers' port registers at that
 arrival, or the difference comes out of the budget.
 
@@ -360,26 +364,25 @@ Flat timing
 -----------
 
 Flat timing of the final layouts across both levels meets the top's budgets
-in every mode (``build/flat_timing/*.results``, builds of 0e9f0fa).
+in every mode (``build/flat_timing/*.results``, builds of 876e155).
 
 =====  ===========  ==========  ===================================================
 Mode   Setup, SS    Hold, FF    Worst setup path
 =====  ===========  ==========  ===================================================
-func   +13.25 ps    +2.18 ps    BIST relay 0 into the controller's ``result``
-mbist  +13.25 ps    +1.40 ps    BIST relay 0 into the controller's ``result``
-shift  +168.25 ps   +1.40 ps    ``rst_n`` into the error counters (``u_count``)
+func   +24.30 ps    +5.31 ps    ``ch1_rd_ready`` into partition 1's read path
+mbist  +25.35 ps    +5.31 ps    ``ch1_rd_ready`` into partition 1's read path
+shift  +194.18 ps   +5.31 ps    ``rst_n`` into partition 7's first relay stage
 =====  ===========  ==========  ===================================================
 
-In func and mbist the worst setup path lies in the top, from
-``g_relay[0].u_up.stage_q[1][19]`` to ``u_mbist.result[0]``. The worst
-setup paths across a partition's edge start at ``ch1_wr_ready`` and end in
-partition 1's encoder (``beat_data``), at +17.00 ps in func and +15.61 ps in
-mbist. The worst hold path in every mode also crosses an edge. It starts at
-``ch7_rd_ready``, a handshake input that the top repairs, and ends at
-partition 7's ``u_read_path.ch_rd_valid``. The next are ``scan_in[27]`` into
-a scan input of partition 0's fabric input and ``fab7_wr_valid`` into
-partition 7's, within 0.5 ps of it. Release 1.1 met flat timing by +1.52 ps of setup and
-+11.09 ps of hold.
+In func and mbist the worst setup path crosses a partition's edge, from
+``ch1_rd_ready`` to partition 1's ``u_read_path.fifo_count``. The worst top
+path, from ``g_relay[1].u_up.stage_q[1][19]`` to ``u_mbist.result[3]``,
+keeps +25.54 ps. The worst hold path in every mode is a scan link inside a
+partition (``u_read_path.fab_rsp_data[92]`` to ``[80]``). The worst hold
+path across an edge starts at ``fab4_wr_last``, a handshake input that the
+top repairs, and ends at partition 4's ``u_fab_in.in_last``, at +9.83 ps in
+func. Release 1.2 met flat timing by +13.25 ps of setup and +1.40 ps of
+hold, release 1.1 by +1.52 and +11.09 ps.
 
 
 Resets and mode pins
@@ -407,7 +410,7 @@ The mode pins are static. The functional setting is ``test_mode``,
 * ``mbist_mode`` changes only while ``rst_n`` is asserted.
 * The ``rst_n`` that ends BIST mode sets no second ``IRQ.bist_done``.
   Release 1.0 did (erratum E1 in the BIST and scan description,
-  Restrictions), and release 1.2 has the fix in its RTL.
+  Restrictions), and releases 1.2 and 1.3 have the fix in their RTL.
 * ``test_mode`` and ``scan_en`` change only with the clocks stopped. Their
   paths are not timed in any mode.
 * After scan, both resets are asserted before the block is used again,
@@ -420,10 +423,10 @@ the ports.
 Supplies
 ========
 
-The supply pins are the M9 straps of the top's mesh, 147 of ``VDD`` and 147
+The supply pins are the M9 straps of the top's mesh, 148 of ``VDD`` and 148
 of ``VSS``, each 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are
 centred at x = 4.0 + 10.8i um and ``VDD`` straps at x = 7.2 + 10.8i um
-(i = 0 to 146). Over the row they run from the south edge to y = 123.5 um,
+(i = 0 to 147). Over the row they run from the south edge to y = 123.5 um,
 and over the arm (x up to 191.6 um) to y = 189.28 um. The
 pin lists in ``build/tlc_cluster/6_final.def`` also hold the ends of the M1,
 M2 and M8 straps at the west die edge, which take no bump. The abstract
@@ -435,36 +438,40 @@ straps run east to west, 0.96 um wide, ``VSS`` at y = 4.0 + 10.8j um and
 ``VDD`` 1.56 um above it, so that both supplies cross the 5 um strip above
 the partitions (runs/signoff-01.rst). A partition's supply pins are
 horizontal M6 shapes, 34 of ``VDD`` and 35 of ``VSS``, 0.288 um wide and
-2.7 um apart, from x = 1.08 to 185.544 um. Sign-off models no bumps.
+2.7 um apart, from x = 1.08 to 186.408 um. Sign-off models no bumps.
 
 The specification allows 3% of static drop per rail. Drops at the two levels
 add, so the limit is shared as 2.4% for the top and 0.6% for a partition.
 
 ===========  =====  ===============================  ===============================  ===============
-Level        Share  ``VDD``                          ``VSS``                          1.1, VDD / VSS
+Level        Share  ``VDD``                          ``VSS``                          1.2, VDD / VSS
 ===========  =====  ===============================  ===============================  ===============
-top          2.4%   1.15% (8.06 mV)                  1.45% (10.2 mV)                  1.11% / 1.08%
-partition    0.6%   0.49% (3.41 mV)                  0.52% (3.66 mV)                  0.49% / 0.42%
+top          2.4%   1.97% (13.8 mV)                  1.46% (10.2 mV)                  1.15% / 1.45%
+partition    0.6%   0.47% (3.26 mV)                  0.42% (2.97 mV)                  0.49% / 0.52%
 ===========  =====  ===============================  ===============================  ===============
 
-The 1.2 figures are of the sign-off record runs of both levels on the
-layouts of 0e9f0fa, and the 1.1 figures of the sign-off runs of chan-11 and
-top-08 at d7a620f.
+The 1.3 figures are of the sign-off record runs of both levels on the
+layouts of 876e155, and the 1.2 figures of those on the layouts of
+0e9f0fa.
 
 The percentages are of 0.7 V at the typical corner, with the sign-off
 workload's power.
 
 ===========  ================================  ============
-Level        Power, TT workload                1.1
+Level        Power, TT workload                1.2
 ===========  ================================  ============
-cluster      458.28 mW         489.44 mW
-partition    55.91 mW                          59.33 mW
+cluster      460.17 mW                         458.28 mW
+partition    56.18 mW                          55.91 mW
 ===========  ================================  ============
 
 The partition's figures are those of ``build/signoff/tlc_chan/report.json``.
-Its worst drops lie at two leaf buffers of its clock tree, ``VDD`` at
-``clkbuf_leaf_24_clk`` (137.8, 33.8 um) and ``VSS`` at ``clkbuf_leaf_12_clk``
-(63.6, 84.2 um). The top's worst drop on both rails lies at the root buffer of the own registers' tree beside the clock pin (797.9, 36.3 um), in the channel between partitions 3 and 4.
+Its worst drops lie at a leaf buffer of its clock tree, ``VDD`` at
+``clkbuf_leaf_10_clk`` (74.0, 6.2 um), and at the tag macro of bank 1,
+``VSS`` at (183.4, 6.5 um). The top's worst drop on both rails lies at the
+root buffer of the own registers' tree, ``clkbuf_0_clk_tree100_own_out``
+(794.0, 32.1 um), in the channel between partitions 3 and 4. The top's
+``VDD`` drop rose from 1.15% to 1.97% with the new layout, inside its 2.4%
+share.
 Both analyses are static with ideal supplies at the pins, the M9 pins at the
 top and the M6 pins of the partition. Drop in the bumps, the chip's grid
 above M9 and the package is in neither figure, and the two shares already
@@ -476,8 +483,8 @@ Abstracts and hand-off
 
 ``make handoff LEVEL=tlc_chan`` and ``make handoff LEVEL=tlc_cluster`` write
 the views of a level into its build folder. ``make handoff`` alone builds
-release 1.2. It builds both levels and checks the cluster's views, then
-copies each level's views into ``build/handoff/release-1.2/tlc_chan`` and
+release 1.3. It builds both levels and checks the cluster's views, then
+copies each level's views into ``build/handoff/release-1.3/tlc_chan`` and
 ``tlc_cluster``, named after the level (``tlc_cluster.gds``,
 ``tlc_cluster.v``, ``tlc_cluster.spef``, ``tlc_cluster.sdc`` in place of the
 ``6_final`` names below), with ``MANIFEST.sha256``.
@@ -485,13 +492,13 @@ copies each level's views into ``build/handoff/release-1.2/tlc_chan`` and
 ================================  ===========================================================
 File                              Content
 ================================  ===========================================================
-``tlc_chan.lef``                  partition abstract, 186.624 by 94.5 um, class BLOCK, 1,422
+``tlc_chan.lef``                  partition abstract, 187.488 by 94.5 um, class BLOCK, 1,422
                                   signal pins (M5 north and south, M4 west), ``VDD`` and
                                   ``VSS`` on M6 (34 and 35 horizontal shapes, 2.7 um apart)
 ``tlc_chan_slow.lib``,            partition timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 ``_typical.lib``, ``_fast.lib``   and FF (0.77 V, 0 C)
 ``tlc_cluster.lef``               cluster abstract, class BLOCK, sized to the bounding box
-                                  (1,588.956 by 189.5 um), with the L as two ``OVERLAP``
+                                  (1,595.868 by 189.5 um), with the L as two ``OVERLAP``
                                   rectangles, 11,169 signal pins, and ``VDD`` and ``VSS`` on
                                   the M9 straps alone
 ``tlc_cluster_slow.lib``,         cluster timing at the same three corners
@@ -538,8 +545,8 @@ mode pin (``constraints/tlc_cluster.views.sdc``), so every arc is kept.
 through the views in a wrapper and flat with both levels' netlists and
 parasitics, and checks the abstract against the routed DEF (size, outline,
 pins, and that every routed wire lies under an obstruction of its layer). On
-the final layouts of 1.2 it reads every judged port between 11.78 ps worse
-and 3.26 ps better than flat timing, against limits of
+the final layouts of 1.3 it reads every judged port between 10.51 ps worse
+and 3.51 ps better than flat timing, against limits of
 20 ps worse and 5 ps better than flat timing on every judged port
 (``build/check_views``). It was seen failing on a spoiled copy of the views
 and abstract (one arc scaled by 0.8 and one pin moved), given by
@@ -570,9 +577,11 @@ Partition views
 * The setup and hold arcs of each view come from the partition timed with
   the 5% derates, and its delay arcs from the partition at nominal delay,
   since the reader derates those as its own cells (``scripts/merge_views.py``).
-  On the final layouts of 1.2 ``make view-check`` gives
-  no port group read more than 2.6 ps better than flat timing, net of the
-  two sessions' reference registers (``build/view_check``). It fails where a port
+  On the final layouts of 1.3 ``make view-check`` gives
+  no port group read more than 2.3 ps better than flat timing, net of the
+  two sessions' reference registers (``build/view_check``). The worst paths
+  from ``rst_n`` through the port gates (to ``fab5_rsp_valid`` at SS and
+  ``ch6_wr_valid`` at FF) read 0.70 and 0.07 ps worse than flat timing. It fails where a port
   group reads more than 5.0 ps better than flat timing.
 * The kit has no layout for its SRAMs, so their cells stand empty in both
   GDS files. The SRAMs are present as LEF abstracts and Liberty views only.
