@@ -554,3 +554,19 @@ Row                             Verdict     Time
 
 The step from the top to the four readers is a written argument, checked in simulation but not
 proved. The other rows of the list were not run again.
+
+Release 1.3, all 2
+------------------
+
+The partition's draw on the RTL of release 1.3 has one new survivor in the read wait of
+``tlc_fab_in``::
+
+  survivor 2 (all): rtl/tlc_fab_in.sv:272: bit 4 of the value after 'rd_wait <= rd_wait + 5'd1;'
+  stuck at 1 in 'rd_wait <= '0;', in the logic of u_fab_in.rd_wait
+
+Outside reset the count then runs 17, 18 and so on to 31 and wraps to 16, so ``rd_due`` rises
+in the same cycle as on the RTL and holds there. Row ``fab_in_read_wait_bit4_high`` proves it
+equivalent from reset (``tlc_fab_in`` with ``rst_n``, PDR, 128 s), and its partner
+``fab_in_read_wait_bit3_high`` (bit 3 forced instead) ends DIFFERENT. The whole list of 15
+rows then passed on the RTL of b8e5098, before the rows of control 109 were added. The old
+survivor ``tlc_chan.sv:358`` is line 379 on this RTL.
