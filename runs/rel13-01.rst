@@ -141,3 +141,21 @@ fault. The bench is locked, so the two gate-level items are listed in
 ``signoff/pending``, and the cluster's sign-off ends OPEN on them. The
 figures come from a copy of the bench with cycle numbers added to its
 verbose lines (not committed).
+
+Sign-off
+--------
+
+============================  ==============================================================
+Run                           Result
+============================  ==============================================================
+partition, ``--record``       SIGNOFF PASS, 29 checks; setup +40.1 ps, hold +4.9 ps,
+                              56.18 mW, IR 0.47% and 0.42% (synth_cells moved 4.8%)
+cluster, ``--record``         28 passed, gatesim failed on ``reset_core`` seeds 2 and 3 (now
+                              pending); setup +26.2 ps, hold +15.1 ps, 460.17 mW, IR 1.97%
+                              and 1.46%
+partition, ``--release``      SIGNOFF PASS, 30 checks, record 24 of 24 (runs/signoff-05.rst)
+cluster, ``--release``        did not end before the session landed (runs/signoff-05.rst)
+own checks, release clone     all pass; the layouts equal the record runs' byte for byte
+CI                            13 of 13 on 2311c51 and on d7a24fe
+mutant proof list             17 of 17 rows on the RTL of 876e155
+============================  ==============================================================
