@@ -154,7 +154,8 @@ cluster, ``--record``         28 passed, gatesim failed on ``reset_core`` seeds 
                               pending); setup +26.2 ps, hold +15.1 ps, 460.17 mW, IR 1.97%
                               and 1.46%
 partition, ``--release``      SIGNOFF PASS, 30 checks, record 24 of 24 (runs/signoff-05.rst)
-cluster, ``--release``        did not end before the session landed (runs/signoff-05.rst)
+cluster, ``--release``        24 checks passed, gatesim failed on the pending items, not ended
+                              before the session landed (runs/signoff-05.rst)
 own checks, release clone     all pass; the layouts equal the record runs' byte for byte
 CI                            13 of 13 on 2311c51 and on d7a24fe
 mutant proof list             17 of 17 rows on the RTL of 876e155

@@ -6,7 +6,7 @@ tree, so that the lock was compared, with ``build`` linked to an empty folder. I
 08:23: both levels rebuilt with their views and GDS in about 10 minutes and the partition's
 sign-off took about 12, on a machine that also ran the cluster's record run for its first
 hour and CI twice for 20 minutes. The cluster's sign-off, with the own checks beside it, was
-still running at 10:45, when the session had to land, so the run did not end and has no exit
+still running at 10:59, when the session had to land, so the run did not end and has no exit
 status.
 
 The rebuild gave the layouts of the record runs again: both levels' ``6_final.def`` and the
@@ -17,10 +17,9 @@ Run                                   Result
 ====================================  ========================================================
 partition sign-off, ``--release``     SIGNOFF PASS, 30 checks; setup +40.1 ps, hold +4.9 ps,
                                       56.18 mW; record 24 of 24
-cluster sign-off, ``--release``       not ended; by 10:45: 19 checks passed, gatesim failed
-                                      on its two pending items, and routing, power, ir, sdc,
-                                      constrained, exceptions, clocks, goals and record still
-                                      running
+cluster sign-off, ``--release``       not ended; by 10:59: 24 checks passed, gatesim failed
+                                      on its two pending items, and routing, ir, goals and
+                                      record still running
 partition checks                      constraints clean in func, mbist and shift; floorplan
                                       within its band (54.17%); every clock gate's test
                                       enable on ``scan_en``; equivalence of the placed netlist

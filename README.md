@@ -38,10 +38,10 @@ four-state reset check, the BIST session, flat timing in every mode at both
 corners, 27 of 27 targets, both view checks and every directed bench.
 The cluster's run under the release bars fails on the two pending
 gate-level items of the locked bench's `reset_core` test (below), which
-`--release` does not accept. When this README was written it had passed 19
-checks (among them bench, coverage, mutants, equivalence, LVS, DRC, slack
-and crossings) and its power, IR, routing and constraint audits were still
-running. The cluster's record run on the same layouts passed every
+`--release` does not accept. When this README was written it had passed 24
+checks (among them bench, coverage, mutants, equivalence, LVS, DRC, slack,
+power, clocks and the constraint audits), and its routing, IR, goals and
+record checks were still running. The cluster's record run on the same layouts passed every
 other check. CI passed 13 of 13 on 2311c51 and on d7a24fe. Later commits
 change only documents and records.
 
