@@ -1732,13 +1732,17 @@ module tlc_cluster_tb;
     apb_access(0, A_IRQ, '0, data, error);
     if (data[1] != !first_error)
       fail($sformatf("snapshot after release: pslverr %0d but IRQ.snapshot_done %0d", first_error, data[1]));
-    if (first_error)
-      command(CMD_SNAPSHOT);
+    apb_write(A_IRQ, 32'h3);
+
+    // The traffic queued before the reset runs on after the release, and a snapshot holds no
+    // response that comes after the cycle in which it copies the counters, so they are
+    // compared once that traffic is done.
+    wait_traffic(6000);
+    command(CMD_SNAPSHOT);
     check_counters("after core reset");
     apb_write(A_IRQ, 32'h3);
 
     // traffic resumes on lines written after the release
-    wait_traffic(6000);
     for (int p = 0; p < PARTS; p++) begin
       write_lines(p, 8, 16, -1);
       read_lines(p, 8, 0, 16);
