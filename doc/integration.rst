@@ -12,9 +12,11 @@ asynchronous to it.
 
 The ports, registers and handshakes are specified in the Interface document
 and the test modes in the BIST and scan note. These notes describe the
-layouts of release 1.3, the builds of commit 876e155 in ``build/tlc_chan``
-and ``build/tlc_cluster``. Figures below name the run or report they come
-from. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (ba93a30,
+layouts of release 1.3 (commit d2714fc, whose layouts are those of 876e155),
+built in ``build/tlc_chan`` and ``build/tlc_cluster``. Figures below name the
+run or report they come from; the sign-off figures are those of release 1.3's
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+d2714fc, which passed at both levels. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (ba93a30,
 1f63c41 and 20a87d0).
 
 
@@ -243,7 +245,7 @@ Inside a partition the clock takes a further 178.0 ps (SS) and 117.7 ps (FF)
 from its pin to the mean register, and 167.3 and 114.5 ps to the mean port
 register. These are the final stage's figures
 (``build/tlc_chan/6_final.latency`` and ``6_final.port_latency``). The
-partition's sign-off record run on this layout (verdict PASS) gives 178.0,
+partition's sign-off in the release run (verdict PASS) gives 178.0,
 138.3 and 117.6 ps (SS, TT, FF) to the mean register, and its port
 registers lie within 9.7 ps of that mean at every corner
 (``clock_arrival_clk_func_*_ns`` and ``port_skew_ns`` in
@@ -255,7 +257,8 @@ clock reaches, and the skew of ``clk`` (``clock_arrival_*`` and
 ``clock_skew_ns`` in ``report.json``). Sign-off reads the partitions through
 their timing views, so its ``clk`` registers are the top's own and the
 partitions' clock pins carry the views' insertion. The 1.3 column is the
-record run of the layouts of 876e155, the 1.2 column that of 0e9f0fa.
+release run of 1.3 (verdict PASS), the 1.2 column the record run of the
+layouts of 0e9f0fa.
 
 ===================================  ======  ================  ================
 Figure                               Corner  Release 1.3, ps   Release 1.2, ps
@@ -364,7 +367,7 @@ Flat timing
 -----------
 
 Flat timing of the final layouts across both levels meets the top's budgets
-in every mode (``build/flat_timing/*.results``, builds of 876e155).
+in every mode (``build/flat_timing/*.results``, release run of 1.3).
 
 =====  ===========  ==========  ===================================================
 Mode   Setup, SS    Hold, FF    Worst setup path
@@ -450,9 +453,8 @@ top          2.4%   1.97% (13.8 mV)                  1.46% (10.2 mV)            
 partition    0.6%   0.47% (3.26 mV)                  0.42% (2.97 mV)                  0.49% / 0.52%
 ===========  =====  ===============================  ===============================  ===============
 
-The 1.3 figures are of the sign-off record runs of both levels on the
-layouts of 876e155, and the 1.2 figures of those on the layouts of
-0e9f0fa.
+The 1.3 figures are of the sign-off at both levels in the release run of
+1.3, and the 1.2 figures of the record runs on the layouts of 0e9f0fa.
 
 The percentages are of 0.7 V at the typical corner, with the sign-off
 workload's power.

@@ -996,7 +996,7 @@ buffers take 5.17 mW (1.1: 4.58), its clock tree 3.10 mW (1.95), its flops
 1.89 mW (1.88) and its 1,173 hold buffers 0.15 mW (18,944 and 5.73 mW). Its
 placed cells fell from 44,270 to 26,433.
 
-Release 1.3 keeps this plan. Its record runs on the builds of 876e155 read
+Release 1.3 keeps this plan. Its release run (commit d2714fc) read
 56.18 mW a partition and 460.17 mW for the cluster, with 39,512 placed
 partition cells and 25,457 placed top cells (110 of them hold buffers).
 

@@ -378,10 +378,10 @@ Results on the final netlists
 
 The checks are described in ``tb/gl/README.rst``. They simulate the routed
 netlists in four states from an all-X start, without timing. The results
-below are those of the own checks on the final netlists of the builds of
-commit 0e9f0fa, with the partition's netlist in every ``u_chan<k>``
-(``make gate-sim`` at both levels and ``make gate-bist``, run on those builds
-before the record runs).
+below are those of the own checks on the final netlists of release 1.3,
+with the partition's netlist in every ``u_chan<k>`` (``make gate-sim`` at
+both levels and ``make gate-bist``, run by ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of d2714fc).
 
 ===========  ======================  ========================  ==============================================
 Level        Check                   Result                    Detail
@@ -409,14 +409,13 @@ BIST run (``make gate-bist``)                  Result                    ``BIST_
 
 The logs are ``build/LEVEL/gate_sim/CHECK/sim.log`` and
 ``build/tlc_cluster/gate_sim/gate-bist/summary.txt``, with one log per BIST
-run beside it. The partition's sign-off record run on the same layout ran
+run beside it. The partition's sign-off in the same run ran
 all 12 runs of the partition's bench on the synthesized and the final
 netlist, three of them BIST sessions (two with a planted fault), and passed
 24 of 24 from four start states (``build/signoff/tlc_chan/report.json``,
-check gatesim, verdict PASS). The cluster's
-sign-off record run did the same with the cluster bench and gave
-24 of 24 passing (check gatesim of the cluster's
-``report.json``).
+check gatesim, verdict PASS). The cluster's sign-off in the same run did the
+same with the cluster bench and passed 24 of 24 (check gatesim of the
+cluster's ``report.json``, verdict PASS).
 
 Not run
 -------

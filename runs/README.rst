@@ -40,6 +40,7 @@ The records below explain the runs that changed the flow.
 - ``rel13-01.rst``: release 1.3's four mends at the ports and registers, their directed
   benches, the new layouts and the cluster bench's reset test after the read wait.
 - ``signoff-05.rst``: the release run of release 1.3's candidate, which did not end.
+- ``signoff-06.rst``: the release run of release 1.3.
 
 ``signoff/`` holds the summary lines of the last whole sign-off run of each level, and
 ``signoff.csv`` the figures that sign-off's ``--record`` wrote, which later runs are compared

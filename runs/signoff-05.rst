@@ -44,4 +44,7 @@ passed all but gatesim.
 Release 1.3 is therefore not signed off: the cluster's sign-off is OPEN on the two gate-level
 items of the locked bench's ``reset_core`` test, which ``--release`` does not accept
 (runs/rel13-01.rst gives the cause), and its release run did not end. ``make handoff`` was not
-run on the clone. The partition's summary is ``runs/signoff/tlc_chan.release-1.3.txt``.
+run on the clone. The partition's summary is ``runs/signoff/tlc_chan.release-1.3-candidate.txt``.
+
+The release run of release 1.3, after the locked cluster bench's ``reset_core`` test was
+mended, is ``runs/signoff-06.rst``.

@@ -21,29 +21,23 @@ eight taps, and the other clock nets (green). The notch over partitions 1 to
 
 ## Release 1.3
 
-Release 1.3 mends four faults at the ports and registers of release 1.2, and
-both levels were laid out again with the mends. Function, ports, modes and
-budgets are otherwise those of 1.2. Its figures below come from the record
-runs of sign-off at both levels on the layouts of commit 876e155
-(`runs/signoff/tlc_chan.release-1.3-record.txt`,
-`runs/signoff/tlc_cluster.release-1.3-record.txt`) and from the own checks on
-the same builds.
+Release 1.3 is commit d2714fc. It mends four faults at the ports and
+registers of release 1.2, and both levels were laid out again with the
+mends (the layouts of 876e155). Function, ports, modes and budgets are
+otherwise those of 1.2.
 
-Release 1.3 is not signed off. A clean checkout of 4fa76e2 ran `make
-signoff SIGNOFF_FLAGS=--release` (`runs/signoff-05.rst`). The partition
-passed the release bars (SIGNOFF PASS, 30 checks, its record 24 of 24
-figures), and every own check passed on the rebuilt layouts, which equal
-those of the record runs byte for byte: scan shift through every chain, the
-four-state reset check, the BIST session, flat timing in every mode at both
-corners, 27 of 27 targets, both view checks and every directed bench.
-The cluster's run under the release bars fails on the two pending
-gate-level items of the locked bench's `reset_core` test (below), which
-`--release` does not accept. When this README was written it had passed 24
-checks (among them bench, coverage, mutants, equivalence, LVS, DRC, slack,
-power, clocks and the constraint audits), and its routing, IR, goals and
-record checks were still running. The cluster's record run on the same layouts passed every
-other check. CI passed 13 of 13 on 2311c51 and on d7a24fe. Later commits
-change only documents and records.
+A clean checkout of d2714fc passed `make signoff SIGNOFF_FLAGS=--release`
+(`runs/signoff-06.rst`, 131 minutes, exit 0): SIGNOFF PASS under the
+release bars for `tlc_chan` (30 checks) and `tlc_cluster` (30 checks), with
+the lock compared and every recorded figure equal to the committed records
+(24 of 24 and 21 of 21), and every own check passing: scan shift through
+every chain, the four-state reset check, the BIST session on the final
+netlists, flat timing in every mode at both corners, 27 of 27 targets, both
+view checks and every directed bench. `make handoff` then built the
+release's 19 files on the same checkout. The figures below come from that
+run (`runs/signoff/tlc_chan.release-1.3.txt`,
+`runs/signoff/tlc_cluster.release-1.3.txt`). CI passed 13 of 13 on d2714fc;
+later commits change only documents and records.
 
 What changed (`runs/rel13-01.rst`):
 
@@ -73,16 +67,8 @@ What changed (`runs/rel13-01.rst`):
   had to guess (Interface, Register map, Read responses, Resets; the plan's
   bank and clock notes).
 
-Open in 1.3 (the rows of `signoff/pending` name most of them):
+Open in 1.3 (the rows of `signoff/pending` name some of them):
 
-- The locked cluster bench's `reset_core` test fails at gate level with
-  seeds 2 and 3 (`tlc_cluster:gatesim:*/test=reset_core` in
-  `signoff/pending`), so the cluster's sign-off ends OPEN and the release
-  bars are not met. The test checks the counter snapshot after a core reset
-  while its own queued traffic still runs, and counts poisoned responses
-  that come while the snapshot command is on its way. On 1.2 it passed only
-  because waiting tag updates held every read off for 370 cycles after the
-  release, the fault that the read wait mends (`runs/rel13-01.rst`).
 - The read wait's bound is derived from the RTL and reached by the bench
   behind RMW updates (L + 22). The copy bound (L + 30) is not reached by any
   run, and no run has writes or a slow channel while the read waits.
@@ -136,10 +122,12 @@ give their figures.
 
 ## Targets and results
 
-Figures of release 1.3, from the record runs of sign-off at both levels on the
-builds of commit 876e155 and from the own checks on the same builds (`make
-flat-timing`, `make targets`, `make check-floorplan`, `make scan-shift`,
-`make reset-x`, `make gate-bist`, `make cell-census`). Figures that rest on
+Figures of release 1.3, from its release run (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of d2714fc): sign-off at both
+levels and the own checks in it (`make flat-timing`, `make targets`, `make
+check-floorplan`, `make scan-shift`, `make reset-x`, `make gate-bist`). The
+placed cell counts are from `make cell-census` on the builds of 876e155,
+whose layouts the release run rebuilt. Figures that rest on
 the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 
 | target | specification | measured | run |
@@ -157,7 +145,7 @@ the SRAMs' typical-only models (SRAM paths, power, IR drop) are estimates.
 | cluster IR drop | <= 2.4% (top's share) | 1.97% VDD, 1.46% VSS (1.2: 1.15% and 1.45%) | cluster sign-off |
 | partition outline | die <= 19,640 um2 | 187.488 x 94.5 um (core 185.328 x 92.34), 17,718 um2 | partition sign-off (goal) |
 | cluster outline | bounding box <= 325,600 um2 | 1,595.868 x 189.5 um, 302,417 um2; the L 211,655 um2 | cluster sign-off (goal), `make targets` |
-| partition utilization | 54% | 54.17% placed (floorplan check, 0.3-point band); 56.1% routed | `make check-floorplan`, `make targets` |
+| partition utilization | 54% | 54.25% placed (floorplan check, 0.3-point band); 56.1% routed | `make check-floorplan`, `make targets` |
 | channels between partitions | <= 12 um | 11.952 to 12.000 um | `make targets` |
 | SLVT share | <= 32% | 4.1% partition, 3.3% top, 4.1% cluster | same |
 | SRAM-pin setup slack, func | >= 47 ps | 116.83 ps to, 85.32 ps from the SRAMs | same |
