@@ -36,9 +36,8 @@ netlists, flat timing in every mode at both corners, 27 of 27 targets, both
 view checks and every directed bench. `make handoff` then built the
 release's 19 files on the same checkout. The figures below come from that
 run (`runs/signoff/tlc_chan.release-1.3.txt`,
-`runs/signoff/tlc_cluster.release-1.3.txt`). CI passed 13 of 13 on d2714fc
-and on 0591f75;
-later commits change only documents and records.
+`runs/signoff/tlc_cluster.release-1.3.txt`). CI passed 13 of 13 on d2714fc and on
+0591f75; later commits change only documents and records.
 
 What changed (`runs/rel13-01.rst`):
 
